@@ -1,0 +1,432 @@
+Hefeia-KTP interface
+====================
+
+Hefeia-KTP is seen from outside as one block, ``ktp_top``, with a 128-bit measurement input and a 48-bit innovation output towards the associator, a 256-bit report output towards the object-list buffer, an APB slave, two clocks and two resets.
+This document specifies what is seen at those ports, at the ports of the hardened engine ``ktp_engine``, and in the registers.
+Every number that the testbench needs is given here once.
+
+Floating-point values are IEEE 754 binary32 (FP32).
+Every arithmetic result is rounded to nearest even.
+Subnormal inputs are read as zero of the same sign, and a result whose magnitude, rounded as by C ``fmaf``, ``/`` or ``sqrtf``, lies below 2^-126 is delivered as zero of the same sign.
+Every NaN result is delivered as the quiet NaN ``0x7FC00000``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``clk``
+     - in
+     - core clock, 115 MHz (8.695 ns) in functional mode, 20 MHz in scan shift
+   * - ``pclk``
+     - in
+     - APB clock, 50 MHz (20.0 ns), asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - core reset, active low
+   * - ``presetn``
+     - in
+     - APB reset, active low
+
+``rst_n`` is sampled by ``clk``, for both its assertion and its release.
+Its synchronizer first turns off every SRAM enable, one ``clk`` cycle later resets the rest of the core logic, and releases both in the opposite order (``ktp_reset_seq``).
+The core logic is therefore never reset while an SRAM write could still be captured, and a reset that falls in the setup window of a write cannot corrupt a stored word.
+``presetn`` is asserted asynchronously and released through a two-stage synchronizer on ``pclk``.
+
+Minimum reset lengths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum asserted length
+     - what it must clear
+   * - ``rst_n``
+     - 16 ``clk`` cycles with ``clk`` running, and 4 ``pclk`` cycles
+     - synchronizer (2), enable-off stage (2), core pipelines, the core-in-reset flag into ``pclk`` (2 ``pclk`` cycles and the flag's own flop)
+   * - ``presetn``
+     - 4 ``pclk`` cycles and 8 ``clk`` cycles
+     - synchronizer (2 ``pclk``), the APB-in-reset flag into ``clk`` (2 ``clk``), the bridge handshake in flight
+
+A reset of ``rst_n`` alone:
+
+- clears every engine, the divider, the distributor with its present bits, the collector and the core-side registers. The measurement buffer and noise-table contents are kept, but every track becomes inactive, so stored measurements are never used again.
+- ``asc_meas_ready`` is low and ``asc_innov_valid`` and ``obj_valid`` are low from the second ``clk`` edge after ``rst_n`` falls until the first ``clk`` edge after the release has passed the synchronizer. A beat in flight on ``obj_*`` or ``asc_innov_*`` is lost.
+- an APB access to a core-side register or to the noise table that starts while the core is in reset, or is waiting for the core when the reset comes, completes within 4 ``pclk`` cycles with ``apb_pslverr`` high, and a write has no effect. APB-side registers (``CORE_STATUS`` and ``ID``) answer normally.
+
+A reset of ``presetn`` alone:
+
+- clears the APB slave and the interrupt output. ``apb_pready`` is low while ``presetn`` is low.
+- a core-side write that was handed to the core before ``presetn`` fell completes in full, and one that was not is dropped. A word is never written in part.
+- the core keeps running. Frames, reports and innovations continue.
+
+After either reset ends, an access may start in the first cycle. The APB slave inserts wait states until any handshake left from before the reset has closed.
+
+Associator interface (west edge)
+--------------------------------
+
+Both directions use AMBA-style valid and ready: a beat is transferred at a rising ``clk`` edge where both are high, and a valid beat is held unchanged until it is transferred.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``asc_meas_valid``
+     - in
+     - measurement word valid
+   * - ``asc_meas_ready``
+     - out
+     - from a flop
+   * - ``asc_meas_data[127:0]``
+     - in
+     - header, measurement or trailer word
+   * - ``asc_innov_valid``
+     - out
+     - innovation valid, from a flop
+   * - ``asc_innov_ready``
+     - in
+     - innovation ready
+   * - ``asc_innov_data[47:0]``
+     - out
+     - innovation, from flops
+
+Word kinds, selected by bits [127:126]:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - [127:126]
+     - fields
+   * - header
+     - ``01``
+     - frame tag [111:96] (16 bits), frame interval dt [31:0] (FP32, seconds)
+   * - measurement
+     - ``10``
+     - drop [109], init [108], class [107:104], track id [102:96], y [63:32] (FP32), x [31:0] (FP32)
+   * - trailer
+     - ``11``
+     - frame tag [111:96]
+   * - reserved
+     - ``00``
+     - accepted and ignored, counted in ``ERR_COUNT.format``
+
+Bits not listed are ignored.
+Track id [6:5] selects the engine and [4:0] the engine's local track.
+
+Innovation word ``asc_innov_data``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [31:0]
+     - normalized innovation d = sqrt(y' S^-1 y), FP32
+   * - [38:32]
+     - track id
+   * - [39]
+     - update taken (det(S) > 0 and d within the class gate)
+   * - [47:40]
+     - frame tag [7:0]
+
+One innovation is sent for every measurement that reaches an update, whether or not the update is taken.
+A measurement with init or drop set, or a track that coasts, sends none.
+Innovations of different engines leave in the order that the return arbiter grants them (round robin), so their order is free.
+Within one engine they leave in the order of their updates.
+
+Object-list interface (east edge)
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``obj_valid``
+     - out
+     - report valid, from a flop
+   * - ``obj_ready``
+     - in
+     - report ready
+   * - ``obj_data[255:0]``
+     - out
+     - track report, from flops
+
+Report word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [31:0]
+     - position x
+   * - [63:32]
+     - velocity x
+   * - [95:64]
+     - acceleration x
+   * - [127:96]
+     - position y
+   * - [159:128]
+     - velocity y
+   * - [191:160]
+     - acceleration y
+   * - [223:192]
+     - variance of position x, P[0][0]
+   * - [230:224]
+     - track id
+   * - [231]
+     - zero
+   * - [234:232]
+     - outcome: 0 coasted, 1 updated, 2 rejected (gate or det(S)), 3 initialized, 4 dropped
+   * - [235]
+     - zero
+   * - [239:236]
+     - class
+   * - [255:240]
+     - frame tag
+
+Every track that is active at the start of its predict, or is initialized in the frame, sends exactly one report per frame.
+A dropped track sends its last report with outcome 4 and is inactive from then on.
+Reports of one engine leave in the order of their completion, and reports of different engines interleave only at whole reports, in the collector's round-robin order.
+
+Frame rules
+-----------
+
+- A frame is a header, any number of measurements and a trailer.
+- The distributor holds at most one pending header. It passes header N+1 to an engine only after that engine has reported frame N done. Only then does the engine rewrite its frame constants.
+- When header N+2 arrives, ``asc_meas_ready`` stays low until all four engines have finished frame N. The buffer half of frame N is then released and its present bits cleared.
+- A header that arrives while the previous frame has had no trailer closes that frame as if its trailer had come, and ``ERR_COUNT.trailer`` counts it.
+- A second measurement for one track in one frame is dropped and ``ERR_COUNT.duplicate`` counts it. The first one stands.
+- A measurement or trailer that arrives with no open frame is dropped and ``ERR_COUNT.format`` counts it.
+- While ``CTRL.hold`` is set, a header is accepted into the pending slot but passed to no engine. ``STATUS.idle`` is high when no engine has a frame in progress and no header is pending or held.
+
+APB and test ports
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``apb_paddr[11:0]``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pwdata[31:0]``
+     - in
+     - APB request, on ``pclk``
+   * - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - APB response, from flops on ``pclk``
+   * - ``apb_irq``
+     - out
+     - interrupt, from a flop on ``pclk``
+   * - ``scan_en``, ``test_mode``
+     - in
+     - scan shift enable and test mode, both low in functional mode
+   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - in, out
+     - chains 0 to 15 pass through the engines (engine n has chains 4n to 4n+3), chains 16 to 18 are the top's ``clk`` chains and chain 19 its ``pclk`` chain
+
+In test mode the reset synchronizers and clock gates are bypassed so that scan controls every flop.
+``scan_out`` is tied low until the chains are stitched.
+
+Engine ports (``ktp_engine``)
+-----------------------------
+
+Every input of the engine goes into a flop, and every output leaves one.
+The channels across the engine boundary use registered valid and ready, both ends in flops, with this rule: the sender may drive valid high in a cycle only if its own registered copy of the receiver's ready was high at the edge that started that cycle, and every cycle with valid high is one beat.
+The receiver takes each beat into an input flop and then into a buffer of four entries. Its ready flop is high only while the buffer and the input flop together hold at most one beat, which leaves room for the three beats that can be in flight in the registered loop.
+The sender-side and receiver-side logic are ``ktp_chan_send`` and ``ktp_chan_recv``, used on both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+     - direction
+     - description
+   * - clock, reset
+     - ``clk``, ``rst_n``
+     - in
+     - ``rst_n`` comes from the top's reset sequence and is synchronized again inside the engine
+   * - test
+     - ``scan_en``, ``test_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - four chains, ``scan_out`` tied low until stitched
+   * - frame
+     - ``frm_valid``, ``frm_ready``, ``frm_tag[15:0]``, ``frm_dt[31:0]``
+     - in, out, in, in
+     - frame header
+   * - measurement fetch
+     - ``mreq_valid``, ``mreq_ready``, ``mreq_thread[3:0]``, ``mreq_track[4:0]``
+     - out, in, out, out
+     - fetch of the local track's measurement for the current frame
+   * - measurement response
+     - ``mrsp_valid``, ``mrsp_ready``, ``mrsp_thread[3:0]``, ``mrsp_data[71:0]``
+     - in, out, in, in
+     - status [71:70] (0 not yet, 1 none, 2 present), drop [69], init [68], class [67:64], y [63:32], x [31:0]
+   * - parameter read
+     - ``preq_valid``, ``preq_ready``, ``preq_thread[3:0]``, ``preq_addr[7:0]``
+     - out, in, out, out
+     - noise-table word {class, word}
+   * - parameter response
+     - ``prsp_valid``, ``prsp_ready``, ``prsp_thread[3:0]``, ``prsp_data[31:0]``
+     - in, out, in, in
+     - table word
+   * - divider request
+     - ``dreq_valid``, ``dreq_ready``, ``dreq_thread[3:0]``, ``dreq_data[64:0]``
+     - out, in, out, out
+     - op [64] (0 divide a/b, 1 square root of a), b [63:32], a [31:0]
+   * - divider response
+     - ``drsp_valid``, ``drsp_ready``, ``drsp_thread[3:0]``, ``drsp_data[31:0]``
+     - in, out, in, in
+     - result
+   * - innovation
+     - ``inov_valid``, ``inov_ready``, ``inov_data[45:0]``
+     - out, in, out
+     - frame tag [45:38], update taken [37], local track [36:32], d [31:0]
+   * - report
+     - ``rpt_valid``, ``rpt_ready``, ``rpt_data[63:0]``, ``rpt_last``
+     - out, in, out, out
+     - four beats per report, beat k carries report bits [64k+63:64k], ``rpt_last`` on beat 3
+   * - status
+     - ``sts_busy``, ``sts_done``
+     - out
+     - busy from frame acceptance until the frame's last report beat has been sent, done for one cycle at that point
+
+The engine of ``id[6:5]`` = n is ``u_engineN``, and the top adds the engine number to the local track of ``inov_data`` and of the report.
+A thread has at most one request outstanding on each channel, and the top answers every request, so a response always finds room.
+
+Divider
+-------
+
+``ktp_divsqrt`` takes one request at a time from a round-robin arbiter over the four engines' request buffers.
+It returns a/b or sqrt(a), rounded to nearest even, with these special results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - operands
+     - result
+   * - any NaN operand
+     - ``0x7FC00000``
+   * - 0/0, Inf/Inf
+     - ``0x7FC00000``
+   * - x/0, x finite and not zero
+     - infinity, sign of a XOR sign of b
+   * - x/Inf, x finite
+     - zero, sign of a XOR sign of b
+   * - Inf/x, x finite
+     - infinity, sign of a XOR sign of b
+   * - sqrt of +0 or -0
+     - the same zero
+   * - sqrt of a negative number other than -0, including -Inf
+     - ``0x7FC00000``
+   * - sqrt(+Inf)
+     - +Inf
+
+Subnormal operands count as zeros here too.
+Without contention, a request goes from the engine's request register to the result in the thread's working register in at most 20 ``clk`` cycles.
+When several engines request in one cycle, the arbiter serves them in round-robin order starting after the engine served last, and each waits for the ones ahead of it.
+``DIV_TRIP`` records the longest round trip, counted at the divider from the request entering its buffer to the response leaving, plus the fixed crossing cycles, of any request that found the unit idle and no other request pending.
+
+APB registers
+-------------
+
+The APB slave follows AMBA APB3 with ``apb_pready`` and ``apb_pslverr``.
+Addresses are byte addresses and every register is one 32-bit word. ``apb_paddr[1:0]`` is ignored.
+An address not listed completes with ``apb_pslverr`` high and no effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO, APB side
+     - 0x4B545001
+     - fixed identification word
+   * - 0x004
+     - ``CORE_STATUS``
+     - RO, APB side
+     - 0x00000001 while the core is in reset
+     - [0] core in reset
+   * - 0x008
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] hold: keep the next header out of the engines, [1] interrupt enable
+   * - 0x00C
+     - ``STATUS``
+     - RO
+     - 0x00000001
+     - [0] idle, [1] header held, [7:4] engine busy (one bit per engine)
+   * - 0x010
+     - ``IRQ``
+     - RW1C
+     - 0
+     - [0] frame done, set when the last engine finishes a frame
+   * - 0x014
+     - ``FRAME_COUNT``
+     - RO
+     - 0
+     - [31:0] frames finished by all four engines
+   * - 0x018
+     - ``FRAME_CYCLES``
+     - RO
+     - 0
+     - [15:0] cycles of the last finished frame, [31:16] worst since reset, counted from the header's first hand-over to an engine to that frame's last report on ``obj_*``
+   * - 0x01C
+     - ``DIV_TRIP``
+     - RO
+     - 0
+     - [7:0] longest uncontended divider round trip in cycles
+   * - 0x020
+     - ``ERR_COUNT``
+     - RW1C per byte (a written byte of all ones clears that counter)
+     - 0
+     - [7:0] trailer (frames closed by a header), [15:8] duplicate, [23:16] format, each saturating at 255
+   * - 0x400 to 0x7FC
+     - ``NOISE[256]``
+     - RW
+     - SRAM, undefined after power-up
+     - noise-table word class * 16 + word at 0x400 + 4 * (class * 16 + word)
+
+``apb_irq`` is ``IRQ[0]`` and ``CTRL[1]``, from a flop in the ``pclk`` domain.
+
+Noise table, per class (words 7 to 15 are stored and read back but not used by the engines):
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - content
+   * - 0
+     - q, acceleration noise density for both axes
+   * - 1
+     - r_x, measurement variance of x
+   * - 2
+     - r_y, measurement variance of y
+   * - 3
+     - gate, the largest d for which the update is taken
+   * - 4
+     - initial velocity variance
+   * - 5
+     - initial acceleration variance
+   * - 6
+     - reserved, zero
+
+The engines read the table word by word while they run, so software should change it only between frames: set ``CTRL.hold``, wait for ``STATUS.idle``, write, and clear ``CTRL.hold``.
+A word written during a frame is seen by every read that reaches the table after the write, and a track that read the old value earlier in the same frame keeps it for that frame. Tracks of one frame can therefore see a mixture of old and new words.
+An APB access to the table waits for the engines' reads through the same arbiter, and the arbiter alternates between the APB side and the engines, so neither can hold the other off for more than one read.

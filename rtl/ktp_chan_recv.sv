@@ -1,0 +1,95 @@
+// Receiving end of a registered valid/ready channel, with an input flop and a four-entry buffer.
+module ktp_chan_recv #(
+  parameter int WIDTH = 32
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // port side
+  input  logic             in_valid,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             in_ready,
+
+  // internal side
+  output logic             recv_valid,
+  output logic [WIDTH-1:0] recv_data,
+  input  logic             recv_ready
+);
+
+  localparam int DEPTH = 4;
+
+  logic             capture_valid;
+  logic [WIDTH-1:0] capture_data;
+  logic [WIDTH-1:0] entry [DEPTH];
+  logic [1:0]       write_pointer;
+  logic [1:0]       read_pointer;
+  logic [2:0]       count;
+  logic             push;
+  logic             pop;
+  logic [2:0]       count_next;
+
+  // INPUT FLOP
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_valid <= 1'b0;
+    end else begin
+      capture_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      capture_data <= in_data;
+    end
+  end
+
+  // BUFFER
+  assign push = capture_valid;
+  assign pop = recv_valid && recv_ready;
+  assign count_next = count + {2'b00, push} - {2'b00, pop};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+      count <= count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry[write_pointer] <= capture_data;
+    end
+  end
+
+  assign recv_valid = (count != 3'd0);
+  assign recv_data = entry[read_pointer];
+
+  // READY FLAG
+  // Ready means room for three more beats: one launched already, one on the way
+  // through the sender's copy of ready, and one more in the cycle after that.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_ready <= 1'b0;
+    end else begin
+      in_ready <= (count_next + {2'b00, in_valid}) <= 3'd1;
+    end
+  end
+
+  // OVERFLOW CHECK
+  always_ff @(posedge clk) begin
+    if (rst_n && push && !pop) begin
+      assert (count != 3'd4)
+        else $error("ktp_chan_recv: beat arrived at a full buffer");
+    end
+  end
+
+endmodule
