@@ -209,6 +209,41 @@ Frame rules
 - A measurement or trailer that arrives with no open frame is dropped and ``ERR_COUNT.format`` counts it.
 - While ``CTRL.hold`` is set, a header is accepted into the pending slot but passed to no engine. ``STATUS.idle`` is high when no engine has a frame in progress and no header is pending or held.
 
+Measurement flags
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - track before the frame
+     - measurement
+     - result
+     - report outcome
+   * - active
+     - none by the trailer
+     - predicted state kept
+     - 0 coasted
+   * - active
+     - plain
+     - update, taken only if det(S) > 0 and d <= gate (both false for NaN)
+     - 1 updated or 2 rejected
+   * - active or inactive
+     - init set, drop clear
+     - state and covariance written from the measurement and the class's noise words, class stored, track active
+     - 3 initialized
+   * - active
+     - drop set (init ignored)
+     - predicted state reported, track inactive afterwards
+     - 4 dropped
+   * - inactive
+     - none, plain, or drop
+     - ignored
+     - no report
+
+The class field of a measurement is used only by an init. Every later noise-table read of the track uses the class stored then.
+An initialized track has px = x, py = y, all other states zero, and P = diag(r_x, initial velocity variance, initial acceleration variance, r_y, initial velocity variance, initial acceleration variance).
+When det(S) <= 0 or either test meets a NaN, d is sent as the arithmetic gives it (0x7FC00000 for det(S) = 0), with the update-taken bit clear.
+
 APB and test ports
 ------------------
 
