@@ -55,7 +55,7 @@ Minimum reset lengths:
 A reset of ``rst_n`` alone:
 
 - clears every engine, the divider, the distributor with its present bits, the collector and the core-side registers. The measurement buffer and noise-table contents are kept, but every track becomes inactive, so stored measurements are never used again.
-- ``asc_meas_ready`` is low and ``asc_innov_valid`` and ``obj_valid`` are low from the second ``clk`` edge after ``rst_n`` falls until the first ``clk`` edge after the release has passed the synchronizer. A beat in flight on ``obj_*`` or ``asc_innov_*`` is lost.
+- the ports keep working until the fourth ``clk`` edge after ``rst_n`` falls, when the logic reset takes effect. From then until the second ``clk`` edge after the release has passed the synchronizer, ``asc_meas_ready``, ``asc_innov_valid`` and ``obj_valid`` are low. Every measurement accepted before the logic reset is discarded with the present bits, and a beat in flight on ``obj_*`` or ``asc_innov_*`` is lost.
 - an APB access to a core-side register or to the noise table that starts while the core is in reset, or is waiting for the core when the reset comes, completes within 4 ``pclk`` cycles with ``apb_pslverr`` high, and a write has no effect. APB-side registers (``CORE_STATUS`` and ``ID``) answer normally.
 
 A reset of ``presetn`` alone:

@@ -1,0 +1,166 @@
+Hefeia-KTP design review
+========================
+
+The plan was reviewed against the requirements before design work started.
+Each finding was shown with a concrete case worked through the plan, or with a budget recomputed from the kit's macro and cell views.
+The table keeps the failing case, its severity, the fix that the specification now carries, and the bench run or layout run that covers it.
+Bench runs are those of the verification plan, and layout runs are the named checks of the first full layout pass.
+
+First reading
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - The multiply-add could not read its addend from a bank. The position predict p + dt v + dt^2/2 a alone needs five stored words through two ports, and 75 of a track's 156 multiply-adds start from a stored addend. With the extra moves a track took 230 to 250 slots, and a frame 8,300 to 8,900 cycles at ``THREADS`` = 8.
+     - Each of a, b and c selects bank 0 port A, bank 1 port A, a working register, a frame constant, 0 or 1. The two stored operands of an operation lie in different banks. A track is budgeted at most 190 slots.
+     - workload (``frame_cycles``), bank-wrapper assertions in every run
+   * - R2
+     - medium
+     - Frame constants kept in one bank broke the bank split. 20 of a track's 27 words are multiplied by dt or dt^2/2, so 640 words would have had to sit in the other bank of 512.
+     - Each engine holds its frame constants in flops.
+     - workload, reports compared bit for bit with the model
+   * - R3
+     - high
+     - Frames overlapped. Header N+1 arrives about 265 cycles into frame N, before tracks 8 to 31 have started, and a broadcast dt would have changed under them. Header N+2, about 530 cycles in, overwrote frame N's buffer half. A lost trailer hung the chip, and two measurements of one track gave x from one and y from the other.
+     - Frame handshake per engine with one pending header. At header N+2 ``asc_meas_ready`` stays low until frame N is done, and the released half's present bits are cleared. A header closes an open frame and is counted, a duplicate is dropped and counted, and a fetch reads its two words in consecutive cycles.
+     - workload (back-to-back frames), lost_trailer_duplicate
+   * - R4
+     - high
+     - The gate was tested after the track had been overwritten, so clutter at d = 6 against a gate of 4 was absorbed. A class with R = 0 and q = 0 gives det(S) = 0, 1/det(S) = Inf and NaN in x and P for good, and "reject if d > gate" is false for a NaN.
+     - The update order puts det(S), 1/det(S), d and the gate test before any write. The update is taken only if det(S) > 0 and d is within the gate.
+     - gate_zero_class, divider_single (special operands)
+   * - R5
+     - high
+     - Port B had two writers. A measurement response writing port B met another thread's multiply-add result on the same bank, in 150 of 763 load writes of a frame in a cycle model of the plan's figures.
+     - Loads write working registers only, and multiply-add results are port B's only writer. The wrapper asserts at most one write per port per cycle.
+     - workload with the wrapper assertions
+   * - R6
+     - high
+     - 6 or 7 threads cannot keep the multiply-add busy with an 8-cycle turn. Recounted, 6 threads need 8,750 cycles and 7 threads 9,100. An even split was claimed for any count, yet 10 threads leave a last round of 2 tracks.
+     - ``THREADS`` is 8 to 12. An engine above its planned size at 8 threads corrects the plan and keeps 8. The specification derives frame cycles for each count.
+     - workload (``frame_cycles`` at the built count)
+   * - R7
+     - high
+     - Report beats of different threads interleaved. In a frame where every track coasts, 123 of 128 assembled reports mixed two tracks.
+     - A thread holds the report channel from its first beat to its last, and the collector grants one engine a whole report.
+     - coasting, one_engine
+   * - R8
+     - medium
+     - A registered ready at the engine edge dropped or repeated beats. With only engine 0 active, a parameter read was granted in cycles g and g+1, and a second thread took the extra response as its own.
+     - Receive buffers with a registered ready. The two-entry form of the plan was replaced after R20.
+     - random_ready, one_engine
+   * - R9
+     - medium
+     - Measured in traffic, the divider round trip includes queueing. The engines reach 1/det(S) together, and the same cycle model gave trips of 13, 21, 21, 29 and up to 48 cycles (mean 35.7), although the 20-cycle limit is for no contention.
+     - ``DIV_TRIP`` records only requests that found the divider idle with nothing pending. The figure comes from a run with single requests, and the frame derivation counts the queue.
+     - divider_single, apb (``DIV_TRIP`` read)
+   * - R10
+     - low
+     - The 8-cycle turn had no slack and was stated from issue to write-back. One more register gives a 9-cycle turn and 7,200 to 7,600 cycles at 8 threads.
+     - The rule is stated edge by edge, at most 7 cycles from the edge that samples the read address to the edge that writes the result.
+     - wrapper assertions, workload
+   * - R11
+     - high
+     - The skew limit was spent before any balancing. SRAM clocks 0.25 ns early and 0.30 ns of spread in a gated engine tree use 0.55 of the 0.6 ns, with the top's leaf trees, engine pin balance, model error and corner scaling still to come.
+     - Split at each corner into engine spread 0.25 ns, top spread 0.15 ns, engine-to-top offset 0.1 ns and SRAM clock pins at most 0.1 ns early.
+     - flat timing script, skew at slow and fast
+   * - R12
+     - medium
+     - SRAM hold was budgeted at the fast corner only. At the slow corner write-data hold is 0.91 to 1.02 ns and address hold 0.70 to 0.89 ns, while the early clock and one buffer gave about 0.65 ns.
+     - One ``sg13g2_dlygate4sd3_1`` on each timed macro input, placed by the flow, about 0.5% of the engine's cell area. Write data needs more, see R22.
+     - sign-off hold slack at slow and fast, hold-buffer area script
+   * - R13
+     - medium
+     - The 512x64 buffer is 784 um wide and did not fit under the 760 um west half of ``u_engine0``. It covered the engine clock pin at mid-edge, which the strip then could not reach.
+     - Engine pins lie within 620 um of the inner end of the south edge, with the clock pin at about x = 1,140 um. Top macros keep 20 um from engine edges.
+     - floorplan check in CI (keep-outs, pin sides), top placement
+   * - R14
+     - low
+     - 86 nets and the clock trunk ran through the 40 um north channel mouth, about 53% of the vertical tracks over 830 um and about 87% after the usual global-route adjustment.
+     - Clock trunks on TopMetal1, APB and reset nets on Metal2 and Metal4 by a pin and track plan.
+     - top global-route overflow
+   * - R15
+     - medium
+     - A core reset falling 0.4 ns before the clock edge of an APB table write moves the write enable and address inside their setup window, and a corrupted word survives the reset. ``apb_pready`` stayed low for the whole reset. A variance written in three transfers during a frame could reach a track half old and half new.
+     - SRAM controls follow a reset sampled on the clock (now ``ktp_reset_seq``, see R19). While the core is in reset, core-side APB accesses end at once with ``apb_pslverr``. ``CTRL.hold`` keeps the next header out during table updates, and the interface specification states what a write during a frame gives.
+     - reset_core (during a table write), apb (access during core reset)
+   * - R16
+     - low
+     - The header carries dt only, and nothing produced dt^2/2 or the Q polynomials. The track class and active flag had no place, since 1,016 of 1,024 bank words were used at ``THREADS`` = 12.
+     - An engine start-up program computes the frame constants, and the model follows the same sequence. Class and active flag are held in flops.
+     - workload, reports compared bit for bit with the model
+   * - R17
+     - low
+     - ``frame_cycles`` had no defined start or end. A fetch for a measurement that had not arrived could hold the engine's only fetch channel.
+     - The figure was defined (and later changed, see R21). The distributor answers "not yet" and the thread asks again.
+     - workload, one_engine with late measurements
+
+Second reading
+--------------
+
+A second reading of the plan worked four more cases through it against the interface specification, and the SRAM hold budget was recomputed from Liberty.
+Every case held for the plan, so each is a fault of the plan that the specification now fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 31 28 8 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - held for the plan
+     - covered by
+   * - R18
+     - high
+     - Port budgets ignored clock insertion. An associator output must leave by 8.695 - 5.6 - 0.25 = 2.845 ns after the port's clock edge, while insertion can reach 3.5 ns at the slow corner. The output flop then launches about 3.85 ns after the edge, 1.0 ns late wherever it is placed. The plan's "about 2.8 ns inside the block" counted from the port.
+     - Port delays count from the mean clock arrival at the registers (``at_mean_arrival``). The integration notes require the neighbours' flops to be clocked at that same arrival at both corners, checked with the hand-off timing models. Scan ports are timed from the tester's edge.
+     - yes
+     - sign-off port budgets and port-register skew, flat timing script
+   * - R19
+     - medium
+     - A core reset falling just before an SRAM write edge. With ``rst_n`` asserted asynchronously, the flops that feed a macro's address and write data are cleared at once, while the macro's clocked control flops still present the write at the coming edge. Address and data then change inside the macro's setup window, and a wrong word is written at an unknown address and survives the reset.
+     - ``ktp_reset_seq`` samples ``rst_n`` on the clock for assertion too, turns every SRAM enable off one cycle before the logic is reset, and releases in the opposite order. The minimum reset length covers the sequence, as the interface specification gives in section Clocks and resets.
+     - yes
+     - reset_core (reset in each cycle of a write), reset_both
+   * - R20
+     - medium
+     - Two-entry receive buffers overflowed. The divider is busy with another engine and three threads of one engine issue divides in consecutive cycles. The receiver's ready flop, the sender's copy of it and the sender's beat register each add a cycle, so three beats are in flight when ready falls. With ready meaning room for two, the third beat meets a full buffer and is lost, its thread waits for ever and the frame never ends.
+     - Each receiver has an input flop and a four-entry buffer, and its ready is high only while the two hold at most one beat, which leaves room for the three beats in flight (interface specification, section Engine ports). ``ktp_chan_recv`` asserts on a beat into a full buffer.
+     - yes
+     - random_ready, one_engine, workload with the overflow assertion
+   * - R21
+     - low
+     - ``frame_cycles`` counted from the header's acceptance. With frames back to back, header N+1 is accepted into the pending slot about 265 cycles into frame N and waits there until frame N ends, so the figure spans the rest of frame N and all of frame N+1 and reads about 14,000 against 8,000 while the engines keep their rate.
+     - The count starts at the header's first hand-over to an engine, as ``FRAME_CYCLES`` does. The workload also checks the steady interval between the last reports of successive frames.
+     - yes
+     - workload, apb (``FRAME_CYCLES`` read)
+   * - R22
+     - low
+     - One delay cell does not hold SRAM write data at the slow corner. A scan flop (0.34 ns) and ``sg13g2_dlygate4sd3_1`` (0.61 ns) give 0.90 ns after the 5% early derate, against a bank write-data hold of 1.01 ns and 0.05 ns of uncertainty, 0.16 ns short. The measurement buffer is 0.17 ns short, and 0.01 ns at the fast corner.
+     - Each timed write-data pin gets a second delay cell (``sg13g2_dlygate4sd1_1``), which leaves +0.06 ns at the slow corner. The SRAM delay cells take 0.8% of the engine's cell area and 1.6% of the top's.
+     - yes
+     - sign-off hold slack at slow and fast, hold-buffer area script
+
+Checked and sound
+-----------------
+
+These parts of the plan were recomputed and found to hold:
+
+- the measurement buffer's size, two frames of 128 tracks at two words each,
+- the bank capacity, with the engine description's map using 984 of 1,024 words at ``THREADS`` = 12,
+- the uncontended divider round trip, recounted with the channel modules at 13 cycles against 20,
+- the divider load, 256 operations a frame,
+- the SRAM read paths, with 1.17 ns left on the banks,
+- the port widths, the die and engine outline arithmetic, and the associator, object-list and APB budgets once counted from the mean clock arrival,
+- the insertion budget, 3.5 ns against 5.1 ns at the slow corner,
+- the equal split of the IR-drop limit between the levels.

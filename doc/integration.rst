@@ -1,0 +1,221 @@
+Hefeia-KTP integration notes
+============================
+
+Hefeia-KTP is delivered as one hard block, ``ktp_top``, that contains four placed copies of the hardened track engine ``ktp_engine``.
+The block is about 3,080 x 2,060 um (an estimate until the engines are measured), with the associator on its west edge, the object-list buffer on its east edge, the APB and clocks at the middle of its north edge, and the test ports at the middle of its south edge.
+What the block does at its ports is in the interface specification, and its floorplan and clock plan are in the design specification.
+
+Ports and budgets
+-----------------
+
+Every input of the associator and object-list interfaces goes straight into a flop, and every output leaves a flop.
+Budgets are the time the outside may take, in each direction, out of the clock period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 14 14 26
+
+   * - interface
+     - edge
+     - clock
+     - input delay
+     - output delay
+     - counted from
+   * - ``asc_*``
+     - west
+     - ``clk``
+     - 5.6 ns
+     - 5.6 ns
+     - mean ``clk`` arrival
+   * - ``obj_*``
+     - east
+     - ``clk``
+     - 3.3 ns
+     - 3.3 ns
+     - mean ``clk`` arrival
+   * - ``apb_*``
+     - north
+     - ``pclk``
+     - 9.0 ns
+     - 9.0 ns
+     - mean ``pclk`` arrival
+   * - ``scan_in``, ``scan_out``
+     - south
+     - both, shift
+     - 10.0 ns
+     - 10.0 ns
+     - tester's edge
+   * - ``rst_n``, ``presetn``
+     - north
+     - none
+     - asynchronous
+     -
+     - synchronized inside
+   * - ``scan_en``, ``test_mode``
+     - south
+     - none
+     - static in each mode
+     -
+     - held low in functional mode
+
+The minimum input and output delay of every functional port is 0 ns.
+The design assumes a driver of ``sg13g2_buf_4`` strength and 10 fF of load on each port.
+
+The engine is handed over with its own budgets, which the top's strip wiring must meet.
+Every channel port of ``ktp_engine`` has an input and output delay of 5.217 ns (60% of the period) and a minimum of 0 ns, counted from the mean ``clk`` arrival at the engine's registers, which leaves the engine 3.478 ns.
+Its ``rst_n`` is bounded to one period as an asynchronous input, because the engine synchronizes it again.
+The derivation is in the design specification, section Engine ports.
+
+Clock arrival at the neighbours
+-------------------------------
+
+The port budgets count from the mean arrival of the clock at the block's own port registers, not from the clock port.
+At the slow corner that arrival is about 3.5 ns after the edge at ``clk``, which is more than the 2.845 ns that the associator budget leaves inside the block.
+The associator's and the object-list buffer's flops that meet these ports must therefore be clocked at the same arrival as the block's port registers, at both the slow and the fast corner, and the APB master's flops at the mean ``pclk`` arrival.
+
+The hand-off Liberty views time each port from the clock port with the block's insertion included, so chip-level timing with these views shows whether the neighbours' clocks meet this requirement.
+The arrivals themselves are listed in the insertion-delay table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - arrival at the port registers
+     - slow
+     - fast
+     - status
+   * - ``clk``, mean
+     - 3.5 ns
+     - 1.9 ns
+     - budget and estimate, not measured
+   * - ``pclk``, mean
+     - no budget
+     - no budget
+     - not measured
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - port
+     - functional mode
+     - scan shift
+   * - ``clk``
+     - 115 MHz (8.695 ns)
+     - 20 MHz (50 ns)
+   * - ``pclk``
+     - 50 MHz (20.0 ns), asynchronous to ``clk``
+     - 20 MHz (50 ns)
+
+The block's insertion delay from ``clk`` must stay within the specification's 5.1 ns.
+The clock enters on TopMetal1 at the north channel mouth and must be driven from there.
+
+Resets
+------
+
+``rst_n`` resets the core and ``presetn`` the APB slave.
+Both are active low and may be driven asynchronously, because ``rst_n`` is sampled on ``clk`` for both edges and ``presetn`` is released through a synchronizer on ``pclk``.
+Either reset can be applied alone, and what each does alone is given in the interface specification, section Clocks and resets.
+
+The minimum lengths are those of that section: ``rst_n`` for 16 ``clk`` cycles with ``clk`` running and 4 ``pclk`` cycles, and ``presetn`` for 4 ``pclk`` cycles and 8 ``clk`` cycles.
+A shorter reset is not guaranteed to clear the synchronizers, pipelines and handshakes listed there.
+In test mode both resets come straight from their ports.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 36 38
+
+   * - view
+     - levels
+     - corners and modes
+   * - GDS
+     - ``ktp_top`` merged with the engines and macros, and ``ktp_engine`` alone
+     -
+   * - LEF abstract
+     - ``ktp_top``, ``ktp_engine``
+     -
+   * - Liberty timing model
+     - ``ktp_top``, ``ktp_engine``
+     - slow (1.08 V, 125 C), typical (1.2 V, 25 C), fast (1.32 V, -40 C, with the SRAMs' view at -55 C)
+   * - gate-level netlist
+     - both, with scan
+     -
+   * - SPEF
+     - both
+     - slow with maximum RC, fast with minimum RC
+   * - SDC
+     - both
+     - functional and scan shift
+   * - insertion-delay table
+     - every engine clock port and every SRAM clock pin
+     - slow and fast
+
+Each Liberty view is written in a session with one corner, from constraints without the driving cells of the slow library.
+The engine's views carry its clock latency at ``clk``.
+None of these views has been built yet.
+
+Insertion-delay table
+~~~~~~~~~~~~~~~~~~~~~
+
+The table lists, for each corner, the arrival measured from the ``clk`` port of the top at each of these pins:
+
+- the clock port of ``u_engine0`` to ``u_engine3``, with the engine's own latency to its flops and the resulting mean flop arrival,
+- the clock pins of the eight bank macros (``A_CLK`` and ``B_CLK`` of two banks in each engine),
+- the clock pins of the measurement buffer and the noise table,
+- the mean arrival at the top's own flops.
+
+The budget is 1.5 ns from the ``clk`` port to each engine clock port and 2.0 ns inside each engine at the slow corner, so that every flop sees about 3.5 ns.
+SRAM clock pins arrive between 0.1 ns before the mean of their level and the mean itself.
+All four engines come from one layout, so their internal latencies are equal, and the table differs between them only in the top's part.
+The table has not been measured yet.
+
+Supply and IR drop
+------------------
+
+The block has one supply, ``VDD`` and ``VSS``, on TopMetal2 straps that run east to west over the whole die.
+They are fed from both their west and their east ends, and the chip grid must connect to both ends.
+The engines join their TopMetal1 supply pins to these straps, and the SRAMs' ``VDDARRAY!`` is joined to ``VDD``.
+TopMetal2 is used for supply only, and chip-level signals must not cross the block.
+
+The specification's static IR-drop limit is 3% of the supply on each rail, measured from the block's supply pins.
+It is shared equally between the levels, 1.5% in the top's grid and 1.5% in each engine's.
+The drop outside the block is not part of this budget.
+The IR drop has not been analysed yet.
+
+Scan and test
+-------------
+
+The block has 20 scan chains, and no chain mixes clock domains or levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - chains
+     - clock
+     - flops
+   * - 0 to 15
+     - ``clk``
+     - engine n holds chains 4n to 4n+3
+   * - 16 to 18
+     - ``clk``
+     - the top's core-domain flops
+   * - 19
+     - ``pclk``
+     - the APB slave's flops
+
+Scan shift runs with ``scan_en`` and ``test_mode`` both high and both clocks at 20 MHz.
+In test mode the reset synchronizers and clock gates are bypassed so that scan controls every flop, and every SRAM enable is held off.
+The SRAMs' BIST ports are tied inactive, so the macros are not tested through them.
+``scan_out`` is tied low until the chains are stitched.
+
+The scan ports are timed from the tester's edge at the clock port, with 10 ns for the tester in each direction.
+Because the first flop of a chain is clocked about 1.9 ns after that edge at the fast corner (estimate), each ``scan_in`` carries about that much delay inside the block to keep hold.
+A tester that launches ``scan_in`` later in the cycle needs none of it.
+The chain lengths are not known until the chains are stitched.

@@ -1,0 +1,114 @@
+Hefeia-KTP verification plan
+============================
+
+Hefeia-KTP is verified at the top level against a bit-exact reference model, by a self-checking testbench written from the interface specification by an engineer other than the RTL's author.
+The engines are tested where they stand, inside ``ktp_top``, and every copy is exercised.
+Unit benches for the multiply-add, the divider, the distributor, the collector and the APB slave come first, and their notes are titled Unit tests.
+
+Reference model
+---------------
+
+The model computes every FP32 result with the number rules at the head of the interface specification: ``ktp_fp_fma`` as a fused multiply-add rounded once, ``ktp_fp_div`` and ``ktp_fp_sqrt`` correctly rounded, subnormals flushed to zero on input and output, and one quiet NaN.
+It interprets the same micro-program as the engines, from the header that the ROM generator writes together with the ROM, so it runs the same operations in the same order.
+For each case in ``tests/cases/`` it writes the expected reports and innovations, which the bench compares bit for bit.
+Only the order of innovations and reports between engines is free, as the interface specification allows, so the bench compares them per engine.
+
+The model and the vector generators are compiled with ``-O2 -ffp-contract=off``, because a contracted float expression changes the expected results.
+
+Bench runs
+----------
+
+The bench has twelve runs of under 40 s in total.
+It runs in the simulator and in Verilator, which sign-off uses.
+The bank wrapper's assertions (no read and write on one address in one cycle, at most one write per port per cycle) and the channel receivers' overflow assertion are on in every run, and any failed assertion fails the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - run
+     - what it checks
+   * - workload
+     - back-to-back full 128-track frames with the associator at full rate and ``obj_ready`` high, every report and innovation against the model, ``FIGURE frame_cycles``, the steady interval between frames, and the switching activity for power
+   * - divider_single
+     - frames with one updated track at a time, so every divide and square root finds the divider idle, and ``FIGURE div_round_trip_cycles`` from ``DIV_TRIP``
+   * - coasting
+     - a frame in which every track coasts, 128 whole reports with no beats of two tracks mixed
+   * - one_engine
+     - traffic for one engine only, with measurements that arrive after the fetch, so threads retry on "not yet" while the other engines stay idle
+   * - init_drop
+     - tracks initialized from their first measurement and dropped, and plain measurements for inactive tracks ignored
+   * - lost_trailer_duplicate
+     - a header closing a frame without a trailer, a second measurement for one track, words with no open frame, and the three error counters
+   * - gate_zero_class
+     - clutter beyond the gate, a class with zero noise (det(S) = 0), and a NaN measurement, each leaving the track as predicted with outcome 2
+   * - random_ready
+     - random ``obj_ready`` and ``asc_innov_ready``, with no report or innovation lost or repeated
+   * - apb
+     - every register's reset value and access, unmapped addresses, ``CTRL.hold`` and ``STATUS.idle``, noise-table writes between and during frames, ``FRAME_CYCLES``, ``DIV_TRIP``, the interrupt, and access during a core reset
+   * - reset_core
+     - ``rst_n`` alone at its minimum length in mid-traffic, in each cycle of an SRAM write and of a bridge transfer, with an access in the first cycle after it ends
+   * - reset_apb
+     - ``presetn`` alone at its minimum length in mid-traffic and in each cycle of a bridge transfer, with the core running on and an access in the first cycle after it ends
+   * - reset_both
+     - both resets together at their minimum lengths from a random start state, followed by a full frame
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - figure
+     - limit
+     - how it is taken
+   * - ``frame_cycles``
+     - 8,000
+     - workload, the worst ``FRAME_CYCLES`` value, counted from the header's first hand-over to an engine to that frame's last report on ``obj_*``
+   * - ``div_round_trip_cycles``
+     - 20
+     - divider_single, ``DIV_TRIP`` after the run
+
+The workload also measures, at the ports, the interval between the last reports of successive frames once the frames run back to back, and fails if it exceeds 8,000 cycles.
+The bench prints each figure as a line ``FIGURE name N``.
+
+Coverage and mutants
+--------------------
+
+CI runs sign-off's lock, design and bench groups on every landing.
+Mutants are run from the first landing whose testbench passes, and a surviving mutant leads to a better test.
+Coverage is judged from RTL freeze on.
+CI also runs the flow through global placement of ``ktp_engine``, proves the last netlist of that flow equal to the RTL, and runs the early sign-off check on every level.
+
+Own scripts
+-----------
+
+Sign-off does not measure everything that the specification sets, so short scripts of the project cover the rest.
+Each failing script stands in the pending list with its figure until it passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - script
+     - check
+   * - scan shift
+     - shifts a pattern through each of the 20 chains of the stitched netlist and compares it at ``scan_out`` after the chain's length
+   * - four-state reset
+     - a short four-state simulation of the netlist from unknown state, in which no control output (valid, ready, ``apb_pready``, ``apb_pslverr``, ``apb_irq``) is unknown after reset
+   * - flat timing
+     - both levels read flat with their parasitics at the slow and fast corners, for the 0.6 ns skew limit over every flop and SRAM clock pin, the 5.1 ns insertion limit, the engine-to-top offset, and setup and hold across the engine boundary
+   * - hold-buffer area
+     - the area of the cells that hold repair inserted, at most 8% of the standard-cell area at each level
+   * - floorplan check (CI)
+     - engine utilization of 52%, channel widths of at most 40 um, keep-outs, pin sides, macro orientation, scan chains and routing layers, on the placed design and the flow's settings
+   * - insertion-delay table
+     - the arrival at every engine clock port and SRAM clock pin at both corners, for the hand-off
+
+Not yet run
+-----------
+
+At the time of writing no bench run, layout run or own script has been run on the full design, and neither figure has been measured.
+The frame cycles in the design specification are a derivation from the plan's figures, and the insertion and hold-buffer figures are estimates.
+The unit benches exist, but their results are not recorded in this plan.
