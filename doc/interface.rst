@@ -370,7 +370,7 @@ It returns a/b or sqrt(a), rounded to nearest even, with these special results:
 Subnormal operands count as zeros here too.
 Without contention, a request goes from the engine's request register to the result in the thread's working register in at most 20 ``clk`` cycles.
 When several engines request in one cycle, the arbiter serves them in round-robin order starting after the engine served last, and each waits for the ones ahead of it.
-``DIV_TRIP`` records the longest round trip, counted at the divider from the request entering its buffer to the response leaving, plus the fixed crossing cycles, of any request that found the unit idle and no other request pending.
+``DIV_TRIP`` records the longest round trip of a request that found the unit idle: no operation running or waiting to send, all four request buffers empty, and no other engine's request entering in the same cycle. It is counted at the divider, from the edge at which the request enters its buffer to the edge at which the response register loads, plus 5 for the fixed crossing edges before and after (request register to buffer, response register to working register). It saturates at 255 and only ``rst_n`` clears it.
 
 APB registers
 -------------
