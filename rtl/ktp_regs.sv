@@ -1,0 +1,175 @@
+// Core-side registers: control, status, interrupt and the frame, divider and error counters.
+module ktp_regs (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // register access from the bridge
+  input  logic        register_write,
+  input  logic [3:0]  register_index,    // word address [5:2]
+  input  logic [31:0] register_write_data,
+  output logic [31:0] register_read_data,
+
+  // distributor and collector
+  input  logic        idle,
+  input  logic        header_held,
+  input  logic [3:0]  sts_busy,
+  input  logic [1:0]  frame_start,
+  input  logic [15:0] start_tag,
+  input  logic [1:0]  frame_finished,
+  input  logic [1:0]  frame_waiting,
+  input  logic        report_left,
+  input  logic [15:0] report_left_tag,
+  input  logic        error_trailer,
+  input  logic        error_duplicate,
+  input  logic        error_format,
+  input  logic [7:0]  trip_max,
+
+  output logic        hold,
+  output logic        irq_level          // IRQ[0] and CTRL[1], to the pclk domain
+);
+
+  localparam logic [3:0] INDEX_CTRL = 4'd2;
+  localparam logic [3:0] INDEX_STATUS = 4'd3;
+  localparam logic [3:0] INDEX_IRQ = 4'd4;
+  localparam logic [3:0] INDEX_FRAME_COUNT = 4'd5;
+  localparam logic [3:0] INDEX_FRAME_CYCLES = 4'd6;
+  localparam logic [3:0] INDEX_DIV_TRIP = 4'd7;
+  localparam logic [3:0] INDEX_ERR_COUNT = 4'd8;
+
+  logic        irq_enable;
+  logic        frame_done_flag;
+  logic [3:0]  busy_q;
+  logic [31:0] frame_count;
+  logic [15:0] cycles_last;
+  logic [15:0] cycles_worst;
+  logic [2:0][7:0] error_count;
+  logic [2:0]  error_event;
+
+  // CONTROL AND INTERRUPT
+  // A frame that finishes in the cycle of a clearing write keeps the flag set.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold <= 1'b0;
+      irq_enable <= 1'b0;
+      frame_done_flag <= 1'b0;
+      irq_level <= 1'b0;
+      busy_q <= '0;
+      frame_count <= '0;
+    end else begin
+      if (register_write && (register_index == INDEX_CTRL)) begin
+        hold <= register_write_data[0];
+        irq_enable <= register_write_data[1];
+      end
+      if (frame_finished != 2'b00) begin
+        frame_done_flag <= 1'b1;
+        frame_count <= frame_count + 32'd1;
+      end else if (register_write && (register_index == INDEX_IRQ) && register_write_data[0]) begin
+        frame_done_flag <= 1'b0;
+      end
+      irq_level <= frame_done_flag && irq_enable;
+      busy_q <= sts_busy;
+    end
+  end
+
+  // FRAME CYCLES
+  // One timer for each buffer half, since two frames can be in flight. A timer
+  // runs from the first hand-over until the frame is finished by every engine
+  // and none of its reports is left in the collector. Because an engine's done
+  // can come after its last report has left, the timer's value is kept at each
+  // report that carries the frame's tag, and that value is recorded.
+  logic [1:0]       timer_running;
+  logic [1:0]       timer_finished;
+  logic [1:0][15:0] timer;
+  logic [1:0][15:0] frame_tag;
+  logic [1:0]       report_seen;
+  logic [1:0][15:0] report_time;
+  logic [1:0]       timer_stop;
+  logic [1:0][15:0] frame_time;
+  logic [15:0]      stop_value;
+
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      timer_stop[half] = timer_running[half] && timer_finished[half] && !frame_waiting[half];
+      frame_time[half] = report_seen[half] ? report_time[half] : timer[half];
+    end
+  end
+
+  assign stop_value = timer_stop[0] ? frame_time[0] : frame_time[1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timer_running <= '0;
+      timer_finished <= '0;
+      timer <= '0;
+      frame_tag <= '0;
+      report_seen <= '0;
+      report_time <= '0;
+      cycles_last <= '0;
+      cycles_worst <= '0;
+    end else begin
+      for (int half = 0; half < 2; half++) begin
+        if (frame_start[half]) begin
+          timer_running[half] <= 1'b1;
+          timer_finished[half] <= 1'b0;
+          timer[half] <= 16'd1;
+          frame_tag[half] <= start_tag;
+          report_seen[half] <= 1'b0;
+        end else if (timer_stop[half]) begin
+          timer_running[half] <= 1'b0;
+          timer_finished[half] <= 1'b0;
+        end else if (timer_running[half]) begin
+          if (frame_finished[half]) begin
+            timer_finished[half] <= 1'b1;
+          end
+          if (timer[half] != 16'hFFFF) begin
+            timer[half] <= timer[half] + 16'd1;
+          end
+          if (report_left && (report_left_tag == frame_tag[half])) begin
+            report_seen[half] <= 1'b1;
+            report_time[half] <= timer[half];
+          end
+        end
+      end
+      if (timer_stop != 2'b00) begin
+        cycles_last <= stop_value;
+      end
+      if ((timer_stop != 2'b00) && (stop_value > cycles_worst)) begin
+        cycles_worst <= stop_value;
+      end
+    end
+  end
+
+  // ERROR COUNTERS
+  // A write of all ones to a byte clears that counter. An error in the same
+  // cycle is counted after the clear.
+  assign error_event = {error_format, error_duplicate, error_trailer};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_count <= '0;
+    end else begin
+      for (int counter = 0; counter < 3; counter++) begin
+        if (register_write && (register_index == INDEX_ERR_COUNT) && (register_write_data[8*counter +: 8] == 8'hFF)) begin
+          error_count[counter] <= {7'd0, error_event[counter]};
+        end else if (error_event[counter] && (error_count[counter] != 8'hFF)) begin
+          error_count[counter] <= error_count[counter] + 8'd1;
+        end
+      end
+    end
+  end
+
+  // READ MULTIPLEXER
+  always_comb begin
+    case (register_index)
+      INDEX_CTRL: register_read_data = {30'd0, irq_enable, hold};
+      INDEX_STATUS: register_read_data = {24'd0, busy_q, 2'd0, header_held, idle};
+      INDEX_IRQ: register_read_data = {31'd0, frame_done_flag};
+      INDEX_FRAME_COUNT: register_read_data = frame_count;
+      INDEX_FRAME_CYCLES: register_read_data = {cycles_worst, cycles_last};
+      INDEX_DIV_TRIP: register_read_data = {24'd0, trip_max};
+      INDEX_ERR_COUNT: register_read_data = {8'd0, error_count[2], error_count[1], error_count[0]};
+      default: register_read_data = 32'd0;
+    endcase
+  end
+
+endmodule
