@@ -56,7 +56,7 @@ A reset of ``rst_n`` alone:
 
 - clears every engine, the divider, the distributor with its present bits, the collector and the core-side registers. The measurement buffer and noise-table contents are kept, but every track becomes inactive, so stored measurements are never used again.
 - the ports keep working until the fourth ``clk`` edge after ``rst_n`` falls, when the logic reset takes effect. From then until the second ``clk`` edge after the release has passed the synchronizer, ``asc_meas_ready``, ``asc_innov_valid`` and ``obj_valid`` are low. Every measurement accepted before the logic reset is discarded with the present bits, and a beat in flight on ``obj_*`` or ``asc_innov_*`` is lost.
-- an APB access to a core-side register or to the noise table that starts while the core is in reset, or is waiting for the core when the reset comes, completes within 4 ``pclk`` cycles with ``apb_pslverr`` high, and a write has no effect. APB-side registers (``CORE_STATUS`` and ``ID``) answer normally.
+- an APB access to a core-side register or to the noise table that starts while the core is in reset, or is waiting for the core when the reset comes, completes within 4 ``pclk`` cycles with ``apb_pslverr`` high. A table write that had already reached the SRAM wrapper when the reset came may still take effect, but a word is never written in part, and any other write has no effect. APB-side registers (``CORE_STATUS`` and ``ID``) answer normally.
 
 A reset of ``presetn`` alone:
 
@@ -334,7 +334,7 @@ The sender-side and receiver-side logic are ``ktp_chan_send`` and ``ktp_chan_rec
    * - status
      - ``sts_busy``, ``sts_done``
      - out
-     - busy from frame acceptance until the frame's last report beat has been sent, done for one cycle at that point
+     - busy from frame acceptance until every track of the frame has ended and its last report beat has been sent, done for one cycle when busy falls
 
 The engine of ``id[6:5]`` = n is ``u_engineN``, and the top adds the engine number to the local track of ``inov_data`` and of the report.
 A thread has at most one request outstanding on each channel, and the top answers every request, so a response always finds room.
