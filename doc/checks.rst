@@ -1,0 +1,120 @@
+Project checks
+==============
+
+Sign-off judges the bench, timing, layout and the decks, but it does not shift the scan chains, look for unknown outputs after reset, time the two levels flat, or measure the hold buffers and the top outline against our own targets.
+We cover these with five checks, written as short scripts in ``scripts/xcheck/`` and one bench, ``tb/xcheck_tb.sv``.
+Each script ends with a line that starts with ``PASS`` or ``FAIL`` and exits non-zero on a failure.
+A missing input, an unreadable report, a crash or a simulation without a verdict is a failure.
+
+The make targets are defined in the make include of ``tools/`` and write everything under ``build/checks/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - reads
+     - limit
+   * - ``check-xprop``
+     - RTL, then the netlists of both levels
+     - no unknown control output after reset
+   * - ``check-scan``
+     - stitched netlists of both levels
+     - every chain shifts intact, in exactly its length
+   * - ``check-holdarea``
+     - DEF of each level after hold repair
+     - hold cells under 8% of the standard-cell area
+   * - ``check-floorplan-top``
+     - DEF of the top and of the engine, engine abstract
+     - outline near 3:2, engine footprints equal to the engine layout
+   * - ``check-insertion``
+     - routed netlists and parasitics of both levels, top constraints
+     - skew within 0.6 ns, insertion at most 5.1 ns, both corners
+
+``make checks`` runs all five.
+
+Unknown outputs after reset
+---------------------------
+
+The bench starts ``ktp_top`` with every register and memory word unknown, with both clocks running at their functional periods (``clk`` 8.695 ns, ``pclk`` 20 ns, out of phase).
+``rst_n`` and ``presetn`` are asserted from time zero for exactly the minimum lengths of the interface specification (section Clocks and resets), counted in edges of both clocks, and each is released on a falling edge of its own clock.
+After both have ended, the associator and object-list ports stay idle for 240 ``clk`` cycles while nine APB reads are made, among them ``ID``, ``CORE_STATUS``, ``STATUS``, ``ERR_COUNT``, an unmapped address and one noise-table word.
+
+The check fails if any of these outputs is unknown or floating in any sampled cycle:
+
+- ``asc_meas_ready``, ``asc_innov_valid``, ``obj_valid`` and every bit of ``scan_out``, sampled once per ``clk`` cycle
+- ``apb_pready``, ``apb_pslverr`` and ``apb_irq``, sampled once per ``pclk`` cycle
+
+Outputs are sampled on the falling edge so that cell models that switch in the same time step as the clock cannot race the sampling.
+A completed register read must also return known data. The noise-table word is excluded, because the SRAM contents are undefined after power-up.
+An assertion of the design that fires in the run fails the check as well.
+
+The RTL run uses the kit's models for the SRAM macros and the clock-gate cell.
+The netlist run reads the top and engine netlists named by ``XCHECK_NETLISTS`` (by default the stitched netlists after placement) with the kit's cell models, without timing.
+
+.. code-block:: sh
+
+   make check-xprop
+   make check-xprop-netlist XCHECK_NETLISTS="build/ktp_top/synth/ktp_top.v build/ktp_engine/synth/ktp_engine.v"
+
+Scan shift
+----------
+
+The script reads the stitched netlists of both levels and the cells' Liberty view, joins the engines into the top, and traces every chain backwards from ``scan_out[n]`` to ``scan_in[n]``.
+It passes through buffers, inverters and delay cells, counts each scan flop reached through its scan data pin, and notes whether the chain inverts.
+The chain lengths therefore come from the netlist. A chain that ends on a constant, reaches another port or a cell that is neither, loops, shares a flop with another chain, or mixes clocks fails the trace.
+The trace also reports how many of the scan flops are on a chain.
+
+The bench then sets ``test_mode`` and ``scan_en`` high with both resets inactive, runs both clocks at the shift period of 50 ns, and drives a different pseudo-random stream into every chain on its own clock.
+Each chain passes when the 96 bits after the chain has filled arrive at ``scan_out`` exactly as many shifts after they entered as the chain has flops, with none unknown.
+For a chain that fails, the bench reports after how many shifts the stream arrives, if at all.
+
+.. code-block:: sh
+
+   make check-scan
+
+Hold-buffer area
+----------------
+
+The specification limits hold buffers to 8% of the standard-cell area at each level.
+The script reads the components of each level's DEF and the LEF sizes.
+It counts as hold cells every instance that hold repair inserted (its names are ``hold`` followed by a number) and every delay cell (``sg13g2_dlygate*``), including those that the flow places on the SRAM inputs.
+The standard-cell area is that of every cell of LEF class ``CORE``, so fill, decap and antenna cells, SRAMs and hardened engines are left out of both sums.
+
+The stage is set by ``HOLDAREA_STAGE`` (by default ``route``). Both ``build/ktp_engine/STAGE.def`` and ``build/ktp_top/STAGE.def`` must exist.
+
+.. code-block:: sh
+
+   make check-holdarea HOLDAREA_STAGE=route
+
+Top outline
+-----------
+
+The CI floorplan check holds the placed design to the engine utilization, channel widths, engine orientations and corners, keep-outs and pin sides.
+This check covers the rest of the outline:
+
+- the die's aspect ratio. The specification asks for a rectangle near 3:2, and we take near as within 5% of 1.5 (1.425 to 1.575).
+- each engine footprint. The top places the engines from their abstract, while utilization is judged on the engine's own layout, so the abstract, the engine DEF's die and all four placed footprints must be the same rectangle, none turned by 90 degrees and none outside the die.
+
+.. code-block:: sh
+
+   make check-floorplan-top FLOORPLAN_STAGE=place
+
+Insertion delay and flat skew
+-----------------------------
+
+The specification limits the core clock skew to 0.6 ns across every flop and SRAM clock pin, measured flat, and the insertion delay to 5.1 ns from the block's clock port.
+The timing script links the routed top with the routed engine netlist in every engine instance, reads the top's parasitics and the engine's under each instance path, and applies the top's functional constraints with propagated clocks.
+It runs once for each corner, slow and fast, with only that corner loaded, because arrivals mix corners when both are.
+A clock net without parasitics fails the run, since its delay would read as zero.
+
+For every flop and SRAM clock pin on ``clk`` the script takes the late and early arrival of the rising edge, less the arrival at the ``clk`` port.
+The insertion delay is the latest late arrival. The skew is the spread of the late arrivals, and of the early arrivals, and the larger of the two is judged.
+Both include the 5% derate of the constraints.
+The engine clock port figure is the late arrival at the cells that the engine's ``clk`` port net reaches inside the engine, which after the tree is built is the root buffer of the engine's tree.
+
+The table lists each engine clock port and each of the 18 SRAM clock pins at both corners, and it is written to ``build/checks/insertion/insertion.rst``.
+The stage is set by ``INSERTION_STAGE`` (by default ``route``). The inputs are ``STAGE.v``, ``STAGE_slow.spef`` and ``STAGE_fast.spef`` of both levels.
+
+.. code-block:: sh
+
+   make check-insertion INSERTION_STAGE=route
