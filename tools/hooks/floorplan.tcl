@@ -1,0 +1,2 @@
+# The run ends on the grid's connectivity. Timing waits for placement.
+check_run power_grid
