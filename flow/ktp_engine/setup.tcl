@@ -1,0 +1,44 @@
+source [file dirname [info script]]/../common/procs.tcl
+
+# BLOCK
+set block_name ktp_engine
+set build build/ktp_engine
+set netlist $build/synth/ktp_engine.v
+set constraints constraints/ktp_engine_func.sdc
+set bank_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set macros [list $bank_master]
+
+# OUTLINE
+# The width is chosen so that four engines, the top's strip and the two channels
+# make a die of 3:2, and never drops below what both banks side by side and the pin
+# stretch need. The height follows from the cell area with scan flops at the target
+# utilization of standard cells and macros over the core.
+set min_die_width 1520.16
+set die_aspect 1.5
+set top_strip 461.0 ;# the top's strip as last placed
+set top_channel 39.84
+set core_margin_x 10.08
+set core_margin_y 11.34
+set target_utilization 0.52
+
+# ROUTING
+set signal_layers {Metal1 Metal5}
+set pin_layers {Metal2 Metal4}
+set supply_pin_layer TopMetal1
+
+# PINS
+# Every pin lies on the south edge within 620 um of the east end. The divider
+# channel takes the east end, nearest the die centre, and the clock sits 380 um
+# from it with the fetch and frame channels west of it.
+set pin_stretch 620.0
+set pin_edge_clearance 10.0
+set clock_pin_from_east 380.0
+set pins_east_of_clock {
+  dreq_* drsp_* preq_* prsp_* sts_* rpt_* inov_* scan_*
+}
+set pins_west_of_clock {
+  rst_n test_mode frm_* mreq_* mrsp_*
+}
+
+# SCAN
+set scan_chains {clk {0 1 2 3}}

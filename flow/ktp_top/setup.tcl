@@ -1,0 +1,59 @@
+source [file dirname [info script]]/../common/procs.tcl
+
+# BLOCK
+set block_name ktp_top
+set build build/ktp_top
+set netlist $build/synth/ktp_top.v
+set constraints constraints/ktp_top_func.sdc
+set buffer_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set table_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set macros [list $buffer_master $table_master]
+
+# HARDENED ENGINE
+set engine_master ktp_engine
+set engine_views build/ktp_engine/views
+set engine_lefs [list $engine_views/ktp_engine.lef]
+set engine_liberty [dict create slow $engine_views/ktp_engine_slow.lib fast $engine_views/ktp_engine_fast.lib]
+
+# OUTLINE
+# Four engines in the corners, a strip across the middle for the top's own logic,
+# and plain channels between the engines of each half. The engine outline is on the
+# row and site grid, and the strip is a whole number of rows, so the core is the die.
+set strip_height 390.0 ;# least height, grown to hold the cells
+set strip_utilization 0.60
+set channel_width 39.84
+set engine_keep_out 20.0
+
+# Each engine's pin group faces the die centre and its banks face the die edge.
+set engine_places {
+  u_engine0 north west N
+  u_engine1 north east FN
+  u_engine2 south west FS
+  u_engine3 south east S
+}
+set engine_pin_stretch 620.0
+
+# APB FOOT
+set apb_foot_instances {u_apb.* u_bridge.* u_apb_reset_sync.*}
+set apb_foot_width 300.0
+set apb_foot_height 120.0
+
+# ROUTING
+set signal_layers {Metal1 TopMetal1}
+set supply_layer TopMetal2
+
+# PINS
+# The associator enters on the west edge and the object list leaves on the east
+# edge, both inside the strip. APB, resets and clocks use the north channel mouth,
+# the test pins the south one. Clock trunks come down the channel on TopMetal1.
+set west_pins {asc_meas_valid asc_meas_ready asc_meas_data* asc_innov_valid asc_innov_ready asc_innov_data*}
+set east_pins {obj_valid obj_ready obj_data*}
+set north_pins {rst_n presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_prdata* apb_pready apb_pslverr apb_irq}
+set north_clocks {clk pclk}
+set south_pins {scan_en test_mode scan_in* scan_out*}
+set strip_pin_layers {Metal3 Metal5}
+set channel_pin_layers {Metal2 Metal4}
+set clock_pin_layer TopMetal1
+
+# SCAN
+set scan_chains {clk {16 17 18} pclk {19}}
