@@ -277,7 +277,7 @@ Engine ports (``ktp_engine``)
 
 Every input of the engine goes into a flop, and every output leaves one.
 The channels across the engine boundary use registered valid and ready, both ends in flops, with this rule: the sender may drive valid high in a cycle only if its own registered copy of the receiver's ready was high at the edge that started that cycle, and every cycle with valid high is one beat.
-The receiver takes each beat into an input flop and then into a buffer of four entries. Its ready flop is high only while the buffer and the input flop together hold at most one beat, which leaves room for the three beats that can be in flight in the registered loop.
+The receiver takes each beat into an input flop, which loads in every cycle, and then into a buffer of four entries. Its ready flop is computed from its own flops only, and is high only while the buffer is empty after that edge. This leaves room for the four beats that can still arrive after ready falls: the one in the input flop, the one on the wires, and two launched on the sender's delayed copy of ready.
 The sender-side and receiver-side logic are ``ktp_chan_send`` and ``ktp_chan_recv``, used on both levels.
 
 .. list-table::

@@ -38,9 +38,7 @@ module ktp_chan_recv #(
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      capture_data <= in_data;
-    end
+    capture_data <= in_data;
   end
 
   // BUFFER
@@ -74,13 +72,15 @@ module ktp_chan_recv #(
   assign recv_data = entry[read_pointer];
 
   // READY FLAG
-  // Ready means room for three more beats: one launched already, one on the way
-  // through the sender's copy of ready, and one more in the cycle after that.
+  // Ready is raised only on an empty buffer, because four beats can still come
+  // after it falls: one in the input flop, one on the wires, and two launched
+  // on the sender's delayed copy of ready. Taking it from flops alone keeps the
+  // valid port on a single flop input.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_ready <= 1'b0;
     end else begin
-      in_ready <= (count_next + {2'b00, in_valid}) <= 3'd1;
+      in_ready <= (count_next == 3'd0);
     end
   end
 
