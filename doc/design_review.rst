@@ -123,7 +123,7 @@ Every case held for the plan, so each is a fault of the plan that the specificat
    * - R18
      - high
      - Port budgets ignored clock insertion. An associator output must leave by 8.695 - 5.6 - 0.25 = 2.845 ns after the port's clock edge, while insertion can reach 3.5 ns at the slow corner. The output flop then launches about 3.85 ns after the edge, 1.0 ns late wherever it is placed. The plan's "about 2.8 ns inside the block" counted from the port.
-     - Port delays count from the mean clock arrival at the registers (``at_mean_arrival``). The integration notes require the neighbours' flops to be clocked at that same arrival at both corners, checked with the hand-off timing models. Scan ports are timed from the tester's edge.
+     - Port delays count from the mean clock arrival at the registers (``at_mean_arrival``). The integration notes require the neighbours' flops to be clocked at that same arrival at both corners, checked with the hand-off timing models. Scan ports in shift mode are timed the same way, with 10 ns each side of a 50 ns period.
      - yes
      - sign-off port budgets and port-register skew, flat timing script
    * - R19
@@ -135,7 +135,7 @@ Every case held for the plan, so each is a fault of the plan that the specificat
    * - R20
      - medium
      - Two-entry receive buffers overflowed. The divider is busy with another engine and three threads of one engine issue divides in consecutive cycles. The receiver's ready flop, the sender's copy of it and the sender's beat register each add a cycle, so three beats are in flight when ready falls. With ready meaning room for two, the third beat meets a full buffer and is lost, its thread waits for ever and the frame never ends.
-     - Each receiver has an input flop and a four-entry buffer, and its ready is high only while the two hold at most one beat, which leaves room for the three beats in flight (interface specification, section Engine ports). ``ktp_chan_recv`` asserts on a beat into a full buffer.
+     - Each receiver has an input flop and a four-entry buffer, and its ready, taken from its own flops, is high only while the buffer is empty, which leaves room for the four beats that can still arrive (interface specification, section Engine ports). ``ktp_chan_recv`` asserts on a beat into a full buffer.
      - yes
      - random_ready, one_engine, workload with the overflow assertion
    * - R21
