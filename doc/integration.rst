@@ -44,7 +44,7 @@ Budgets are the time the outside may take, in each direction, out of the clock p
      - both, shift
      - 10.0 ns
      - 10.0 ns
-     - tester's edge
+     - mean ``clk`` arrival
    * - ``rst_n``, ``presetn``
      - north
      - none
@@ -215,7 +215,6 @@ In test mode the reset synchronizers and clock gates are bypassed so that scan c
 The SRAMs' BIST ports are tied inactive, so the macros are not tested through them.
 ``scan_out`` is tied low until the chains are stitched.
 
-The scan ports are timed from the tester's edge at the clock port, with 10 ns for the tester in each direction.
-Because the first flop of a chain is clocked about 1.9 ns after that edge at the fast corner (estimate), each ``scan_in`` carries about that much delay inside the block to keep hold.
-A tester that launches ``scan_in`` later in the cycle needs none of it.
+The scan ports are timed like the functional ports, from the mean clock arrival at the chain's end flops, with 10 ns for the tester in each direction of the 50 ns shift period.
+The tester's own edge must therefore be aligned to that arrival, which the hand-off timing models give at each corner.
 The chain lengths are not known until the chains are stitched.

@@ -512,10 +512,10 @@ Top ports
    * - scan shift, both clocks
      - 10.0 ns
      - 39.75 ns
-     - from the tester's edge
+     - from the mean clock arrival
 
 The inside figure is the period less the outside budget and the 0.25 ns setup uncertainty.
-For the functional ports it counts from the mean clock arrival at the port registers, and for the scan ports from the tester's edge at the clock port, so the scan figure also covers the clock insertion.
+It counts from the mean clock arrival at the port registers, for the scan ports as for the functional ones.
 An associator output uses about 0.35 ns of clock-to-output and up to 0.3 ns of buffer and pin wire, so about 2.2 ns of the 2.845 ns stays unused.
 
 Divider round trip
