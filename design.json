@@ -61,11 +61,26 @@
   "bench": {
     "top": "ktp_tb",
     "files": [
-      "tb/ktp_tb.sv"
+      "tb/ktp_tb.sv",
+      "tb/ktp_tb_handshake.sv"
     ],
     "inc": [],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=divider_single",
+      "+test=coasting",
+      "+test=one_engine",
+      "+test=init_drop",
+      "+test=lost_trailer_duplicate",
+      "+test=gate_zero_class",
+      "+test=random_ready +case=workload +seed=1",
+      "+test=apb +case=workload",
+      "+test=reset_core +case=workload +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=reset_apb +case=workload +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_both +case=workload +verilator+rand+reset+2 +verilator+seed+7"
+    ],
+    "data": [
+      "tests/cases"
     ]
   },
   "spec": "doc/spec.rst",

@@ -49,12 +49,27 @@
       "rtl/ktp_regs.sv",
       "rtl/ktp_reset_sync.sv",
       "rtl/ktp_top.sv",
-      "tb/ktp_tb.sv"
+      "tb/ktp_tb.sv",
+      "tb/ktp_tb_handshake.sv"
     ],
     "inc": [],
     "instance": "dut.u_engine0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=divider_single",
+      "+test=coasting",
+      "+test=one_engine",
+      "+test=init_drop",
+      "+test=lost_trailer_duplicate",
+      "+test=gate_zero_class",
+      "+test=random_ready +case=workload +seed=1",
+      "+test=apb +case=workload",
+      "+test=reset_core +case=workload +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=reset_apb +case=workload +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_both +case=workload +verilator+rand+reset+2 +verilator+seed+7"
+    ],
+    "data": [
+      "tests/cases"
     ]
   },
   "spec": "doc/spec.rst",
