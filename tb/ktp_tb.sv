@@ -849,12 +849,15 @@ module ktp_tb;
   endtask
 
   // Both resets from time zero. The bench does not look at any core output
-  // before the logic reset has taken effect.
+  // before the logic reset has taken effect. The design's own assertions are
+  // held off for the same time, because from a random start they would judge
+  // pipeline state that the reset has not cleared yet.
   task automatic power_on_reset(input bit minimum);
     realtime core_length;
     realtime apb_length;
     core_length = minimum ? core_reset_length() : 2 * core_reset_length();
     apb_length = minimum ? apb_reset_length() : 2 * apb_reset_length();
+    $assertoff;
     rst_n = 1'b0;
     presetn = 1'b0;
     fork
@@ -862,6 +865,7 @@ module ktp_tb;
         @(posedge clk);
         @(negedge clk);
         #(core_length - clk_period_ns);
+        $asserton;
         rst_n = 1'b1;
       end
       begin
