@@ -203,7 +203,7 @@ Frame rules
 
 - A frame is a header, any number of measurements and a trailer.
 - The distributor holds at most one pending header. It passes header N+1 to an engine only after that engine has reported frame N done. Only then does the engine rewrite its frame constants.
-- When header N+2 arrives, ``asc_meas_ready`` stays low until all four engines have finished frame N. The buffer half of frame N is then released and its present bits cleared.
+- When header N+2 has been taken, ``asc_meas_ready`` falls (because it comes from a flop, at most one more word is taken behind the header) and stays low until all four engines have finished frame N. The buffer half of frame N is then released and its present bits cleared.
 - A header that arrives while the previous frame has had no trailer closes that frame as if its trailer had come, and ``ERR_COUNT.trailer`` counts it.
 - A second measurement for one track in one frame is dropped and ``ERR_COUNT.duplicate`` counts it. The first one stands.
 - A measurement or trailer that arrives with no open frame is dropped and ``ERR_COUNT.format`` counts it.
@@ -378,6 +378,7 @@ APB registers
 The APB slave follows AMBA APB3 with ``apb_pready`` and ``apb_pslverr``.
 Addresses are byte addresses and every register is one 32-bit word. ``apb_paddr[1:0]`` is ignored.
 An address not listed completes with ``apb_pslverr`` high and no effect.
+A write to a read-only register or field completes without error and has no effect, and bits not listed read as zero.
 
 .. list-table::
    :header-rows: 1
