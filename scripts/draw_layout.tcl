@@ -1,6 +1,3 @@
-# Draws a placed or routed DEF as a PNG: openroad -no_init -exit scripts/draw_layout.tcl
-# with LAYOUT_DEF, LAYOUT_LEFS (technology first) and LAYOUT_IMAGE in the environment.
-
 foreach lef $::env(LAYOUT_LEFS) {
   read_lef $lef
 }
