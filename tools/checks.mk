@@ -62,7 +62,7 @@ check-floorplan-top: $(CHECK_TOP)/$(FLOORPLAN_STAGE).def $(CHECK_ENGINE)/$(FLOOR
 # INSERTION DELAY
 # One timer session a corner on the routed netlists and their extracted
 # parasitics, then the table of both corners.
-INSERTION_STAGE ?= route
+INSERTION_STAGE ?= final
 INSERTION_INPUTS = $(CHECK_TOP)/$(INSERTION_STAGE).v $(CHECK_ENGINE)/$(INSERTION_STAGE).v \
   $(foreach corner,slow fast,$(CHECK_TOP)/$(INSERTION_STAGE)_$(corner).spef $(CHECK_ENGINE)/$(INSERTION_STAGE)_$(corner).spef)
 CHECK_TIMER = $(or $(PNR),laypnr) -no_splash -threads $(CHECK_THREADS) -exit
