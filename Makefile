@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/tests.mk
 
 # KIT
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -20,13 +21,15 @@ TOP := build/ktp_top
 
 .PHONY: all synth floorplan place views ci check-floorplan equivalence early clean
 .PHONY: synth-engine floorplan-engine place-engine synth-top floorplan-top place-top
+.PHONY: clock-engine route-engine finish-engine
 
 all: place
 
 synth: synth-engine synth-top
 floorplan: floorplan-engine floorplan-top
 place: place-engine place-top
-views: $(ENGINE)/views/ktp_engine.lef $(ENGINE)/views/ktp_engine_fast.lib $(ENGINE)/views/ktp_engine_typ.lib
+views: $(ENGINE)/views/ktp_engine.lef $(ENGINE)/views/ktp_engine_slow.lib $(ENGINE)/views/ktp_engine_fast.lib \
+  $(ENGINE)/views/ktp_engine_typ.lib
 
 # ENGINE
 synth-engine: $(ENGINE)/synth/ktp_engine.v
@@ -42,14 +45,29 @@ $(ENGINE)/floorplan.odb: $(ENGINE)/synth/ktp_engine.v $(FLOW_COMMON) flow/ktp_en
 $(ENGINE)/place.odb: $(ENGINE)/floorplan.odb flow/ktp_engine/place.tcl
 	$(call layout,flow/ktp_engine/place.tcl,$(ENGINE)/logs/place.log)
 
+clock-engine: $(ENGINE)/clock.odb
+route-engine: $(ENGINE)/route.odb
+finish-engine: $(ENGINE)/final.odb
+
+$(ENGINE)/clock.odb: $(ENGINE)/place.odb flow/ktp_engine/clock.tcl flow/ktp_engine/arrivals.tcl
+	$(call layout,flow/ktp_engine/clock.tcl,$(ENGINE)/logs/clock.log)
+
+$(ENGINE)/route.odb: $(ENGINE)/clock.odb flow/ktp_engine/route.tcl
+	$(call layout,flow/ktp_engine/route.tcl,$(ENGINE)/logs/route.log)
+
+# Database, layout, netlist, constraints and the parasitics of each corner.
+$(ENGINE)/final.odb $(ENGINE)/final.def $(ENGINE)/final.gds $(ENGINE)/final.v $(ENGINE)/final.sdc \
+  $(ENGINE)/final_slow.spef $(ENGINE)/final_typ.spef $(ENGINE)/final_fast.spef &: $(ENGINE)/route.odb flow/ktp_engine/finish.tcl
+	$(call layout,flow/ktp_engine/finish.tcl,$(ENGINE)/logs/finish.log)
+
 # Each corner's timing view comes from a session of its own.
-$(ENGINE)/views/ktp_engine.lef $(ENGINE)/views/ktp_engine_slow.lib &: $(ENGINE)/place.odb flow/ktp_engine/views.tcl
+$(ENGINE)/views/ktp_engine.lef $(ENGINE)/views/ktp_engine_slow.lib &: $(ENGINE)/final.odb flow/ktp_engine/views.tcl
 	$(call layout,flow/ktp_engine/views.tcl,$(ENGINE)/logs/views_slow.log,VIEW_CORNER=slow)
 
-$(ENGINE)/views/ktp_engine_fast.lib: $(ENGINE)/place.odb flow/ktp_engine/views.tcl
+$(ENGINE)/views/ktp_engine_fast.lib: $(ENGINE)/final.odb flow/ktp_engine/views.tcl
 	$(call layout,flow/ktp_engine/views.tcl,$(ENGINE)/logs/views_fast.log,VIEW_CORNER=fast)
 
-$(ENGINE)/views/ktp_engine_typ.lib: $(ENGINE)/place.odb flow/ktp_engine/views.tcl
+$(ENGINE)/views/ktp_engine_typ.lib: $(ENGINE)/final.odb flow/ktp_engine/views.tcl
 	$(call layout,flow/ktp_engine/views.tcl,$(ENGINE)/logs/views_typ.log,VIEW_CORNER=typ)
 
 # TOP
@@ -66,6 +84,35 @@ $(TOP)/floorplan.odb: $(TOP)/synth/ktp_top.v $(FLOW_COMMON) flow/ktp_top/setup.t
 
 $(TOP)/place.odb: $(TOP)/floorplan.odb flow/ktp_top/place.tcl
 	$(call layout,flow/ktp_top/place.tcl,$(TOP)/logs/place.log)
+
+.PHONY: clock-top route-top finish-top images
+clock-top: $(TOP)/clock.odb
+route-top: $(TOP)/route.odb
+finish-top: $(TOP)/final.gds
+
+# The engine pins are clocked from the engine's latency in its timing views.
+$(TOP)/clock.odb: $(TOP)/place.odb flow/ktp_top/clock.tcl flow/ktp_top/arrivals.tcl $(ENGINE)/views/ktp_engine_fast.lib
+	$(call layout,flow/ktp_top/clock.tcl,$(TOP)/logs/clock.log)
+
+$(TOP)/route.odb: $(TOP)/clock.odb flow/ktp_top/route.tcl
+	$(call layout,flow/ktp_top/route.tcl,$(TOP)/logs/route.log)
+
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.sdc \
+  $(TOP)/final_slow.spef $(TOP)/final_typ.spef $(TOP)/final_fast.spef &: $(TOP)/route.odb flow/ktp_top/finish.tcl
+	$(call layout,flow/ktp_top/finish.tcl,$(TOP)/logs/finish.log)
+
+# The top's layout with the drawn cells, memories and engine merged in, by KLayout
+# with the kit's technology file.
+KIT_GDS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(TOP_MACROS) $(ENGINE_MACROS),$(KIT_REF)/sg13g2_sram/gds/$(macro).gds)
+$(TOP)/final.gds: $(TOP)/final.def $(ENGINE)/final.gds flow/ktp_top/gds.py
+	klayout -zz -r flow/ktp_top/gds.py -rd def=$(TOP)/final.def -rd out=$@ \
+	  -rd tech=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt \
+	  -rd lefs="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(foreach macro,$(TOP_MACROS),$(call sram_lef,$(macro))) $(ENGINE)/views/ktp_engine.lef" \
+	  -rd layouts="$(KIT_GDS) $(ENGINE)/final.gds" > $(TOP)/logs/gds.log 2>&1 || { tail -n 20 $(TOP)/logs/gds.log; exit 1; }
+
+# Pictures of the placed top for the documents.
+images: $(TOP)/final.def
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/ktp_top/images.tcl > $(TOP)/logs/images.log 2>&1
 
 # CHECKS
 check-floorplan: $(ENGINE)/place.def
@@ -90,7 +137,49 @@ early: $(ENGINE)/place.def $(TOP)/synth/ktp_top.v views
 	signoff run signoff/ktp_engine.toml --early $(ENGINE)/place.def
 	signoff run signoff/ktp_top.toml --early $(TOP)/synth/ktp_top.v
 
-ci: place-engine check-floorplan equivalence early
+# Each step runs even after another failed, so that one run shows every miss.
+CI_STEPS := unit rtl-signoff place-engine check-floorplan equivalence early
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== make $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else echo "=== make $$step failed"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# UNIT BENCHES AND MODEL
+# Vectors are made by the reference model at test time and never committed.
+UNIT := build/unit
+.PHONY: unit rtl-signoff
+
+$(UNIT)/fma_vectors: tests/unit/fma_vectors.c model/ktp_fp.c model/ktp_fp.h
+	mkdir -p $(UNIT)
+	cc -std=c99 -O2 -ffp-contract=off -Imodel -o $@ tests/unit/fma_vectors.c model/ktp_fp.c -lm
+
+$(UNIT)/divsqrt_vectors: tests/unit/divsqrt_vectors.c model/ktp_fp.c model/ktp_fp.h
+	mkdir -p $(UNIT)
+	cc -std=c99 -O2 -ffp-contract=off -Imodel -o $@ tests/unit/divsqrt_vectors.c model/ktp_fp.c -lm
+
+unit: $(UNIT)/fma_vectors $(UNIT)/divsqrt_vectors
+	$(MAKE) -C model test
+	$(UNIT)/fma_vectors $(UNIT)/fma_vectors.txt 250000 1
+	$(UNIT)/divsqrt_vectors $(UNIT)/divsqrt_vectors.txt
+	$(call unit_sim,tests/unit/ktp_fma_tb.f,ktp_fma_tb,+vectors=$(UNIT)/fma_vectors.txt,$(UNIT)/fma.log)
+	$(call unit_sim,tests/unit/ktp_divsqrt_tb.f,ktp_divsqrt_tb,+vectors=$(UNIT)/divsqrt_vectors.txt,$(UNIT)/divsqrt.log)
+	$(call unit_sim,tests/unit/ktp_dist_tb.f,ktp_dist_tb,,$(UNIT)/dist.log)
+	$(call unit_sim,tests/unit/ktp_apb_tb.f,ktp_apb_tb,,$(UNIT)/apb.log)
+	$(call unit_sim,tests/unit/ktp_collect_tb.f,ktp_collect_tb,,$(UNIT)/collect.log)
+	$(call unit_sim,tests/unit/ktp_engine_tb.f,ktp_engine_tb,+case=tests/cases/workload +stall=3,$(UNIT)/engine_workload.log,model/ktp_fp.c)
+	$(call unit_sim,tests/unit/ktp_engine_tb.f,ktp_engine_tb,+case=tests/cases/init_drop +not_yet=2,$(UNIT)/engine_init_drop.log,model/ktp_fp.c)
+	$(call unit_sim,tests/unit/ktp_engine_tb.f,ktp_engine_tb,+case=tests/cases/gate_zero_class,$(UNIT)/engine_gate_zero_class.log,model/ktp_fp.c)
+
+# Testbench, mutants and coverage of each level on its RTL. Each run has its own
+# output folder, because a run empties the folder it writes.
+rtl-signoff:
+	signoff run signoff/ktp_engine.toml --only lock,design,bench,mutants,coverage --out build/signoff/rtl_ktp_engine
+	signoff run signoff/ktp_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/rtl_ktp_top
 
 clean:
 	rm -rf $(ENGINE) $(TOP)

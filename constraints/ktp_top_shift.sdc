@@ -61,3 +61,10 @@ set_max_delay 8.695 -ignore_clock_latency -from [get_clocks pclk] -to [get_clock
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# RESETS
+# Each reset also feeds a synchronizer in the other clock's domain (presetn the
+# bridge's, rst_n the APB slave's core-in-reset flag). There it is an asynchronous
+# input, bounded by one core period after the tester's own budget.
+set_max_delay [expr {$tester + 8.695}] -ignore_clock_latency -from [get_ports presetn] -to [get_clocks clk]
+set_max_delay [expr {$tester + 8.695}] -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks pclk]

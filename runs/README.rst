@@ -36,5 +36,38 @@ One row per run that reached a stage. Slack is at the slow corner (1.08 V, 125 C
      - not routed
      - 6,660,130 with engines and macros (strip 56.2%)
      - `r01-place`_
+   * - engine r02
+     - ``ktp_engine``
+     - clock tree and hold repair
+     - +0.551 (estimate)
+     - 0
+     - +0.100 (estimate)
+     - not routed
+     - not routed
+     - 754,514
+     - `engine-r02-clock`_
+   * - engine r03
+     - ``ktp_engine``
+     - GDS and views
+     - +0.799
+     - 0
+     - +0.044 (scan shift), +0.106 (functional)
+     - 0
+     - 0
+     - 754,942 (cells 453,642, 54.4%)
+     - `engine-r03-route`_
+   * - engine r04
+     - ``ktp_engine``
+     - whole sign-off, SIGNOFF PASS
+     - +0.799
+     - 0
+     - +0.044 (scan shift), +0.106 (functional)
+     - 0
+     - 0
+     - 754,942 (cells 453,642, 54.4%)
+     - `engine-r04-signoff`_
 
 .. _r01-place: r01-place.rst
+.. _engine-r02-clock: engine-r02-clock.rst
+.. _engine-r03-route: engine-r03-route.rst
+.. _engine-r04-signoff: engine-r04-signoff.rst

@@ -39,6 +39,13 @@ load_ff = 10
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# The engine is tested in place by the top's bench, which also runs the top's macros.
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -37,6 +37,13 @@ set macro_halo 10.0
 set place_density 0.62
 set place_seed 1
 
+# CLOCK TREE
+# Both levels build their trees from the same buffers, so that the engine's
+# latency and the top's scale alike between corners. The kit's fanout limit of 8
+# binds clock nets too.
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+
 # ROUTING ESTIMATE
 # Tracks on the cells' own grid: 0.48 um across vertical layers, 0.42 um across
 # horizontal ones. The kit platform's tracks miss the cell pins.

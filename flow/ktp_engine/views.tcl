@@ -6,7 +6,7 @@ set corners [list $corner]
 
 # DESIGN
 read_libraries $macros
-read_db $build/place.odb
+read_db $build/final.odb
 
 # CONSTRAINTS
 # The port drivers are left out: a driving cell on the clock port would be counted
@@ -22,9 +22,10 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $copy
+set ::clock_tree_built 1
 read_sdc $views/view.sdc
 set_parasitic_model
-estimate_parasitics -placement
+read_spef $build/final_$corner.spef
 
 # VIEWS
 write_timing_model -corner $corner -library_name ${block_name}_$corner $views/${block_name}_$corner.lib

@@ -54,6 +54,12 @@ foreach engine $engines {
   read_spef -path $engine $engine_parasitics
 }
 
+# Port budgets count from the mean clock arrival at the registers once the tree
+# stands, as in the layout flow.
+set ::clock_tree_built 1
+read_sdc $top_constraints
+set_propagated_clock [all_clocks]
+
 # Every net of the clock network must carry extracted parasitics, or its delay
 # would read as zero.
 sta::redirect_string_begin
@@ -142,6 +148,85 @@ set early [lsort -real -index 0 $early]
 puts $data "late [join [lindex $late 0]] [join [lindex $late end]]"
 puts $data "early [join [lindex $early 0]] [join [lindex $early end]]"
 close $data
+# FLAT TIMING
+# Worst setup and hold over both levels, and across each engine's edge to and from
+# the divider, the distributor, the noise table and the collector.
+proc worst_slack {kind args} {
+  set paths [find_timing_paths -path_delay $kind -sort_by_slack {*}$args]
+  if {![llength $paths]} {
+    return ""
+  }
+  format %.3f [get_property [lindex $paths 0] slack]
+}
+
+set timing [open [file rootname $output]_timing.txt w]
+
+# Mean late arrival at each engine's flops against the mean at the top's own flops.
+set engine_sums {}
+set top_sum 0.0
+set top_count 0
+foreach entry $late {
+  lassign $entry value name
+  set owner [lindex [split $name /] 0]
+  if {$owner in $engines} {
+    if {[string match *_CLK [lindex [split $name /] end]]} {
+      continue
+    }
+    dict lappend engine_sums $owner $value
+  } elseif {[llength [split $name /]] == 2 && ![string match *u_macro/* $name]} {
+    set top_sum [expr {$top_sum + $value}]
+    incr top_count
+  }
+}
+set top_mean [expr {$top_sum / $top_count}]
+puts $timing "$corner top flops mean [format %.3f $top_mean]"
+dict for {engine values} $engine_sums {
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  puts $timing "$corner $engine flops mean [format %.3f $mean] offset [format %+.3f [expr {$mean - $top_mean}]]"
+}
+set flat_failures 0
+foreach kind {max min} check {setup hold} {
+  set slack [worst_slack $kind]
+  puts $timing "$corner $check all $slack"
+  if {$slack ne "" && $slack < 0} {
+    incr flat_failures
+  }
+}
+set units {u_divsqrt u_dist u_noise u_collect}
+set unit_registers [dict create]
+foreach register [all_registers -cells] {
+  set name [get_full_name $register]
+  foreach unit $units {
+    if {[string match $unit.* $name]} {
+      dict lappend unit_registers $unit $register
+    }
+  }
+}
+foreach engine $engines {
+  set edge [get_pins $engine/*]
+  foreach unit $units {
+    if {![dict exists $unit_registers $unit]} {
+      fail "no register of $unit"
+    }
+    set registers [dict get $unit_registers $unit]
+    foreach kind {max min} check {setup hold} {
+      set out [worst_slack $kind -through $edge -to $registers]
+      set in [worst_slack $kind -from $registers -through $edge]
+      puts $timing "$corner $check $engine->$unit $out $unit->$engine $in"
+      foreach slack [list $out $in] {
+        if {$slack ne "" && $slack < 0} {
+          incr flat_failures
+        }
+      }
+    }
+  }
+}
+close $timing
+puts [exec cat [file rootname $output]_timing.txt]
+if {$flat_failures} {
+  fail "$flat_failures flat timing figures below zero at $corner"
+}
+
 puts "corner $corner: [llength $sinks] sinks, insertion [format %.3f [lindex $late end 0]] ns,\
   skew [format %.3f [expr {[lindex $late end 0] - [lindex $late 0 0]}]] ns"
 puts "written $output"

@@ -1,0 +1,266 @@
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/arrivals.tcl
+
+# DESIGN
+read_libraries $macros $engine_lefs $engine_liberty
+read_db $build/place.odb
+read_sdc $constraints
+set_parasitic_model
+set_extraction_rules_file $kit_platform/IHP_rcx_patterns.rules
+set_dont_use $dont_use
+set_routing_layers -signal [join $signal_layers -]
+set block [ord::get_db_block]
+
+# HELPERS
+proc net_is_tied {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc clock_buffer {name master x y input output} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+  set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
+  $inst setLocation [ord::microns_to_dbu [expr {$x - $width / 2}]] [ord::microns_to_dbu [expr {$y - $height / 2}]]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  return $inst
+}
+
+proc delay_ahead_of {driver} {
+  set inst [[ord::get_db_block] findInst $driver]
+  set box [$inst getBBox]
+  insert_buffer -buffer_cell $::delay_buffer -load_pins [get_pins $driver/A] \
+    -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] \
+    -buffer_name clk_delay -net_name clk_delay
+}
+
+# PORT BUFFERS
+# Every switching port meets one buffer, so that the neighbours see a known pin.
+buffer_ports -inputs -outputs
+detailed_placement
+
+# SRAM INPUT DELAY
+# The memories' hold times are largest at the slow corner. Every timed input gets a
+# long delay cell beside its pin, and write data a short one ahead of that. Tied
+# inputs and the clock are left out.
+set memory_delay sg13g2_dlygate4sd3_1
+set write_delay sg13g2_dlygate4sd1_1
+set delay_cells {}
+foreach memory [concat [instances_of $buffer_master] [instances_of $table_master]] {
+  set memory_bottom [ord::dbu_to_microns [[$memory getBBox] yMin]]
+  foreach iterm [$memory getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[string match *_CLK $pin] || [net_is_tied $net]} {
+      continue
+    }
+    set pin_x [ord::dbu_to_microns [[$iterm getBBox] xCenter]]
+    set load [get_pins -of_objects [get_cells [$memory getName]] -filter "name == $pin"]
+    set cell [insert_buffer -buffer_cell $memory_delay -load_pins $load \
+      -location [list $pin_x [expr {$memory_bottom - 14.0}]] -buffer_name sram_delay -net_name sram_delay]
+    lappend delay_cells $cell
+    if {[string match A_DIN* $pin]} {
+      set input [get_pins -of_objects [get_cells [get_full_name $cell]] -filter "name == A"]
+      lappend delay_cells [insert_buffer -buffer_cell $write_delay -load_pins $input \
+        -location [list $pin_x [expr {$memory_bottom - 18.0}]] -buffer_name sram_delay -net_name sram_delay]
+    }
+  }
+}
+puts "sram delay: [llength $delay_cells] cells"
+set_dont_touch $delay_cells
+detailed_placement
+
+# STRIP GEOMETRY
+set engines [instances_of $engine_master]
+set strip_bottom 0
+set strip_top [ord::dbu_to_microns [[$block getDieArea] yMax]]
+foreach engine $engines {
+  set box [$engine getBBox]
+  if {[$box yMin] == 0} {
+    set strip_bottom [expr {max($strip_bottom, [ord::dbu_to_microns [$box yMax]])}]
+  } else {
+    set strip_top [expr {min($strip_top, [ord::dbu_to_microns [$box yMin]])}]
+  }
+}
+set die_middle [expr {[ord::dbu_to_microns [[$block getDieArea] xMax]] / 2}]
+set strip_middle [expr {($strip_bottom + $strip_top) / 2}]
+
+# CLOCK TRUNK
+# clk comes down the north channel to a root buffer at the strip centre. Two equal
+# arms run west and east to taps midway between the engine clock pins of each
+# half. Each tap feeds one buffer that drives its two engine clock pins and one
+# that roots the leaf tree of the strip's own sinks on that side. Cells and nets
+# take different names, because the timer reads the node NET:N of extracted
+# parasitics as a pin of instance NET where one exists.
+set clock_sinks {}
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  lappend clock_sinks $iterm
+}
+set trunk_buffer sg13g2_buf_16
+set arms [odb::dbNet_create $block clk_arms]
+set root [clock_buffer clk_root $trunk_buffer $die_middle $strip_middle [[$block findBTerm clk] getNet] $arms]
+
+foreach side {west east} {
+  set pins {}
+  set x 0.0
+  foreach engine $engines {
+    set pin_x [ord::dbu_to_microns [[[$engine findITerm clk] getBBox] xCenter]]
+    if {($pin_x < $die_middle) == ($side eq "west")} {
+      lappend pins [$engine findITerm clk]
+      set x [expr {$x + $pin_x / 2}]
+    }
+  }
+  set tap_net [odb::dbNet_create $block clk_tap_$side]
+  clock_buffer clk_tap_buffer_$side $trunk_buffer $x $strip_middle $arms $tap_net
+  set engine_net [odb::dbNet_create $block clk_engine_$side]
+  clock_buffer clk_engine_buffer_$side $trunk_buffer $x $strip_middle $tap_net $engine_net
+  dict set engine_pins $side {}
+  foreach iterm $pins {
+    dict lappend engine_pins $side [[$iterm getInst] getName]/clk
+    $iterm disconnect
+    $iterm connect $engine_net
+  }
+  set leaf_net [odb::dbNet_create $block clk_leaf_$side]
+  clock_buffer clk_leaf_buffer_$side $trunk_buffer $x $strip_middle $tap_net $leaf_net
+  foreach iterm $clock_sinks {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $engine_master} {
+      continue
+    }
+    set center_x [ord::dbu_to_microns [[$inst getBBox] xCenter]]
+    if {($center_x < $die_middle) == ($side eq "west")} {
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+  }
+}
+
+# pclk has one buffer at the foot of the channel and a small tree over the APB slave.
+set apb_net [odb::dbNet_create $block pclk_leaf]
+set apb_sinks [[[$block findBTerm pclk] getNet] getITerms]
+clock_buffer pclk_root $trunk_buffer $die_middle [expr {$strip_top - $engine_keep_out - 10.0}] \
+  [[$block findBTerm pclk] getNet] $apb_net
+foreach iterm $apb_sinks {
+  $iterm disconnect
+  $iterm connect $apb_net
+}
+detailed_placement
+
+# LEAF TREES
+clock_tree_synthesis -clk_nets {clk_leaf_west clk_leaf_east pclk_leaf} -buf_list $clock_buffers \
+  -root_buf [lindex $clock_buffers end] -sink_clustering_size $clock_cluster_size
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ENGINE PIN ARRIVAL
+# Each engine pin is clocked so that its arrival plus the engine's own latency at
+# the slow corner meets the mean arrival at the top's flops. The leaf trees stay as
+# built, so each side's flops follow the input of its leaf root by a fixed time,
+# and delay buffers go one at a time ahead of the early driver: a leaf root to even
+# out the halves, both leaf roots when the engines are late, an engine driver when
+# its engines are early.
+set delay_buffer sg13g2_buf_2
+set stage_delay 0.11 ;# one delay buffer at the slow corner
+set latest_top_arrival 4.5 ;# slow corner, leaves room under the 5.1 ns insertion limit
+# The engines are aimed 0.07 ns late at this step. The extracted wires at the slow
+# corner's maximum RC delay the top's long leaf trees more than the short engine
+# branch, and flat timing of the routed design read the engines 0.08 ns earlier
+# against the top's flops than this step's estimate did (0.01 ns at the fast corner).
+set engine_aim 0.07
+set leaf_latency {}
+dict for {side mean} [side_means slow] {
+  dict set leaf_latency $side [expr {$mean - [pin_arrival clk_leaf_buffer_$side/A slow]}]
+}
+
+proc top_halves {} {
+  foreach side {west east} {
+    dict set top $side [expr {[pin_arrival clk_leaf_buffer_$side/A slow] + [dict get $::leaf_latency $side]}]
+  }
+  return $top
+}
+
+proc engine_offset {side top} {
+  set arrival 0.0
+  foreach pin [dict get $::engine_pins $side] {
+    set latency [engine_clock_latency slow [engine_pin_slew $pin slow]]
+    set arrival [expr {$arrival + ([pin_arrival $pin slow] + $latency) / 2}]
+  }
+  expr {$arrival - ([dict get $top west] + [dict get $top east]) / 2 - $::engine_aim}
+}
+
+set chain {}
+for {set round 0} {$round < 80} {incr round} {
+  set top [top_halves]
+  set early_half [expr {[dict get $top west] < [dict get $top east] ? "west" : "east"}]
+  set moves [list [list [expr {abs([dict get $top west] - [dict get $top east])}] clk_leaf_buffer_$early_half]]
+  foreach side {west east} {
+    set offset [engine_offset $side $top]
+    puts "balance: round $round, $side engines [format %+.3f $offset] ns from their aim"
+    lappend moves [list [expr {abs($offset)}] [expr {$offset < 0 ? "clk_engine_buffer_$side" : "clk_leaf_buffer_west clk_leaf_buffer_east"}]]
+  }
+  lassign [lindex [lsort -real -decreasing -index 0 $moves] 0] error drivers
+  if {$error < $stage_delay / 2} {
+    break
+  }
+  if {[llength $drivers] == 2 && ([dict get $top west] + [dict get $top east]) / 2 + $stage_delay > $latest_top_arrival} {
+    puts "balance: the engines stay [format %.3f $error] ns late, because later top flops would break the insertion limit"
+    break
+  }
+  foreach driver $drivers {
+    lappend chain [delay_ahead_of $driver]
+  }
+  estimate_parasitics -placement
+}
+
+# What is left, under half a delay buffer, is taken up by the size of each engine
+# driver.
+foreach side {west east} {
+  set best ""
+  foreach master {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4} {
+    replace_cell clk_engine_buffer_$side $master
+    estimate_parasitics -placement
+    set offset [engine_offset $side [top_halves]]
+    if {$best eq "" || abs($offset) < abs($best_offset)} {
+      set best $master
+      set best_offset $offset
+    }
+  }
+  replace_cell clk_engine_buffer_$side $best
+  puts "balance: $side engine driver $best, engines [format %+.3f $best_offset] ns from their aim"
+}
+estimate_parasitics -placement
+puts "balance: [llength $chain] delay buffers"
+set_dont_touch [concat [get_cells {clk_root clk_*_buffer_* pclk_root}] $chain]
+detailed_placement
+
+# PORT BUDGETS
+# The port delays count from the mean arrival at the registers once the tree stands.
+set ::clock_tree_built 1
+read_sdc $constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# REPAIR
+repair_design
+repair_timing -setup
+set hold_margin 0.1
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+global_connect
+estimate_parasitics -placement
+report_step clock
+
+report_clock_arrivals clock
+save_step clock
+run_hook top_clock

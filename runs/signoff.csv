@@ -1,0 +1,16 @@
+name,figure,value
+ktp_engine,bench_div_round_trip_cycles,13
+ktp_engine,bench_frame_cycles,6805
+ktp_engine,cell_area_um2,453642
+ktp_engine,core_area_um2,1.38803e+06
+ktp_engine,die_area_um2,1.44256e+06
+ktp_engine,excepted_endpoints,4
+ktp_engine,exceptions,6
+ktp_engine,hold_slack_ns,0.044175
+ktp_engine,max_delays_ns,8.695
+ktp_engine,period_ns,8.695
+ktp_engine,power_mw,27.9728
+ktp_engine,setup_slack_ns,0.798978
+ktp_engine,synth_cells,20981
+ktp_engine,timed_endpoints,18245
+ktp_engine,wire_length_um,1.4295e+06
