@@ -62,7 +62,11 @@ Each thread therefore issues at most once every 8 cycles, and the multiply-add c
 If the engine comes out above its planned size at ``THREADS`` = 8, the planned size is corrected and ``THREADS`` stays at 8.
 
 Every bank word belongs to exactly one thread, so no read and write meet on one address in one cycle.
-The bank wrapper asserts this, and at most one write per port per cycle, in every bench run.
+The bank wrapper asserts this in every bench run. Each port has one write source, the multiply-add's result, so at most one write per port per cycle holds by construction.
+
+The bank wrapper registers the macro's address and enables, but its write data ``B_DIN`` comes straight from the multiply-add's result register, with no logic in between.
+A data register in the wrapper would have put the write at the same edge as the thread's next read, one cycle beyond the 7-cycle rule.
+The write enable flop is cleared synchronously by the reset sequence, so a reset still never writes a wrong word.
 
 Top
 ---
@@ -685,3 +689,44 @@ The top also repairs hold on the 1,668 functional nets between the engines and t
 The 11,530 um2 left pays for about 700 delay cells, so at most about 40% of those nets may need one.
 The strip wire itself adds delay on most of them, and the shares of the skew split bound how much the two trees can differ.
 The flat timing run at the fast corner gives the real count.
+
+RTL freeze and measured sizes
+-----------------------------
+
+The RTL is frozen at commit 6679c5f. From then on an RTL change needs a reason from a report, a review or a failing test.
+
+The sizes above that rest on the plan's estimates are replaced by these measured ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - estimate
+     - measured
+     - run
+   * - engine cells at ``THREADS`` = 8
+     - 17,000
+     - 21,362 after synthesis
+     - r01
+   * - top's own cells, divider included
+     - 11,000
+     - 30,534 after synthesis
+     - r01
+   * - engine outline
+     - 1,520 x 835 um
+     - 1,649.76 x 876.96 um, placed at 53.0%
+     - r01
+   * - die
+     - 3,080 x 2,061 um
+     - 3,339.36 x 2,218.86 um (1.50:1), strip 464.94 um, channels 39.84 um
+     - r01
+   * - engine clock latency, slow / fast
+     - 2.0 ns budget
+     - 1.132 / 0.477 ns
+     - engine r04
+   * - engine flop skew
+     - 0.25 ns share
+     - 0.123 ns
+     - engine r04
+
+The engine stays at ``THREADS`` = 8 because it is above its planned size there, and the planned sizes are corrected to the measured ones.
