@@ -586,6 +586,6 @@ Each case in ``tests/cases/`` has these files, all readable by ``$readmemh``:
 
 Unused noise-table words (7 to 15 of each class) hold a signalling NaN, so that a read of a wrong word shows in the results.
 
-The generator also runs a textbook Kalman filter in double precision on every case and holds the model to it.
+The generator also runs a textbook Kalman filter in double precision on every case and holds the model to it, except for the tracks that are built to reach arithmetic corners (deep cancellation, special operands and the last two frames of gate_zero_class), which are compared with the model alone.
 A state must agree to 1e-4 of the larger of its value and its standard deviation, and d to 1e-4 of its value, and the outcome of every report and innovation must match.
 On the workload the largest differences are 4.2e-5 for the state and 7.1e-5 for d, which come from FP32 rounding in the innovation z - px and in the covariance update after the large initial variances.

@@ -36,6 +36,7 @@ Clocks and resets
 Its synchronizer first turns off every SRAM enable, one ``clk`` cycle later resets the rest of the core logic, and releases both in the opposite order (``ktp_reset_seq``).
 The core logic is therefore never reset while an SRAM write could still be captured, and a reset that falls in the setup window of a write cannot corrupt a stored word.
 ``presetn`` is asserted asynchronously and released through a two-stage synchronizer on ``pclk``.
+The APB slave leaves reset at the second rising ``pclk`` edge after ``presetn`` rises, so ``apb_pready`` is low at the first three edges.
 
 Minimum reset lengths:
 
@@ -422,7 +423,7 @@ A write to a read-only register or field completes without error and has no effe
      - ``FRAME_CYCLES``
      - RO
      - 0
-     - [15:0] cycles of the last finished frame, [31:16] worst since reset, counted from the header's first hand-over to an engine to that frame's last report on ``obj_*``
+     - [15:0] cycles of the last finished frame, [31:16] worst since reset, counted from the header's first hand-over to an engine to that frame's last report on ``obj_*``, each saturating at 0xFFFF
    * - 0x01C
      - ``DIV_TRIP``
      - RO

@@ -34,12 +34,17 @@ module ktp_tb;
   localparam int QUIET_AFTER_FALL    = 4;
   localparam int QUIET_AFTER_RELEASE = 4;
 
+  // The APB slave leaves reset at the second pclk edge after presetn rises, so
+  // apb_pready is low at the first three.
+  localparam int APB_RELEASE_EDGES = 3;
+
   localparam int DIV_TRIP_LIMIT           = 20;
-  localparam int FRAME_INTERVAL_LIMIT     = 8000;
+  localparam int FRAME_CYCLE_LIMIT        = 8000;
   localparam int HEADER_ALLOWANCE         = 32;    // collector latency from an engine's last beat to obj_*
   localparam int FRAME_CYCLES_ALLOWANCE   = 32;    // hand-over against the bench's frame start
   localparam int APB_WAIT_LIMIT           = 400;   // pclk cycles before an access counts as hung
   localparam int CORE_RESET_RESPONSE_PCLK = 4;
+  localparam int FRAME_CYCLES_BLOCK       = 68000; // obj_ready low, beyond the 16-bit FRAME_CYCLES fields
 
   // RUN SETTINGS
   string  test_name      = "workload";
@@ -413,6 +418,10 @@ module ktp_tb;
       end
     end else if (apb_high_edges < 1000000) begin
       apb_high_edges <= apb_high_edges + 1;
+      if (apb_low_edges >= 1 && apb_high_edges < APB_RELEASE_EDGES && apb_pready !== 1'b0) begin
+        record_error($sformatf("apb_pready is %b at pclk edge %0d after presetn rose", apb_pready,
+                               apb_high_edges + 1));
+      end
       if (apb_low_edges >= 1 && $isunknown(apb_irq)) begin
         record_error("apb_irq is unknown after the APB reset");
       end
@@ -648,11 +657,14 @@ module ktp_tb;
 
   // READY PATTERNS
   bit random_ready = 1'b0;
+  bit obj_blocked = 1'b0;
   int obj_ready_percent = 100;
   int innov_ready_percent = 100;
 
   always @(posedge clk) begin
-    if (!random_ready) begin
+    if (obj_blocked) begin
+      obj_ready <= 1'b0;
+    end else if (!random_ready) begin
       obj_ready <= 1'b1;
       asc_innov_ready <= 1'b1;
     end else begin
@@ -991,9 +1003,9 @@ module ktp_tb;
           record_error($sformatf("second word after the header of frame %0d taken at cycle %0d, but frame %0d ended at cycle %0d",
                                  k, after_header_cycle[k], k - 2, frame_last_cycle[k - 2]));
         end
-        if (frame_last_cycle[k - 1] >= 0 && interval > FRAME_INTERVAL_LIMIT) begin
+        if (frame_last_cycle[k - 1] >= 0 && interval > FRAME_CYCLE_LIMIT) begin
           record_error($sformatf("frame %0d ended %0d cycles after frame %0d, over %0d", k, interval, k - 1,
-                                 FRAME_INTERVAL_LIMIT));
+                                 FRAME_CYCLE_LIMIT));
         end
       end else begin
         $display("frame %0d: header %0d, start %0d, last report %0d, %0d cycles", k, header_cycle[k], start,
@@ -1026,6 +1038,9 @@ module ktp_tb;
     end
     figure = (register_worst > worst) ? register_worst : worst;
     $display("FIGURE frame_cycles %0d", figure);
+    if (figure > FRAME_CYCLE_LIMIT) begin
+      record_error($sformatf("the worst frame took %0d cycles, over %0d", figure, FRAME_CYCLE_LIMIT));
+    end
 
     // Requests bunch up at the divider in a full frame. DIV_TRIP keeps only
     // those that found it idle, so it must stay within the limit here too.
@@ -1111,17 +1126,35 @@ module ktp_tb;
 
   // RANDOM READY
   task automatic test_random_ready();
+    logic [31:0] data;
     power_on_reset(1'b0);
     load_noise_table();
     random_ready = 1'b1;
     meas_gap_percent = 20;
-    run_case();
+
+    // obj_ready is held low in the last frame for longer than FRAME_CYCLES can
+    // count. The APB reads keep the watchdog quiet meanwhile.
+    fork
+      run_case();
+      begin
+        while (reports_seen < report_words - 64) begin
+          @(posedge clk);
+        end
+        obj_blocked = 1'b1;
+        for (int k = 0; k < FRAME_CYCLES_BLOCK / 4000; k++) begin
+          wait_clk(4000);
+          apb_read(ADDR_FRAME_COUNT, data);
+        end
+        obj_blocked = 1'b0;
+      end
+    join
     random_ready = 1'b0;
     meas_gap_percent = 0;
     $display("beats held by a stall: %0d on obj_*, %0d on asc_innov_*", obj_held, innov_held);
     if (obj_held == 0 || innov_held == 0) begin
       record_error("the random stalls never held a beat on one of the output ports");
     end
+    apb_expect(ADDR_FRAME_CYCLES, 32'hFFFFFFFF, 32'hFFFFFFFF, "FRAME_CYCLES after a frame held past 65,535 cycles");
   endtask
 
   // APB AND TABLE ACCESS
@@ -1151,6 +1184,10 @@ module ktp_tb;
     logic [11:0] unlisted [8];
     longint      first_report;
     int          reports_before;
+    int          table_reads;
+    int          index;
+    logic [31:0] expected;
+    logic [31:0] previous;
 
     power_on_reset(1'b0);
     check_register_reset_values("after reset");
@@ -1302,6 +1339,32 @@ module ktp_tb;
                  $sformatf("NOISE[%0d] written during a frame", 16 * c + 9));
     end
     $display("worst APB wait during traffic: %0d pclk cycles", apb_worst_wait);
+
+    // TABLE READ DURING A FRAME
+    // The reads meet the engines' parameter reads at the table arbiter. Each
+    // read returns a different word from the one before, so an answer given
+    // before its own read has finished shows up as the previous word.
+    table_reads = 0;
+    previous = noise_word[0];
+    index = 0;
+    while (reports_seen < report_words && table_reads < 4000) begin
+      index = (index + 37) % 256;
+      expected = (index % 16 >= 7) ? ~noise_word[index] : noise_word[index];
+      if (expected === previous) begin
+        continue;
+      end
+      apb_transfer(1'b0, noise_address(index), 32'h0, 1'b1);
+      if (apb_aborted || apb_error || apb_read_data !== expected) begin
+        record_error($sformatf("read of NOISE[%0d] during a frame: %h, expected %h, pslverr %b", index,
+                               apb_read_data, expected, apb_error));
+      end
+      previous = expected;
+      table_reads = table_reads + 1;
+    end
+    $display("%0d table reads during the frames", table_reads);
+    if (table_reads < 200) begin
+      record_error($sformatf("only %0d table reads overlapped the frames", table_reads));
+    end
 
     wait_case_done();
     check_counters();

@@ -69,6 +69,43 @@ def noise_table(classes):
     return table
 
 
+# DEEP CANCELLATION
+# With zero initial velocity and acceleration variances, the predict of a new
+# track forms P00 = q * (dt^5/20) + r_x with nothing else added. A class whose
+# r_x is the FP32 product q * (dt^5/20) negated leaves only the product's
+# rounding error, and q is chosen so that error is 2^bit units of the product's
+# last place. Every bit from 0 to 21 gives another normalization shift.
+
+def fifth_power_constant(dt):
+    """Frame constant dt^5/20 as the start-up program forms it."""
+    square = f32(f32(dt) * f32(dt))
+    cube = f32(square * f32(dt))
+    fourth = f32(cube * f32(dt))
+    fifth = f32(fourth * f32(dt))
+    return f32(fifth * from_bits(0x3D4CCCCD))
+
+
+def cancelling_class(bit, dt):
+    constant = fifth_power_constant(dt)
+    mantissa = (bits(constant) & 0x7FFFFF) | 0x800000
+    trailing_zeros = (mantissa & -mantissa).bit_length() - 1
+    if bit < trailing_zeros:
+        raise SystemExit("dt %r cannot cancel down to bit %d" % (dt, bit))
+    modulus = 1 << (24 - trailing_zeros)
+    inverse = pow(mantissa >> trailing_zeros, -1, modulus)
+    for low in range(0, min(1 << bit, 4096), 1 << trailing_zeros):
+        residue = (1 << bit) + low
+        base = ((residue >> trailing_zeros) * inverse) % modulus
+        for multiple in range(1 << trailing_zeros):
+            q_mantissa = base + multiple * modulus
+            if 1 << 23 <= q_mantissa < 1 << 24:
+                q = -q_mantissa * 8.0    # about -1e8, so that r_x is near 1
+                r_x = -f32(q * constant)
+                r_y = f32(r_x * (1 + 2.0 ** -23))
+                return (f32(q), r_x, r_y, 4.0, 0.0, 0.0)
+    raise SystemExit("no q cancels down to bit %d" % bit)
+
+
 # DOUBLE-PRECISION FILTER
 
 class Track:
@@ -120,7 +157,7 @@ def update(track, zx, zy, r_x, r_y, gate):
     return True, d, margin
 
 
-def reference(stream, classes):
+def reference(stream, classes, unchecked=()):
     """Frame rules and filter in double precision: per frame, reports and innovations by track id."""
     tracks = [Track() for _ in range(TRACKS)]
     frames = []
@@ -131,6 +168,8 @@ def reference(stream, classes):
         reports = []
         innovations = []
         for track_id in range(TRACKS):
+            if track_id in unchecked:
+                continue
             track = tracks[track_id]
             meas = frame["meas"].get(track_id)
             was_active = track.active
@@ -190,10 +229,11 @@ class Case:
         self.classes = dict(CLASSES if classes is None else classes)
         self.stream = []
         self.tag = 0x0100
-        self.check_filter = False
+        self.unchecked = set()      # tracks whose FP32 arithmetic is meant to differ from the filter
+        self.filter_frames = None   # frames held to the filter, all when None
 
-    def frame(self, words, close=True):
-        self.stream.append(header(self.tag, f32(DT)))
+    def frame(self, words, close=True, dt=DT):
+        self.stream.append(header(self.tag, f32(dt)))
         self.stream += words
         if close:
             self.stream.append(trailer(self.tag))
@@ -221,7 +261,6 @@ def make_workload():
     case = Case("workload", "Four back-to-back frames of all 128 tracks. The first initializes every track, "
                 "the others update them from constant-acceleration targets with measurement noise, and a few "
                 "clutter measurements lie far beyond the gate.")
-    case.check_filter = True
     generator = random.Random(20261222)
     targets = [Target(generator) for _ in range(TRACKS)]
     classes = [track_id % 4 for track_id in range(TRACKS)]
@@ -247,15 +286,31 @@ def make_workload():
     return case
 
 
-def init_all(case, generator, track_ids):
+def init_all(case, generator, track_ids, extra=()):
     targets = {}
     words = []
     for track_id in track_ids:
         targets[track_id] = Target(generator)
         x, y = measured(targets[track_id], track_id % 4, generator, case.classes)
         words.append(measurement(track_id, x, y, track_id % 4, init=True))
-    case.frame(words)
+    case.frame(words + list(extra))
     return targets
+
+
+CANCEL_DT = 0.04    # its dt^5/20 has an odd mantissa, so the cancellation reaches bit 0
+
+
+def init_cancelling(case, generator, local_tracks, classes, cancel_bits):
+    """Init words for tracks of every engine whose next predict cancels P00 down to the given bits."""
+    words = []
+    for local_track, track_class, bit in zip(local_tracks, classes, cancel_bits):
+        case.classes[track_class] = cancelling_class(bit, CANCEL_DT)
+        for engine in range(4):
+            track_id = 32 * engine + local_track
+            case.unchecked.add(track_id)
+            words.append(measurement(track_id, f32(generator.uniform(-200, 200)), f32(generator.uniform(-200, 200)),
+                                     track_class, init=True))
+    return words
 
 
 def updates(case, generator, targets, track_ids):
@@ -268,17 +323,18 @@ def updates(case, generator, targets, track_ids):
 
 
 def make_coasting():
-    case = Case("coasting", "Every track is initialized, and in the second frame every track coasts.")
-    case.check_filter = True
+    case = Case("coasting", "Every track is initialized, and in the second frame every track coasts. Local "
+                "tracks 20 to 31 of each engine have classes whose predict cancels P00 down to bits 0 to 11 of "
+                "the product.")
     generator = random.Random(11)
-    init_all(case, generator, range(TRACKS))
-    case.frame([])
+    cancelling = init_cancelling(case, generator, range(20, 32), range(4, 16), range(0, 12))
+    init_all(case, generator, [k for k in range(TRACKS) if k % 32 < 20], cancelling)
+    case.frame([], dt=CANCEL_DT)
     return case
 
 
 def make_one_engine():
     case = Case("one_engine", "Only tracks 0 to 31, which engine 0 owns, are initialized and updated.")
-    case.check_filter = True
     generator = random.Random(12)
     targets = init_all(case, generator, range(32))
     for _ in range(2):
@@ -288,11 +344,17 @@ def make_one_engine():
 
 def make_init_drop():
     case = Case("init_drop", "Tracks are initialized, dropped, initialized again while active, and sent "
-                "plain measurements and drops while inactive.")
-    case.check_filter = True
+                "plain measurements and drops while inactive. Local track 24 of each engine has a class with "
+                "zero R and zero initial covariance, so its P00 after two coasting frames is made only of the "
+                "frame constants. Local track 25 starts at x = 2^120 and y = -2^120 and coasts.")
+    # Only q feeds the covariance of class 4, so every frame constant shows in P00.
+    case.classes[4] = (1.0, 0.0, 0.0, 4.0, 0.0, 0.0)
     generator = random.Random(13)
     first = list(range(0, 16)) + list(range(40, 48))
-    targets = init_all(case, generator, first)
+    coasting = [measurement(32 * engine + 24, f32(generator.uniform(-200, 200)), f32(generator.uniform(-200, 200)), 4,
+                            init=True) for engine in range(4)]
+    coasting += [measurement(32 * engine + 25, 2.0 ** 120, -2.0 ** 120, engine, init=True) for engine in range(4)]
+    targets = init_all(case, generator, first, coasting)
 
     words = updates(case, generator, {k: targets[k] for k in first if k not in (1, 2, 3, 4, 41)},
                     [k for k in first if k not in (1, 2, 3, 4, 41)])
@@ -316,7 +378,6 @@ def make_init_drop():
 def make_lost_trailer_duplicate():
     case = Case("lost_trailer_duplicate", "Words before the first header, duplicate measurements, a frame whose "
                 "trailer is lost, a trailer with no open frame and a reserved word.")
-    case.check_filter = True
     generator = random.Random(14)
     case.stream += [measurement(9, 1.0, 1.0, 0, init=True), trailer(0x00FF), reserved()]
     ids = list(range(0, TRACKS, 8))
@@ -337,28 +398,79 @@ def make_gate_zero_class():
     classes = dict(CLASSES)
     classes[5] = (0.0, 0.0, 0.0, 4.0, 0.0, 0.0)
     classes[6] = (0.5, 0.25, 0.25, 0.0, 100.0, 10.0)
+
+    # Classes that drive the divider and the multiply-add to their special
+    # operands and results: 1/det(S) just below 2^-126 and below 2^-127,
+    # det(S) beyond the largest float, a NaN noise word, det(S) < 0 with a
+    # negative d^2, a q that makes the covariance huge, and noise words that
+    # are all subnormal.
+    classes[7] = (0.5, 6e18, 6e18, 4.0, 100.0, 10.0)
+    classes[13] = (0.5, 8e18, 8e18, 4.0, 100.0, 10.0)
+    classes[8] = (0.5, 1e19, 1e19, 4.0, 100.0, 10.0)
+    classes[9] = (0.5, from_bits(0x7FC00000), 0.25, 4.0, 100.0, 10.0)
+    classes[10] = (0.5, -10.0, 1.0, 4.0, 100.0, 10.0)
+    classes[11] = (3e38, 0.25, 0.25, 4.0, 100.0, 10.0)
+    classes[12] = (from_bits(0x00000001), from_bits(0x00400000), from_bits(0x807FFFFF), from_bits(0x00000100),
+                   from_bits(0x00000002), 0.0)
     case = Case("gate_zero_class", "A class with R, q and the initial covariance all zero gives det(S) = 0, a "
                 "class with a zero gate takes a measurement exactly at the prediction, and others lie beyond "
-                "the gate.", classes)
-    case.check_filter = True
+                "the gate. Local tracks 16 to 31 of each engine get measurements that differ from the "
+                "prediction by 2^-k of its value for k from 1 to 23. Tracks 35 to 39 and 100 to 103 reach "
+                "special operands of the divider and the multiply-add through extreme noise words and "
+                "measurements. The third frame has a subnormal dt and the fourth an infinite one.", classes)
+    generator = random.Random(16)
+
     words = [measurement(8, 10.0, 20.0, 5, init=True), measurement(9, -5.0, 7.0, 5, init=True),
              measurement(40, 100.0, 50.0, 6, init=True), measurement(41, 100.0, 50.0, 6, init=True),
              measurement(72, 0.0, 0.0, 0, init=True), measurement(104, 30.0, -30.0, 3, init=True)]
+    near = [32 * engine + local for engine in range(4) for local in range(16, 32)]
+    starts = {}
+    for track_id in near:
+        starts[track_id] = (f32(generator.uniform(50, 200)), f32(-generator.uniform(50, 200)))
+        words.append(measurement(track_id, *starts[track_id], 0, init=True))
+    words += [measurement(36, 10.0, 20.0, 7, init=True), measurement(37, 10.0, 20.0, 8, init=True),
+              measurement(38, 10.0, 20.0, 9, init=True), measurement(39, 10.0, 20.0, 10, init=True),
+              measurement(100, 10.0, 20.0, 0, init=True), measurement(101, from_bits(0x00000123), 20.0, 0, init=True),
+              measurement(102, 10.0, 20.0, 11, init=True), measurement(103, 10.0, 20.0, 12, init=True),
+              measurement(35, 10.0, 20.0, 13, init=True)]
+    case.unchecked.update([35, 36, 37, 38, 39, 100, 101, 102, 103])
     case.frame(words)
+
     words = [measurement(8, 10.0, 20.0, 5), measurement(9, -6.0, 7.5, 5),
              measurement(40, 100.0, 50.0, 6), measurement(41, 100.5, 50.0, 6),
              measurement(72, 60.0, 0.0, 0), measurement(104, 30.0, 70.0, 3)]
+    for track_id in near:
+        x, y = starts[track_id]
+        k = track_id % 32 - 16
+        if k < 12:
+            x = f32(x * (1 + 2.0 ** -(k + 1)))
+            y = f32(y * (1 - 2.0 ** -(k + 12)))
+        else:
+            x = f32(x * (1 - 2.0 ** -(k + 8)))
+            y = f32(y * (1 + 2.0 ** -(k + 8)))
+        words.append(measurement(track_id, x, y, 0))
+    words += [measurement(36, 10.5, 20.5, 7), measurement(37, 10.5, 20.5, 8),
+              measurement(38, 10.5, 20.5, 9), measurement(39, 11.0, 20.0, 10),
+              measurement(100, 1e30, 20.0, 0), measurement(101, from_bits(0x7FC00000), 20.0, 0),
+              measurement(102, 10.5, 20.5, 11), measurement(103, 10.0, 20.0, 12),
+              measurement(35, 10.5, 20.5, 13)]
     case.frame(words)
+
+    # Frames that the filter does not judge
+    case.filter_frames = 2
+    case.frame([measurement(72, 61.0, 1.0, 0), measurement(16, 0.0, 0.0, 0)], dt=from_bits(0x00000010))
+    case.frame([measurement(104, 31.0, 69.0, 3), measurement(17, 0.0, 0.0, 0)], dt=float("inf"))
     return case
 
 
 def make_divider_single():
     case = Case("divider_single", "Exactly one track has a measurement in each frame, so the divider sees "
-                "single requests.")
-    case.check_filter = True
+                "single requests. Local tracks 10 to 19 of each engine coast, with classes whose predict cancels "
+                "P00 down to bits 12 to 21 of the product, and use no divider.")
     generator = random.Random(15)
-    targets = init_all(case, generator, [5])
-    case.frame(updates(case, generator, targets, [5]))
+    cancelling = init_cancelling(case, generator, range(10, 20), [0] + list(range(2, 11)), range(12, 22))
+    targets = init_all(case, generator, [5], cancelling)
+    case.frame(updates(case, generator, targets, [5]), dt=CANCEL_DT)
     return case
 
 
@@ -380,9 +492,13 @@ def run_model(folder, estimate):
 
 def compare(case, folder):
     """Hold the model's reports and innovations to the double-precision filter. Returns the worst errors."""
-    frames = reference(case.stream, case.classes)
-    reports = [line.strip() for line in (folder / "reports.hex").read_text().split()]
-    innovations = [line.strip() for line in (folder / "innovations.hex").read_text().split()]
+    frames = reference(case.stream, case.classes, case.unchecked)[:case.filter_frames]
+    tags = {frame["tag"] for frame in frames}
+    reports = [line for line in (folder / "reports.hex").read_text().split()
+               if int(line, 16) >> 240 in tags and (int(line, 16) >> 224) & 0x7F not in case.unchecked]
+    innovations = [line for line in (folder / "innovations.hex").read_text().split()
+                   if (int(line, 16) >> 40) & 0xFF in {tag & 0xFF for tag in tags}
+                   and (int(line, 16) >> 32) & 0x7F not in case.unchecked]
     expected_reports = [(index, report) for index, frame in enumerate(frames) for report in frame["reports"]]
     expected_innovations = [(index, item) for index, frame in enumerate(frames) for item in frame["innovations"]]
     if len(reports) != len(expected_reports) or len(innovations) != len(expected_innovations):
