@@ -1,5 +1,6 @@
 include tools/tools.mk
 include tools/tests.mk
+include tools/checks.mk
 
 # KIT
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -183,3 +184,30 @@ rtl-signoff:
 
 clean:
 	rm -rf $(ENGINE) $(TOP)
+
+# SIGN-OFF
+# Every level to GDS, the whole sign-off run of each level (the engine first,
+# because the top's levels check reads it), then the project's own checks on the
+# final netlists. Every step runs even after another failed.
+SIGNOFF_STEPS := views finish-top signoff-engine signoff-top final-checks
+.PHONY: signoff signoff-engine signoff-top final-checks
+
+signoff-engine: views
+	signoff run signoff/ktp_engine.toml
+
+signoff-top: finish-top
+	signoff run signoff/ktp_top.toml
+
+final-checks: views finish-top
+	$(MAKE) --no-print-directory checks XCHECK_NETLISTS="$(TOP)/final.v $(ENGINE)/final.v" \
+	  HOLDAREA_STAGE=final FLOORPLAN_STAGE=final INSERTION_STAGE=final
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== make $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else echo "=== make $$step failed"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
