@@ -100,9 +100,15 @@ Slack is from the flow's own reports at the final stage, with the extracted para
 The slack fell with the port buffers and a new placement of the divider, whose recurrence (``u_divsqrt.op_sqrt`` to ``u_divsqrt.remainder``) is the worst path in both runs.
 The engine views changed between the runs, so the top was rebuilt from synthesis each time.
 
+Antennas across the engine edge
+-------------------------------
+
+Sign-off reads the engine by its abstract, which has no antenna areas, so it cannot see the nets that cross the engine edge.
+We ran the kit's antenna deck on the merged GDS in the stricter form that counts no diode which only a higher metal joins.
+It reported no marker in 16 minutes, with the 1,726 diodes that the route step places beside the engine inputs and the gates that the engines drive.
+
 Not checked here
 ----------------
 
-The stricter antenna deck of the kit, which sees the engine boundary nets that sign-off does not, has not been run on the top's GDS.
-The engine diodes (1,726) stand in for it.
 The SRAM clock pins of the top land between 0.017 ns early and 0.001 ns late against the top's mean, so the ``A_CLK`` of the measurement buffer is not quite inside the 0.1 ns early window at the fast corner.
+The density rules of the kit's DRC deck were not run, and no metal fill is drawn.

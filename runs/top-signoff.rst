@@ -1,0 +1,76 @@
+top: sign-off runs
+==================
+
+The whole sign-off run of ``ktp_top`` was made on the layout of the last run in the record of the top's clock trees and routing, which merges the engine's GDS of the engine's own passing run.
+Each run took about 35 minutes on six cores, 29 of them in DRC.
+
+First run
+---------
+
+The first whole run started before the engine had a whole run of its own and before the testbench fixes had landed::
+
+   FAIL  structure    5 of 6 items passed
+           fail unread_input: 48 unread inputs not listed under [[allow]] what = "unread_input": apb_paddr[0], apb_paddr[1], asc_meas_data[112], ...
+   FAIL  bench        13 of 16 items passed
+   FAIL  gatesim      0 of 24 items passed
+   FAIL  levels       0 of 1 items passed
+           fail ktp_engine: build/signoff/ktp_engine.decks/report.json says PARTIAL
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for ktp_top: run once with --record, and commit it
+   SIGNOFF FAIL ktp_top (not signed off): 25 passed; failed: bench, coverage, gatesim, structure, levels, record
+
+The 48 inputs read nothing by the interface specification, which ignores ``apb_paddr[1:0]`` and the measurement word's unlisted bits [95:64] and [125:112].
+They are now listed in the top's configuration with that reason.
+The bench, coverage and gate-level failures were assertions in reset runs and in the first cycle from a random start. They went away with the testbench change that holds the design's assertions off until the power-on reset has acted.
+The levels check had found only a partial run of the engine.
+
+The first run fed the supply nets over their whole TopMetal2 straps and read an IR drop of 0.03%.
+The configuration now names the west and east ends of every strap as the only sources, as the specification's power plan has it. With each engine counted at its own run's 27.97 mW the top's drop is 0.13%, well inside its 1.5% share.
+
+Second run
+----------
+
+The second run recorded its figures in the runs table of sign-off figures.
+Every check passed on its own items. The run still ended in FAIL, because four rows of the pending list (bench, coverage, gatesim, levels) had nothing left to fail under them and were removed only during the run::
+
+   PASS  drc          3 of 3 items passed, 1721 s
+   FAIL  levels       1 of 2 items passed, 0 s
+           fail pending/*: nothing fails under the pending row ktp_top:levels: remove the row
+   SIGNOFF FAIL ktp_top (not signed off): 26 passed; failed: bench, coverage, gatesim, levels; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run
+     - second run
+   * - setup slack, slow
+     - +0.812 ns
+     - +0.812 ns
+   * - hold slack, fast
+     - +0.105 ns
+     - +0.105 ns
+   * - top flop skew, slow
+     - 0.065 ns
+     - 0.065 ns
+   * - clock latency, slow
+     - 1.783 ns
+     - 1.783 ns
+   * - port register skew
+     - 0.037 ns
+     - 0.037 ns
+   * - clock slew at the flops, typical
+     - 72 ps
+     - 72 ps
+   * - power
+     - 42.2 mW, engines not counted
+     - 154.1 mW, engines at 27.97 mW each
+   * - IR drop, worst rail
+     - 0.03% (0.37 mV), fed over the whole straps
+     - 0.13% (1.58 mV), fed at the strap ends
+   * - router violations, DRC markers, LVS
+     - 0, 0, clean
+     - 0, 0, clean
+   * - failed checks
+     - bench, coverage, gatesim, structure, levels, record
+     - four stale pending rows
