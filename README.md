@@ -4,49 +4,59 @@ Hefeia-KTP is the Kalman track processor of an automotive radar companion chip, 
 It keeps 128 tracks in a six-state constant-acceleration model and runs an FP32 predict and a two-coordinate position update for every track in each radar frame.
 Four copies of one hardened track engine (`ktp_engine`, 32 tracks each, eight hardware threads, a pipelined FP32 multiply-add and two 512x32 two-port SRAM banks) sit in the corners of the top level (`ktp_top`), whose middle strip holds the shared divide and square-root unit, the measurement distributor with its 512x64 buffer, the 256x32 noise-parameter table, the object-list collector and the APB registers.
 
-![Placed top level: four engines in the corners, the strip with the measurement buffer (west) and the noise table (east)](doc/images/ktp_top_place.png)
+![Routed top level: four engines in the corners, the strip with the measurement buffer (west) and the noise table (east)](doc/images/ktp_top.png)
 
-**Status: not signed off.** Both levels are synthesized from the full RTL and placed on the designed floorplan. Clock trees, routing, GDS and the sign-off runs are the next work, and every open item is listed in `signoff/pending` once a whole run has been made.
+**Status.** Both levels are built from one netlist and one engine layout to GDS, and each level's whole `signoff` run has ended SIGNOFF PASS (runs engine r04 and top r3, see runs/). The top was then rebuilt by `make signoff` from the committed scripts, after the scan chains were made to end on flops that are known after reset; the state of its sign-off on that rebuilt layout is given under Sign-off below. The RTL is frozen at commit 6679c5f.
 
 ## Targets and results
 
-Figures name the run that made them (runs/, and the bench runs of `tb/`). Slack is at the slow corner (1.08 V, 125 C) with 5% derate and 0.25 ns setup uncertainty.
+Figures name the run that made them: the runs in runs/, the bench runs of tb/, and the project's own checks (`make checks`, doc/checks.rst). Slack is at the slow corner (1.08 V, 125 C) with 5% derate and 0.25 ns setup uncertainty, hold at the fast corner (1.32 V, -40 C), both with extracted parasitics.
 
-| target | limit | measured | source | state |
-|---|---|---|---|---|
-| core clock | 115 MHz (8.695 ns) | WNS +0.978 ns engine, +0.631 ns top, TNS 0, after placement with ideal clocks | run r01 | open until routed |
-| APB clock | 50 MHz, asynchronous | constrained, crossings bounded | run r01 | open until routed |
-| scan shift | 20 MHz | shift mode constrained, 20 chains shift intact in simulation | `make check-scan` | open until routed |
-| frame time | 128 tracks within 8,000 cycles | 6,559 cycles (worst frame of four) | bench `+test=workload` | met in RTL simulation |
-| divider round trip | at most 20 cycles | 13 cycles | bench `+test=divider_single` | met in RTL simulation |
-| associator ports | 5.6 ns in and out | met after placement | run r01 | open until routed |
-| object-list ports | 3.3 ns in and out | met after placement | run r01 | open until routed |
-| APB ports | 9 ns in and out | met after placement | run r01 | open until routed |
-| outline | near 3:2 | 3,339.36 x 2,218.86 um (1.50:1) | run r01 | met |
-| engine utilization | 52% | 53.0% | run r01 | met |
-| channels between engines | at most 40 um | 39.84 um | run r01 | met |
-| routing layers | engines Metal1 to Metal5, top to TopMetal1, TopMetal2 for power | set in the flow | run r01 | open until routed |
-| static IR drop | 3% per rail (1.5% per level) | not measured | | open |
-| clock skew, flat | 0.6 ns | not measured (no clock tree yet) | | open |
-| insertion delay | 5.1 ns | not measured (no clock tree yet) | | open |
-| hold buffers | under 8% of cell area per level | not measured (no hold repair yet) | | open |
-| engine size | 17,000 cells estimated | 21,362 cells at `THREADS` = 8 | run r01 | planned size corrected |
-| top size | 11,000 cells estimated | 30,534 cells of its own, divider included | run r01 | planned size corrected |
+| target | limit | measured | source |
+|---|---|---|---|
+| core clock | 115 MHz (8.695 ns) | setup +0.799 ns engine, +0.812 ns top; flat across both levels +0.716 ns | sign-off engine r04, top r3; flat check on the rebuilt top |
+| hold at the fast corner | met | +0.106 ns engine, +0.105 ns top; flat +0.097 ns | sign-off engine r04, top r3; flat check |
+| APB clock | 50 MHz, asynchronous | met, crossings bounded and synchronized | sign-off top r3 |
+| scan shift | 20 MHz | met (hold +0.044 ns engine, +0.105 ns top); all 20 chains shift intact | sign-off; `check-scan` |
+| associator, object-list, APB ports | 5.6, 3.3 and 9 ns | met, port-register skew 0.037 ns | sign-off top r3 |
+| outline | near 3:2 | 3,339.36 x 2,218.86 um (1.50:1) | `check-floorplan-top` |
+| engine utilization | 52% | 54.4% routed (53.0% placed) | sign-off engine r04, run r01 |
+| channels between engines | at most 40 um | 39.84 um | run r01, `check-floorplan` |
+| routing layers | engines Metal1 to Metal5, top to TopMetal1, TopMetal2 for power | as limited | sign-off (routing) |
+| static IR drop | 3% per rail, 1.5% per level | 0.025% engine, 0.13% top, fed at the TopMetal2 strap ends | sign-off engine r04, top r3 |
+| clock skew, flat, every flop and SRAM clock pin | 0.6 ns | 0.166 ns slow, 0.069 ns fast | `check-insertion` |
+| insertion delay from the block's clock port | 5.1 ns | 2.153 ns slow, 0.863 ns fast | `check-insertion`, table in doc/insertion_delay.rst |
+| hold buffers | under 8% of cell area per level | 1.20% engine, 0.74% top | `check-holdarea` |
+| frame time | 128 tracks within 8,000 cycles | 6,805 cycles (worst of four back-to-back frames) | bench `+test=workload` |
+| divider round trip | at most 20 cycles | 13 cycles | bench `+test=divider_single` |
+| DRC, LVS, antennas | clean | clean on both levels; the kit's stricter antenna deck on the merged top GDS shows no marker | sign-off; run top r3 record |
+| no unknown control output after reset | none | none on RTL and on the final netlists | `check-xprop` |
+| engine size | 17,000 cells estimated | 20,981 cells at `THREADS` = 8 | sign-off engine r04 |
+| top size | 11,000 cells estimated | 28,151 cells of its own, divider included | sign-off top r3 |
 
-At the first synthesis the engine came out at 21,362 cells, above the 17,000 estimate at the smallest accepted thread count, so `THREADS` stays at 8 and the planned size is corrected to the measured one.
-The top's own logic is 30,534 cells, of which about 11,400 are the sixteen boundary receivers that the channel rule needs and about 8,900 the divider.
+The engine came out above the 17,000-cell estimate at the smallest accepted thread count, so `THREADS` stays at 8 and the planned size is corrected to the measured one.
+Of the top's own cells, about 11,400 are the boundary receivers that the channel rule needs and about 8,900 the divider.
+
+## Sign-off
+
+`signoff` is the project's sign-off command, and only its SIGNOFF PASS counts.
+Open items stand in `signoff/pending`, which is empty at this commit.
+
+- Engine: SIGNOFF PASS (29 passed, run engine r04), and again on the committed bench and cases (see runs/engine-r04-signoff.rst).
+- Top: SIGNOFF PASS on its third whole run (run top r3). The top rebuilt since from the same committed scripts, with the chain-end change, passes every own check; its whole run is recorded in runs/top-signoff.rst.
+- Mutants survive at three places, none reachable at the ports (tb/README.rst, section Known survivors).
 
 ## Building
 
-The project needs the IHP SG13G2 PDK (`PDK_ROOT`), the OpenROAD flow scripts' platform files (`FLOW_HOME`), the tools listed in [tools/README.rst](tools/README.rst), and the sign-off command `signoff`, which is the project's sign-off.
+The project needs the IHP SG13G2 PDK (`PDK_ROOT`), the OpenROAD flow scripts' platform files (`FLOW_HOME`), the tools listed in [tools/README.rst](tools/README.rst), and the sign-off command `signoff`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the flow through placement of the engine, the floorplan and scan checks, the equivalence proof of the placed engine netlist, and early sign-off of both levels |
-| `make place` | both levels from RTL to placed, scan-stitched databases under `build/` |
-| `make -C model test` | the reference model's own tests and the regeneration of the test cases |
+| `make ci` | the test command: unit benches and the model's tests, bench, mutants and coverage of both levels on the RTL, the engine through placement, the floorplan and scan checks, the equivalence proof of the placed engine netlist, and early sign-off of both levels (about 6 minutes) |
+| `make signoff` | every level to GDS and hand-off views, the whole sign-off run of each level, then the own checks on the final netlists |
+| `make place`, `make finish-engine`, `make finish-top`, `make views` | the flow stages one by one |
 
-`build/` holds every generated file and is never committed.
+`build/` holds every generated file and is never committed. Hand-off views are written under `build/ktp_engine/` (GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF, SDC) and `build/ktp_top/`.
 
 ## Documents
 
@@ -54,6 +64,6 @@ The project needs the IHP SG13G2 PDK (`PDK_ROOT`), the OpenROAD flow scripts' pl
 - [doc/interface.rst](doc/interface.rst): ports, formats, resets and registers.
 - [doc/engine.rst](doc/engine.rst): the engine's program and operation format.
 - [doc/design_review.rst](doc/design_review.rst): the review table.
-- [doc/integration.rst](doc/integration.rst): notes for chip integration.
+- [doc/integration.rst](doc/integration.rst) and [doc/insertion_delay.rst](doc/insertion_delay.rst): notes and the insertion-delay table for chip integration.
 - [doc/verification.rst](doc/verification.rst) and [doc/checks.rst](doc/checks.rst): the verification plan and the project's own checks.
 - [runs/README.rst](runs/README.rst): the table of runs and their records.
