@@ -113,8 +113,10 @@ Both include the 5% derate of the constraints.
 The engine clock port figure is the late arrival at the cells that the engine's ``clk`` port net reaches inside the engine, which after the tree is built is the root buffer of the engine's tree.
 
 The table lists each engine clock port and each of the 18 SRAM clock pins at both corners, and it is written to ``build/checks/insertion/insertion.rst``.
-The stage is set by ``INSERTION_STAGE`` (by default ``route``). The inputs are ``STAGE.v``, ``STAGE_slow.spef`` and ``STAGE_fast.spef`` of both levels.
+The stage is set by ``INSERTION_STAGE`` (by default ``final``). The inputs are ``STAGE.v``, ``STAGE_slow.spef`` and ``STAGE_fast.spef`` of both levels.
 
 .. code-block:: sh
 
-   make check-insertion INSERTION_STAGE=route
+   make check-insertion INSERTION_STAGE=final
+
+The same sessions also report flat setup and hold over both levels, the worst setup and hold of the paths between each engine and the divider, distributor, noise table and collector, and each engine's offset from the top's mean flop arrival. ``make signoff`` runs every check on the final netlists of both levels.
