@@ -66,8 +66,30 @@ One row per run that reached a stage. Slack is at the slow corner (1.08 V, 125 C
      - 0
      - 754,942 (cells 453,642, 54.4%)
      - `engine-r04-signoff`_
+   * - top r2
+     - ``ktp_top``
+     - GDS, first routed
+     - +0.779
+     - 0
+     - +0.083
+     - 62 tracks on 50 gcell edges, over the adjusted capacity only
+     - 0
+     - 6,656,612 with engines and macros
+     - `top-clock-route`_
+   * - top r3
+     - ``ktp_top``
+     - GDS and whole sign-off, SIGNOFF PASS
+     - +0.491 flow, +0.812 sign-off
+     - 0
+     - +0.096 flow, +0.105 sign-off
+     - 54 tracks on 48 gcell edges, over the adjusted capacity only
+     - 0 router, 0 DRC, LVS clean
+     - 6,660,042 with engines and macros
+     - `top-clock-route`_, `top-signoff`_
 
 .. _r01-place: r01-place.rst
 .. _engine-r02-clock: engine-r02-clock.rst
 .. _engine-r03-route: engine-r03-route.rst
 .. _engine-r04-signoff: engine-r04-signoff.rst
+.. _top-clock-route: top-clock-route.rst
+.. _top-signoff: top-signoff.rst

@@ -74,3 +74,14 @@ Every check passed on its own items. The run still ended in FAIL, because four r
    * - failed checks
      - bench, coverage, gatesim, structure, levels, record
      - four stale pending rows
+
+Third run
+---------
+
+The third run came after the engine's own whole run had passed, on the same engine GDS (same checksum), with the pending list empty::
+
+   SIGNOFF PASS ktp_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Its figures equal the second run's: setup +0.812 ns at the slow corner, hold +0.105 ns at the fast corner, top flop skew 0.065 ns, clock latency 1.783 ns, port register skew 0.037 ns, 154.1 mW and 0.13% IR drop, no router violation, no DRC marker, LVS clean.
+
+Not run: the kit's density rules, and no metal fill is drawn.
