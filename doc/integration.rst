@@ -2,7 +2,7 @@ Hefeia-KTP integration notes
 ============================
 
 Hefeia-KTP is delivered as one hard block, ``ktp_top``, that contains four placed copies of the hardened track engine ``ktp_engine``.
-The block is about 3,080 x 2,060 um (an estimate until the engines are measured), with the associator on its west edge, the object-list buffer on its east edge, the APB and clocks at the middle of its north edge, and the test ports at the middle of its south edge.
+The block is 3,339.36 x 2,218.86 um, with the associator on its west edge, the object-list buffer on its east edge, the APB and clocks at the middle of its north edge, and the test ports at the middle of its south edge.
 What the block does at its ports is in the interface specification, and its floorplan and clock plan are in the design specification.
 
 Ports and budgets
@@ -85,9 +85,9 @@ The arrivals themselves are listed in the insertion-delay table.
      - fast
      - status
    * - ``clk``, mean
-     - 3.5 ns
-     - 1.9 ns
-     - budget and estimate, not measured
+     - 2.11 ns
+     - 0.84 ns
+     - measured flat on the final layout (budget 3.5 ns at the slow corner)
    * - ``pclk``, mean
      - no budget
      - no budget
@@ -173,7 +173,7 @@ The table lists, for each corner, the arrival measured from the ``clk`` port of 
 The budget is 1.5 ns from the ``clk`` port to each engine clock port and 2.0 ns inside each engine at the slow corner, so that every flop sees about 3.5 ns.
 SRAM clock pins arrive between 0.1 ns before the mean of their level and the mean itself.
 All four engines come from one layout, so their internal latencies are equal, and the table differs between them only in the top's part.
-The table has not been measured yet.
+The table is in the insertion-delay table document, made by ``make check-insertion`` on the final layout: the engine clock ports arrive at 1.005 to 1.018 ns (slow) and 0.389 to 0.394 ns (fast), every SRAM clock pin within 2.2 ns (slow), and the flat skew over every flop and SRAM clock pin is 0.166 ns (slow) and 0.069 ns (fast).
 
 Supply and IR drop
 ------------------
@@ -186,7 +186,7 @@ TopMetal2 is used for supply only, and chip-level signals must not cross the blo
 The specification's static IR-drop limit is 3% of the supply on each rail, measured from the block's supply pins.
 It is shared equally between the levels, 1.5% in the top's grid and 1.5% in each engine's.
 The drop outside the block is not part of this budget.
-The IR drop has not been analysed yet.
+Sign-off measured 0.025% in the engine and 0.13% in the top with the top's grid fed at the strap ends (engine r04 and top r3 runs).
 
 Scan and test
 -------------
@@ -213,8 +213,8 @@ The block has 20 scan chains, and no chain mixes clock domains or levels.
 Scan shift runs with ``scan_en`` and ``test_mode`` both high and both clocks at 20 MHz.
 In test mode the reset synchronizers and clock gates are bypassed so that scan controls every flop, and every SRAM enable is held off.
 The SRAMs' BIST ports are tied inactive, so the macros are not tested through them.
-``scan_out`` is tied low until the chains are stitched.
+The RTL ties the top's own ``scan_out`` bits low. The layout stitches the chains and ends each one on a flop whose value is known after reset.
 
 The scan ports are timed like the functional ports, from the mean clock arrival at the chain's end flops, with 10 ns for the tester in each direction of the 50 ns shift period.
 The tester's own edge must therefore be aligned to that arrival, which the hand-off timing models give at each corner.
-The chain lengths are not known until the chains are stitched.
+The engines' chains hold about 1,040 flops each, the top's three ``clk`` chains about 2,300 and its ``pclk`` chain 87, as traced by ``make check-scan``.
