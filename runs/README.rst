@@ -86,6 +86,16 @@ One row per run that reached a stage. Slack is at the slow corner (1.08 V, 125 C
      - 0 router, 0 DRC, LVS clean
      - 6,660,042 with engines and macros
      - `top-clock-route`_, `top-signoff`_
+   * - top r4
+     - ``ktp_top``
+     - rebuilt, GDS and whole sign-off, SIGNOFF PASS
+     - +0.716 flow, +0.992 sign-off
+     - 0
+     - +0.097 flow, +0.098 sign-off
+     - not recorded
+     - 0 router, 0 DRC, LVS clean
+     - 6,659,528 with engines and macros
+     - `top-signoff`_
 
 .. _r01-place: r01-place.rst
 .. _engine-r02-clock: engine-r02-clock.rst

@@ -85,3 +85,39 @@ The third run came after the engine's own whole run had passed, on the same engi
 Its figures equal the second run's: setup +0.812 ns at the slow corner, hold +0.105 ns at the fast corner, top flop skew 0.065 ns, clock latency 1.783 ns, port register skew 0.037 ns, 154.1 mW and 0.13% IR drop, no router violation, no DRC marker, LVS clean.
 
 Not run: the kit's density rules, and no metal fill is drawn.
+
+Fourth run, on the rebuilt top
+------------------------------
+
+The four-state check then found ``scan_out[18:17]`` unknown after reset on the third run's netlist, because two of the top's chains ended on flops without a reset.
+The stitching that ends every chain on a flop known after reset was already committed, but the third run's layout predated it.
+We rebuilt the top with ``make finish-top`` from the committed scripts and ran the whole sign-off again with ``--record``::
+
+   SIGNOFF PASS ktp_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - third run
+     - fourth run
+   * - setup slack, slow
+     - +0.812 ns
+     - +0.992 ns
+   * - hold slack, fast
+     - +0.105 ns
+     - +0.098 ns
+   * - top flop skew, slow
+     - 0.065 ns
+     - 0.073 ns
+   * - clock latency, slow
+     - 1.783 ns
+     - 1.969 ns
+   * - IR drop, worst rail
+     - 0.13%
+     - 0.13%
+   * - unknown control outputs after reset (own check)
+     - ``scan_out[18:17]``
+     - none
+
+The own checks on this layout all pass: flat skew 0.166 ns (slow) and 0.069 ns (fast), insertion 2.153 and 0.863 ns, flat setup +0.716 ns and hold +0.097 ns, hold cells 0.74% of the top's cell area.

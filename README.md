@@ -6,7 +6,7 @@ Four copies of one hardened track engine (`ktp_engine`, 32 tracks each, eight ha
 
 ![Routed top level: four engines in the corners, the strip with the measurement buffer (west) and the noise table (east)](doc/images/ktp_top.png)
 
-**Status.** Both levels are built from one netlist and one engine layout to GDS, and each level's whole `signoff` run has ended SIGNOFF PASS (runs engine r04 and top r3, see runs/). The top was then rebuilt by `make signoff` from the committed scripts, after the scan chains were made to end on flops that are known after reset; the state of its sign-off on that rebuilt layout is given under Sign-off below. The RTL is frozen at commit 6679c5f.
+**Status.** Both levels are built from one netlist and one engine layout to GDS, and the whole `signoff` run of each level ends SIGNOFF PASS (runs engine r04 and top r4, see runs/), with every own check passing on the same final netlists. These runs were made stage by stage on one build of the scripts and RTL of this commit; a single `make signoff` from a clean checkout has not yet been run end to end. The RTL is frozen at commit 6679c5f.
 
 ## Targets and results
 
@@ -14,25 +14,25 @@ Figures name the run that made them: the runs in runs/, the bench runs of tb/, a
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) | setup +0.799 ns engine, +0.812 ns top; flat across both levels +0.716 ns | sign-off engine r04, top r3; flat check on the rebuilt top |
-| hold at the fast corner | met | +0.106 ns engine, +0.105 ns top; flat +0.097 ns | sign-off engine r04, top r3; flat check |
-| APB clock | 50 MHz, asynchronous | met, crossings bounded and synchronized | sign-off top r3 |
-| scan shift | 20 MHz | met (hold +0.044 ns engine, +0.105 ns top); all 20 chains shift intact | sign-off; `check-scan` |
-| associator, object-list, APB ports | 5.6, 3.3 and 9 ns | met, port-register skew 0.037 ns | sign-off top r3 |
+| core clock | 115 MHz (8.695 ns) | setup +0.799 ns engine, +0.992 ns top; flat across both levels +0.716 ns | sign-off engine r04, top r4; `check-insertion` |
+| hold at the fast corner | met | +0.106 ns engine, +0.098 ns top; flat +0.097 ns | sign-off engine r04, top r4; `check-insertion` |
+| APB clock | 50 MHz, asynchronous | met, crossings bounded and synchronized | sign-off top r4 |
+| scan shift | 20 MHz | met (hold +0.044 ns engine, +0.098 ns top); all 20 chains shift intact | sign-off; `check-scan` |
+| associator, object-list, APB ports | 5.6, 3.3 and 9 ns | met, port-register skew 0.034 ns | sign-off top r4 |
 | outline | near 3:2 | 3,339.36 x 2,218.86 um (1.50:1) | `check-floorplan-top` |
 | engine utilization | 52% | 54.4% routed (53.0% placed) | sign-off engine r04, run r01 |
 | channels between engines | at most 40 um | 39.84 um | run r01, `check-floorplan` |
 | routing layers | engines Metal1 to Metal5, top to TopMetal1, TopMetal2 for power | as limited | sign-off (routing) |
-| static IR drop | 3% per rail, 1.5% per level | 0.025% engine, 0.13% top, fed at the TopMetal2 strap ends | sign-off engine r04, top r3 |
+| static IR drop | 3% per rail, 1.5% per level | 0.025% engine, 0.13% top, fed at the TopMetal2 strap ends | sign-off engine r04, top r4 |
 | clock skew, flat, every flop and SRAM clock pin | 0.6 ns | 0.166 ns slow, 0.069 ns fast | `check-insertion` |
 | insertion delay from the block's clock port | 5.1 ns | 2.153 ns slow, 0.863 ns fast | `check-insertion`, table in doc/insertion_delay.rst |
 | hold buffers | under 8% of cell area per level | 1.20% engine, 0.74% top | `check-holdarea` |
 | frame time | 128 tracks within 8,000 cycles | 6,805 cycles (worst of four back-to-back frames) | bench `+test=workload` |
 | divider round trip | at most 20 cycles | 13 cycles | bench `+test=divider_single` |
-| DRC, LVS, antennas | clean | clean on both levels; the kit's stricter antenna deck on the merged top GDS shows no marker | sign-off; run top r3 record |
+| DRC, LVS, antennas | clean | clean on both levels; the kit's stricter antenna deck on the merged top GDS of run top r3 showed no marker | sign-off; runs/top-clock-route.rst |
 | no unknown control output after reset | none | none on RTL and on the final netlists | `check-xprop` |
 | engine size | 17,000 cells estimated | 20,981 cells at `THREADS` = 8 | sign-off engine r04 |
-| top size | 11,000 cells estimated | 28,151 cells of its own, divider included | sign-off top r3 |
+| top size | 11,000 cells estimated | 28,151 cells of its own, divider included | sign-off top r4 |
 
 The engine came out above the 17,000-cell estimate at the smallest accepted thread count, so `THREADS` stays at 8 and the planned size is corrected to the measured one.
 Of the top's own cells, about 11,400 are the boundary receivers that the channel rule needs and about 8,900 the divider.
@@ -42,8 +42,8 @@ Of the top's own cells, about 11,400 are the boundary receivers that the channel
 `signoff` is the project's sign-off command, and only its SIGNOFF PASS counts.
 Open items stand in `signoff/pending`, which is empty at this commit.
 
-- Engine: SIGNOFF PASS (29 passed, run engine r04), and again on the committed bench and cases (see runs/engine-r04-signoff.rst).
-- Top: SIGNOFF PASS on its third whole run (run top r3). The top rebuilt since from the same committed scripts, with the chain-end change, passes every own check; its whole run is recorded in runs/top-signoff.rst.
+- Engine: SIGNOFF PASS (29 passed, run engine r04), repeated on the committed bench and cases.
+- Top: SIGNOFF PASS (30 passed, run top r4), on the layout rebuilt from the committed scripts after its third passing run, so that every scan chain ends on a flop known after reset.
 - Mutants survive at three places, none reachable at the ports (tb/README.rst, section Known survivors).
 
 ## Building
