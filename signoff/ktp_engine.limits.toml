@@ -24,3 +24,8 @@ period_ns = 50.0
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.05, 0.25]  # hold, setup
+
+# Engine footprint fixed at RTL freeze, sized for 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1450000

@@ -74,3 +74,8 @@ max = 8000
 [[goal]]
 figure = "bench_div_round_trip_cycles"
 max = 20
+
+# Outline fixed at RTL freeze: four engines at 52% utilization, 40 um channels and the strip, near 3:2
+[[goal]]
+figure = "die_area_um2"
+max = 7420000
