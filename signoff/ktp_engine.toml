@@ -65,3 +65,13 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "in test mode the reset comes straight from the port and the tester holds it through the shift"
+
+# FAULTS
+# The plant damages the copy's placed engine. The make call names it as old (-o),
+# so that make checks it as it is and rebuilds nothing.
+[[fault]]
+name = "bank_mirrored"
+build = "python3 tests/faults/plant.py mirrored-bank"
+command = "make check-floorplan -o build/ktp_engine/place.def"
+says = "FAIL  RM_IHPSG13_2P_512x32_c2_bm_bist oriented N"
+needs = ["build/ktp_engine/place.def"]

@@ -151,3 +151,60 @@ reason = "the bridge's request and acknowledge, the interrupt level and the APB-
 scheme = "qualified"
 from = ["u_apb.request_address", "u_apb.request_write", "u_apb.request_write_data", "u_bridge.read_data"]
 reason = "request and read-data words stay unchanged while the synchronized request or acknowledge that qualifies them is high"
+
+# FAULTS
+# The patch breaks the RTL, and each other plant damages one built file of the
+# copy. The make calls name their built inputs as old (-o), so that make checks
+# them as they are and rebuilds nothing.
+[[fault]]
+name = "pslverr_without_reset_rtl"
+patch = "tests/faults/unreset_pslverr_rtl.patch"
+command = "make check-xprop-rtl"
+says = "FAIL: rtl, unknown after reset: apb_pslverr"
+
+[[fault]]
+name = "pslverr_without_reset"
+build = "python3 tests/faults/plant.py unreset-pslverr"
+command = "make check-xprop-netlist -o build/ktp_top/place.v -o build/ktp_engine/place.v"
+says = "FAIL: netlist, unknown after reset: apb_pslverr"
+needs = ["build/ktp_top/place.v", "build/ktp_engine/place.v"]
+
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/plant.py cut-chain"
+command = "make check-scan -o build/ktp_top/place.v -o build/ktp_engine/place.v"
+says = "FAIL: scan chains do not trace"
+needs = ["build/ktp_top/place.v", "build/ktp_engine/place.v"]
+
+[[fault]]
+name = "scan_enable_stuck"
+build = "python3 tests/faults/plant.py stuck-scan-enable"
+command = "make check-scan -o build/ktp_top/place.v -o build/ktp_engine/place.v"
+says = "FAIL: 19 of 20 chains shift intact"
+needs = ["build/ktp_top/place.v", "build/ktp_engine/place.v"]
+
+[[fault]]
+name = "hold_cells_over_limit"
+build = "python3 tests/faults/plant.py hold-cells"
+command = """make check-holdarea -o build/ktp_engine/route.def -o build/ktp_top/route.def \
+  -o build/ktp_engine/views/ktp_engine.lef"""
+says = "FAIL: hold cells at or over 8 % of the standard-cell area in ktp_engine"
+needs = ["build/ktp_engine/route.def", "build/ktp_top/route.def"]
+
+[[fault]]
+name = "engine_turned"
+build = "python3 tests/faults/plant.py turned-engine"
+command = """make check-floorplan-top -o build/ktp_top/place.def -o build/ktp_engine/place.def \
+  -o build/ktp_engine/views/ktp_engine.lef"""
+says = "FAIL: u_engine1 turned by 90 degrees"
+needs = ["build/ktp_top/place.def", "build/ktp_engine/place.def"]
+
+[[fault]]
+name = "clock_net_without_parasitics"
+build = "python3 tests/faults/plant.py bare-clock-net"
+command = """make check-insertion -o build/ktp_top/final.v -o build/ktp_engine/final.v \
+  -o build/ktp_top/final_slow.spef -o build/ktp_top/final_fast.spef \
+  -o build/ktp_engine/final_slow.spef -o build/ktp_engine/final_fast.spef"""
+says = "1 clock nets have no parasitics"
+needs = ["build/ktp_top/final.v", "build/ktp_engine/final.v", "build/ktp_top/final_slow.spef",
+  "build/ktp_top/final_fast.spef", "build/ktp_engine/final_slow.spef", "build/ktp_engine/final_fast.spef"]
