@@ -1,91 +1,93 @@
-proc fail {message} {
-  puts $message
-  puts "FAIL: no insertion figures"
-  exit 1
-}
+source [file dirname [info script]]/flat_design.tcl
 
-proc input_file {name} {
-  if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
-    fail "missing input $name"
-  }
-  return $::env($name)
+set mode [expr {[info exists ::env(INSERTION_MODE)] ? $::env(INSERTION_MODE) : "func"}]
+if {$mode ni {func shift}} {
+  fail "unknown mode $mode"
 }
-
-# INPUTS
-set corner $::env(INSERTION_CORNER)
-set clock_name clk
-set engine_module ktp_engine
-set top_netlist [input_file INSERTION_TOP_NETLIST]
-set engine_netlist [input_file INSERTION_ENGINE_NETLIST]
-set top_constraints [input_file INSERTION_TOP_SDC]
-set top_parasitics [input_file INSERTION_TOP_SPEF]
-set engine_parasitics [input_file INSERTION_ENGINE_SPEF]
 set output $::env(INSERTION_OUTPUT)
+set clock_name clk
 
-# LIBRARIES
-# Only this session's corner is loaded, because arrivals mix corners when several are.
-source [file dirname [info script]]/../../flow/common/procs.tcl
-set corners [list $corner]
-read_libraries {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
-
-# DESIGN
-read_verilog $top_netlist
-read_verilog $engine_netlist
-link_design -hier ktp_top
-read_sdc $top_constraints
-set_propagated_clock [all_clocks]
-
-# ENGINES
-# Hierarchical instances of the engine module, which the link may rename per copy.
-set engines {}
-foreach instance [[ord::get_db_block] getModInsts] {
-  set module [[$instance getMaster] getName]
-  if {$module eq $engine_module || [string match ${engine_module}_* $module]} {
-    lappend engines [$instance getName]
+proc worst_slack {kind args} {
+  set paths [find_timing_paths -path_delay $kind -sort_by_slack {*}$args]
+  if {![llength $paths]} {
+    return ""
   }
-}
-if {[llength $engines] != 4} {
-  fail "found [llength $engines] engines, not 4"
+  format %.3f [get_property [lindex $paths 0] slack]
 }
 
-# PARASITICS
-read_spef $top_parasitics
-foreach engine $engines {
-  read_spef -path $engine $engine_parasitics
+# ARRIVALS
+# A pin that the clock does not reach has no arrival and fails the run.
+proc arrival {pin kind} {
+  set value [get_property $pin arrival_${kind}_rise]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    fail "no $kind arrival at [get_full_name $pin]"
+  }
+  return $value
 }
 
-# Port budgets count from the mean clock arrival at the registers once the tree
-# stands, as in the layout flow.
-set ::clock_tree_built 1
-read_sdc $top_constraints
-set_propagated_clock [all_clocks]
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
 
-# Every net of the clock network must carry extracted parasitics, or its delay
-# would read as zero.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set report [sta::redirect_string_end]
-set bare 0
-foreach line [split $report \n] {
-  set name [string trim $line]
-  if {$name eq "" || [string match Found* $name]} {
-    continue
-  }
-  set pins [get_pins -quiet $name]
-  if {![llength $pins]} {
-    set pins [get_ports -quiet $name]
-  }
-  foreach pin $pins {
-    if {[llength [get_property $pin clocks]]} {
-      if {$bare < 5} {
-        puts "no parasitics on the clock net driven by [get_full_name $pin]"
-      }
-      incr bare
+# SCAN SHIFT
+# Chains 0 to 15 run from the top's scan ports through the engines and back, so
+# their paths across the engine edge belong to neither level's own run. Every one
+# of them must be found, or the run fails.
+if {$mode eq "shift"} {
+  set timing [open $output w]
+  set failures {}
+  foreach kind {max min} check {setup hold} {
+    set slack [worst_slack $kind]
+    if {$slack eq ""} {
+      fail "no $check path in scan shift"
+    }
+    puts $timing "$corner shift $check all $slack"
+    if {$slack < 0} {
+      lappend failures "scan shift $check slack $slack ns at $corner"
     }
   }
-}
-if {$bare} {
-  fail "$bare clock nets have no parasitics"
+
+  set engine_inputs [get_pins [lmap engine $engines {string cat $engine/scan_in*}]]
+  set engine_outputs [get_pins [lmap engine $engines {string cat $engine/scan_out*}]]
+  set crossing {max {} min {}}
+  for {set chain 0} {$chain < 16} {incr chain} {
+    set line "$corner shift chain $chain"
+    foreach kind {max min} check {setup hold} {
+      set figures {}
+      foreach {direction options} [list \
+          in [list -from [get_ports "scan_in\[$chain\]"] -through $engine_inputs] \
+          out [list -through $engine_outputs -to [get_ports "scan_out\[$chain\]"]]] {
+        set paths [find_timing_paths -path_delay $kind -sort_by_slack {*}$options]
+        if {![llength $paths]} {
+          fail "no $check path of chain $chain $direction across an engine edge"
+        }
+        set path [lindex $paths 0]
+        set slack [format %.3f [get_property $path slack]]
+        set pin [get_full_name [get_property $path [expr {$direction eq "in" ? "endpoint" : "startpoint"}]]]
+        set engine [lindex [split $pin /] 0]
+        lappend figures "$direction $engine $slack"
+        dict lappend crossing $kind $slack
+        if {$slack < 0} {
+          lappend failures "scan shift $check slack $slack ns on chain $chain $direction $engine at $corner"
+        }
+      }
+      append line " $check [join $figures { }]"
+    }
+    puts $timing $line
+  }
+  foreach kind {max min} check {setup hold} {
+    puts $timing "$corner shift $check crossing [tcl::mathfunc::min {*}[dict get $crossing $kind]]"
+  }
+  close $timing
+  puts [exec cat $output]
+  if {[llength $failures]} {
+    foreach failure $failures {
+      puts "negative $failure"
+    }
+    fail "[llength $failures] flat timing figures below zero at $corner in scan shift"
+  }
+  puts "corner $corner: scan shift timing written to $output"
+  exit 0
 }
 
 # SINKS
@@ -104,17 +106,9 @@ if {[llength $memories] != 18} {
   fail "found [llength $memories] SRAM clock pins on $clock_name, not 18"
 }
 
-# ARRIVALS
+# CORE CLOCK
 # Late arrivals give the insertion delay and the skew, early ones a second skew
-# figure. A pin that the clock does not reach has no arrival and fails the run.
-proc arrival {pin kind} {
-  set value [get_property $pin arrival_${kind}_rise]
-  if {![string is double -strict $value] || abs($value) > 1e6} {
-    fail "no $kind arrival at [get_full_name $pin]"
-  }
-  return $value
-}
-
+# figure.
 set port_arrival [arrival [get_ports $clock_name] max]
 set data [open $output w]
 puts $data "corner $corner"
@@ -147,24 +141,53 @@ set late [lsort -real -index 0 $late]
 set early [lsort -real -index 0 $early]
 puts $data "late [join [lindex $late 0]] [join [lindex $late end]]"
 puts $data "early [join [lindex $early 0]] [join [lindex $early end]]"
+
+# APB CLOCK
+# The APB budget counts from the mean pclk arrival at its flops, taken midway
+# between early and late as the constraints take it. Clock gates are no sinks.
+set apb_clock pclk
+set apb_port_arrival [arrival [get_ports $apb_clock] max]
+set apb_sinks {}
+foreach pin [all_registers -clock $apb_clock -clock_pins -edge_triggered] {
+  set instance [get_cells -of_objects $pin]
+  if {[get_property $instance is_memory] || [get_property $instance is_macro]} {
+    continue
+  }
+  set clock_outputs [lmap out [get_pins -of_objects $instance -filter "direction == output"] {sta::is_clock $out}]
+  if {1 in $clock_outputs} {
+    continue
+  }
+  lappend apb_sinks $pin
+}
+if {![llength $apb_sinks]} {
+  fail "no flop is clocked by $apb_clock"
+}
+set apb_late {}
+set apb_early {}
+set apb_middle {}
+foreach pin $apb_sinks {
+  set high [expr {[arrival $pin max] - $apb_port_arrival}]
+  set low [expr {[arrival $pin min] - $apb_port_arrival}]
+  lappend apb_late [list $high [get_full_name $pin]]
+  lappend apb_early [list $low [get_full_name $pin]]
+  lappend apb_middle [expr {($high + $low) / 2}]
+}
+set apb_late [lsort -real -index 0 $apb_late]
+set apb_early [lsort -real -index 0 $apb_early]
+puts $data "pclk sinks [llength $apb_sinks]"
+puts $data "pclk mean [format %.4f [mean $apb_middle]]"
+puts $data "pclk late [join [lindex $apb_late 0]] [join [lindex $apb_late end]]"
+puts $data "pclk early [join [lindex $apb_early 0]] [join [lindex $apb_early end]]"
 close $data
+
 # FLAT TIMING
 # Worst setup and hold over both levels, and across each engine's edge to and from
 # the divider, the distributor, the noise table and the collector.
-proc worst_slack {kind args} {
-  set paths [find_timing_paths -path_delay $kind -sort_by_slack {*}$args]
-  if {![llength $paths]} {
-    return ""
-  }
-  format %.3f [get_property [lindex $paths 0] slack]
-}
-
 set timing [open [file rootname $output]_timing.txt w]
 
 # Mean late arrival at each engine's flops against the mean at the top's own flops.
 set engine_sums {}
-set top_sum 0.0
-set top_count 0
+set top_flops {}
 foreach entry $late {
   lassign $entry value name
   set owner [lindex [split $name /] 0]
@@ -174,16 +197,49 @@ foreach entry $late {
     }
     dict lappend engine_sums $owner $value
   } elseif {[llength [split $name /]] == 2 && ![string match *u_macro/* $name]} {
-    set top_sum [expr {$top_sum + $value}]
-    incr top_count
+    lappend top_flops $value
   }
 }
-set top_mean [expr {$top_sum / $top_count}]
+set top_mean [mean $top_flops]
 puts $timing "$corner top flops mean [format %.3f $top_mean]"
-dict for {engine values} $engine_sums {
-  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  puts $timing "$corner $engine flops mean [format %.3f $mean] offset [format %+.3f [expr {$mean - $top_mean}]]"
+set level_mean {}
+set offsets {}
+foreach engine $engines {
+  set engine_mean [mean [dict get $engine_sums $engine]]
+  dict set level_mean $engine $engine_mean
+  set offset [expr {$engine_mean - $top_mean}]
+  lappend offsets [list $offset $engine]
+  puts $timing "$corner $engine flops mean [format %.3f $engine_mean] offset [format %+.3f $offset]"
 }
+
+# The engine-to-top offset share of the skew split is 0.1 ns either way.
+set offset_window 0.1
+set offset_failures {}
+set offsets [lsort -real -index 0 $offsets]
+set worst [lindex $offsets 0]
+if {abs([lindex $offsets end 0]) > abs([lindex $worst 0])} {
+  set worst [lindex $offsets end]
+}
+lassign $worst offset engine
+set verdict [expr {abs($offset) <= $offset_window ? "within" : "outside"}]
+puts $timing "$corner offset window [format %.3f -$offset_window] to [format %+.3f $offset_window]\
+  worst $engine [format %+.3f $offset] $verdict"
+if {$verdict eq "outside"} {
+  lappend offset_failures "engine-to-top offset of $engine is [format %+.3f $offset] ns at $corner, outside $offset_window ns either way"
+}
+
+# Each SRAM clock pin against its own level's flop mean. Its share is 0 to 0.1 ns
+# early. Reported only, because the window is not yet a limit.
+foreach pin $memories {
+  set name [get_full_name $pin]
+  set owner [lindex [split $name /] 0]
+  set level [expr {$owner in $engines ? $owner : "top"}]
+  set reference [expr {$owner in $engines ? [dict get $level_mean $owner] : $top_mean}]
+  set lead [expr {[arrival $pin max] - $port_arrival - $reference}]
+  set verdict [expr {$lead <= 0.0 && $lead >= -0.1 ? "within" : "outside"}]
+  puts $timing "$corner sram $name [format %+.3f $lead] against $level flops, window -0.100 to 0.000 $verdict (not judged)"
+}
+
 set flat_failures 0
 foreach kind {max min} check {setup hold} {
   set slack [worst_slack $kind]
@@ -224,7 +280,13 @@ foreach engine $engines {
 close $timing
 puts [exec cat [file rootname $output]_timing.txt]
 if {$flat_failures} {
+  foreach failure $offset_failures {
+    puts $failure
+  }
   fail "$flat_failures flat timing figures below zero at $corner"
+}
+if {[llength $offset_failures]} {
+  fail [join $offset_failures \n]
 }
 
 puts "corner $corner: [llength $sinks] sinks, insertion [format %.3f [lindex $late end 0]] ns,\
