@@ -8,7 +8,7 @@ CHECK_TOP = $(or $(TOP),build/ktp_top)
 CHECK_THREADS = $(or $(THREADS),2)
 
 .PHONY: checks check-xprop check-xprop-rtl check-xprop-netlist check-scan check-holdarea
-.PHONY: check-floorplan-top check-insertion
+.PHONY: check-floorplan-top check-insertion check-port-view
 
 checks: check-xprop check-scan check-holdarea check-floorplan-top check-insertion
 
@@ -60,25 +60,60 @@ check-floorplan-top: $(CHECK_TOP)/$(FLOORPLAN_STAGE).def $(CHECK_ENGINE)/$(FLOOR
 	  --engine $(CHECK_ENGINE)/$(FLOORPLAN_STAGE).def --lef $(CHECK_ENGINE)/views/ktp_engine.lef
 
 # INSERTION DELAY
-# One timer session a corner on the routed netlists and their extracted
-# parasitics, then the table of both corners.
+# One timer session a corner and mode on the routed netlists and their extracted
+# parasitics, then the table of both corners. Every session runs even after
+# another failed, so that one run shows every miss.
 INSERTION_STAGE ?= final
 INSERTION_INPUTS = $(CHECK_TOP)/$(INSERTION_STAGE).v $(CHECK_ENGINE)/$(INSERTION_STAGE).v \
   $(foreach corner,slow fast,$(CHECK_TOP)/$(INSERTION_STAGE)_$(corner).spef $(CHECK_ENGINE)/$(INSERTION_STAGE)_$(corner).spef)
 CHECK_TIMER = $(or $(PNR),laypnr) -no_splash -threads $(CHECK_THREADS) -exit
 
-check-insertion: $(INSERTION_INPUTS) constraints/ktp_top_func.sdc
-	mkdir -p $(CHECKS)/insertion
-	for corner in slow fast; do \
-	  rm -f $(CHECKS)/insertion/$$corner.txt; \
-	  INSERTION_CORNER=$$corner INSERTION_TOP_SDC=constraints/ktp_top_func.sdc \
+# $(call flat_session,CORNER,SDC,SCRIPT,LOG,ENVIRONMENT)
+define flat_session
+INSERTION_CORNER=$(1) INSERTION_TOP_SDC=$(2) \
 	  INSERTION_TOP_NETLIST=$(CHECK_TOP)/$(INSERTION_STAGE).v INSERTION_ENGINE_NETLIST=$(CHECK_ENGINE)/$(INSERTION_STAGE).v \
-	  INSERTION_TOP_SPEF=$(CHECK_TOP)/$(INSERTION_STAGE)_$$corner.spef \
-	  INSERTION_ENGINE_SPEF=$(CHECK_ENGINE)/$(INSERTION_STAGE)_$$corner.spef \
-	  INSERTION_OUTPUT=$(CHECKS)/insertion/$$corner.txt \
-	  $(CHECK_TIMER) scripts/xcheck/insertion.tcl > $(CHECKS)/insertion/$$corner.log 2>&1 \
-	    || { tail -n 20 $(CHECKS)/insertion/$$corner.log; exit 1; }; \
-	  tail -n 2 $(CHECKS)/insertion/$$corner.log; \
-	done
+	  INSERTION_TOP_SPEF=$(CHECK_TOP)/$(INSERTION_STAGE)_$(1).spef \
+	  INSERTION_ENGINE_SPEF=$(CHECK_ENGINE)/$(INSERTION_STAGE)_$(1).spef \
+	  $(5) $(CHECK_TIMER) $(3) > $(4) 2>&1
+endef
+
+check-insertion: $(INSERTION_INPUTS) constraints/ktp_top_func.sdc constraints/ktp_top_shift.sdc
+	mkdir -p $(CHECKS)/insertion
+	failed=0; \
+	for corner in slow fast; do \
+	  rm -f $(CHECKS)/insertion/$$corner.txt $(CHECKS)/insertion/$${corner}_timing.txt $(CHECKS)/insertion/$${corner}_shift.txt; \
+	  if $(call flat_session,$$corner,constraints/ktp_top_func.sdc,scripts/xcheck/insertion.tcl,$(CHECKS)/insertion/$$corner.log,\
+	    INSERTION_MODE=func INSERTION_OUTPUT=$(CHECKS)/insertion/$$corner.txt); \
+	  then tail -n 2 $(CHECKS)/insertion/$$corner.log; \
+	  else tail -n 20 $(CHECKS)/insertion/$$corner.log; failed=$$((failed + 1)); fi; \
+	  if $(call flat_session,$$corner,constraints/ktp_top_shift.sdc,scripts/xcheck/insertion.tcl,$(CHECKS)/insertion/$${corner}_shift.log,\
+	    INSERTION_MODE=shift INSERTION_OUTPUT=$(CHECKS)/insertion/$${corner}_shift.txt); \
+	  then tail -n 3 $(CHECKS)/insertion/$${corner}_shift.log; \
+	  else tail -n 20 $(CHECKS)/insertion/$${corner}_shift.log; failed=$$((failed + 1)); fi; \
+	done; \
 	python3 scripts/xcheck/insertion_table.py $(CHECKS)/insertion/slow.txt $(CHECKS)/insertion/fast.txt \
-	  --table $(CHECKS)/insertion/insertion.rst
+	  --table $(CHECKS)/insertion/insertion.rst || failed=$$((failed + 1)); \
+	test $$failed -eq 0 || { echo "FAIL: $$failed of 5 insertion steps failed"; exit 1; }
+
+# PORT TIMING AGAINST THE TOP'S VIEW
+# The same port figures from the routed design and from the top's Liberty view of
+# each corner, and the table of their differences.
+TOP_VIEWS ?= $(CHECK_TOP)/views
+PORT_VIEWS = $(TOP_VIEWS)/ktp_top.lef $(foreach corner,slow fast,$(TOP_VIEWS)/ktp_top_$(corner).lib)
+
+check-port-view: $(INSERTION_INPUTS) $(PORT_VIEWS) constraints/ktp_top_func.sdc
+	mkdir -p $(CHECKS)/ports
+	failed=0; \
+	for corner in slow fast; do \
+	  rm -f $(CHECKS)/ports/routed_$$corner.txt $(CHECKS)/ports/view_$$corner.txt; \
+	  for source in routed view; do \
+	    if $(call flat_session,$$corner,constraints/ktp_top_func.sdc,scripts/xcheck/port_timing.tcl,$(CHECKS)/ports/$${source}_$$corner.log,\
+	      PORT_SOURCE=$$source PORT_VIEW=$(TOP_VIEWS)/ktp_top_$$corner.lib PORT_VIEW_LEF=$(TOP_VIEWS)/ktp_top.lef PORT_OUTPUT=$(CHECKS)/ports/$${source}_$$corner.txt); \
+	    then tail -n 1 $(CHECKS)/ports/$${source}_$$corner.log; \
+	    else tail -n 20 $(CHECKS)/ports/$${source}_$$corner.log; failed=$$((failed + 1)); fi; \
+	  done; \
+	done; \
+	python3 scripts/xcheck/port_table.py --routed $(CHECKS)/ports/routed_slow.txt $(CHECKS)/ports/routed_fast.txt \
+	  --view $(CHECKS)/ports/view_slow.txt $(CHECKS)/ports/view_fast.txt --table $(CHECKS)/ports/ports.rst \
+	  || failed=$$((failed + 1)); \
+	test $$failed -eq 0 || { echo "FAIL: $$failed of 5 port timing steps failed"; exit 1; }
