@@ -57,7 +57,7 @@ A reset of ``rst_n`` alone:
 
 - clears every engine, the divider, the distributor with its present bits, the collector and the core-side registers. The measurement buffer and noise-table contents are kept, but every track becomes inactive, so stored measurements are never used again.
 - the ports keep working until the fourth ``clk`` edge after ``rst_n`` falls, when the logic reset takes effect. From then until the second ``clk`` edge after the release has passed the synchronizer, ``asc_meas_ready``, ``asc_innov_valid`` and ``obj_valid`` are low. Every measurement accepted before the logic reset is discarded with the present bits, and a beat in flight on ``obj_*`` or ``asc_innov_*`` is lost.
-- an APB access to a core-side register or to the noise table that starts while the core is in reset, or is waiting for the core when the reset comes, completes within 4 ``pclk`` cycles with ``apb_pslverr`` high. A table write that had already reached the SRAM wrapper when the reset came may still take effect, but a word is never written in part, and any other write has no effect. APB-side registers (``CORE_STATUS`` and ``ID``) answer normally.
+- an APB access to a core-side register or to the noise table that starts while ``CORE_STATUS`` shows the core in reset completes within 4 ``pclk`` cycles with ``apb_pslverr`` high. One that is waiting for the core when ``rst_n`` falls completes within 4 ``pclk`` cycles of the fall. It can end without an error only if the core finished it before the logic reset took effect, so a response without an error means that the access was done. A table write that had already reached the SRAM wrapper when the reset came may still take effect, also with ``apb_pslverr`` high, but a word is never written in part, and any other write has no effect. APB-side registers (``CORE_STATUS`` and ``ID``) answer normally.
 
 A reset of ``presetn`` alone:
 
@@ -464,6 +464,94 @@ Noise table, per class (words 7 to 15 are stored and read back but not used by t
    * - 6
      - reserved, zero
 
-The engines read the table word by word while they run, so software should change it only between frames: set ``CTRL.hold``, wait for ``STATUS.idle``, write, and clear ``CTRL.hold``.
+The engines read the table word by word while they run, so software should change it only between frames: set ``CTRL.hold``, wait until ``STATUS`` shows no engine busy and either idle or a header held, write, and clear ``CTRL.hold``.
+Note that waiting for ``STATUS.idle`` alone is not enough, because a header that arrives while ``CTRL.hold`` is set stays pending and keeps idle low until the hold is cleared.
 A word written during a frame is seen by every read that reaches the table after the write, and a track that read the old value earlier in the same frame keeps it for that frame. Tracks of one frame can therefore see a mixture of old and new words.
 An APB access to the table waits for the engines' reads through the same arbiter, and the arbiter alternates between the APB side and the engines, so neither can hold the other off for more than one read.
+
+Concurrent requests
+-------------------
+
+The engines, the associator and the APB bridge share the noise table, the divider, the measurement buffer, the collector and the innovation return, and software and the core can change a register in the same cycle.
+The table gives the outcome wherever two requests can meet on one address or resource, or states that the order is free.
+Every arbiter among the four engines is round robin and starts after the engine it served last, so engine 0 goes first after ``rst_n``.
+
+The last column names the bench runs that check the outcome, as the verification plan names them: top-level runs by test name and unit benches by module.
+A run that only passes through a case, with no check that a different outcome would fail, is not listed, and "none" means that no run checks the outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - requests that meet
+     - outcome
+     - checked by
+   * - APB write and engine read of one noise-table word
+     - The table takes one access a cycle, in the order of the arbiter's grants. A read granted after the write returns the new word, and one granted before it returns the old word. Every read granted after the APB write has completed returns the new word. An engine read whose answer finds the engine's response channel not ready is dropped and read again later, and the engine gets the word of that later read.
+     - None. During frames the apb run writes only words that the engines do not read, or a word they read with its own value, and ``ktp_apb_tb`` keeps the engines' reads and the APB writes in different halves of the table.
+   * - APB read and engine reads waiting for the noise table in one cycle
+     - The side that was not served last goes first, so each side waits for at most one read of the other. Every answer carries its own word, and an engine's answer also its own thread.
+     - apb (APB table reads during frames, each against its word, with the engines' reads checked through the reports) and ``ktp_apb_tb`` (engine reads beside APB traffic, word and thread checked). The bound of one read is not checked.
+   * - Reads of several engines at the noise table
+     - Each engine has one read in the table at a time. The order between engines is free.
+     - Every top-level run, through the reports, and ``ktp_apb_tb``.
+   * - Requests of several engines at the divider
+     - One operation runs at a time. The arbiter chooses while the unit is idle or in the cycle its result is taken. An engine's own requests are served in their order of arrival, and every result goes to the engine and thread that asked.
+     - ``ktp_divsqrt_tb`` (the order of a burst of two requests from every engine, after each engine in turn was served alone, and every result against its thread under random traffic).
+   * - Divider result for an engine that is not ready, with other engines waiting
+     - The unit holds the result and starts no other operation until the engine takes it, so the other engines wait.
+     - ``ktp_divsqrt_tb`` (a stalled response with its longer trip in ``DIV_TRIP``, and every result under random response stalls). That the other engines wait is not checked.
+   * - Associator write of a measurement and a fetch of the same track in the same frame
+     - The fetch decides in its lookup cycle from the track's present bit, which is set with the measurement's second word. If the bit is set, the fetch reads both words after the write and returns the whole measurement. If it is clear, the answer is "not yet" while the frame is open, and the thread asks again. A write never takes the buffer port in a fetch's lookup and read cycles, so no answer holds part of a measurement.
+     - one_engine and ``ktp_dist_tb`` check "not yet" answers and their retries, and every run checks present measurements. No run aims at a lookup in the cycle right after the second word of the same track is written.
+   * - Trailer, or a header that closes the frame, and a fetch of that frame
+     - Every measurement ahead of the trailer is written before the frame closes. A lookup before the close answers "not yet", and any lookup after it answers "none" for a track without a measurement, so "none" is final.
+     - ``ktp_dist_tb`` (every track without a measurement in a closed frame ends with "none"), and coasting, one_engine and lost_trailer_duplicate through the coasted reports.
+   * - Associator writes and fetches of other tracks at the measurement buffer
+     - A fetch keeps the port in its lookup and read cycles, and the write waits. The input buffer can then fill, and ``asc_meas_ready`` falls for a few cycles. No word is lost.
+     - workload (the associator at full rate, every report checked).
+   * - Writes of frame N+1 and fetches of frame N
+     - They use different halves of the buffer and never meet. The order is free.
+     - workload and ``ktp_dist_tb``.
+   * - Header N+2 and the buffer half of frame N
+     - Header N+2 waits at the head of the input buffer, with at most one word taken behind it, until every engine has finished frame N. Only then are that half's present bits cleared, so no fetch of frame N sees a word of frame N+2.
+     - workload (the second word after each header against the last report of frame N) and ``ktp_dist_tb`` (``asc_meas_ready`` low while one engine holds frame N). The distributor also asserts in every run that a header never takes a half that is still in use.
+   * - Header N+1 and engines still running frame N
+     - Each engine takes header N+1 as soon as it has finished frame N, so engines can run frames N and N+1 at the same time. An engine never sends a report or innovation of an earlier frame after one of a later frame.
+     - ``ktp_dist_tb`` (one engine takes frame N+1 while another still holds frame N), and every top-level run checks the frame order of each engine.
+   * - ``CTRL.hold`` written while a header is being handed to the engines
+     - An engine whose header beat left before or in the cycle of the write runs that frame. The others take the header only after ``CTRL.hold`` is cleared, so a table written in between is seen by part of the frame's engines only. ``STATUS`` shows the header held, and the next header waits at the input with ``asc_meas_ready`` low.
+     - None. The apb run and ``ktp_dist_tb`` set ``CTRL.hold`` before the header arrives.
+   * - Clearing write to ``ERR_COUNT`` and an error of the same counter in one cycle
+     - The counter is cleared first and the error is then counted, so the counter reads 1 and no error is lost.
+     - None. lost_trailer_duplicate and ``ktp_apb_tb`` clear the counters only while no error occurs.
+   * - Clearing write to ``IRQ`` in the cycle a frame finishes
+     - The frame-done flag stays set, and ``FRAME_COUNT`` counts the frame.
+     - None.
+   * - Core-side APB access while ``CORE_STATUS`` shows the core in reset
+     - The access never reaches the core and ends with ``apb_pslverr`` high within 4 ``pclk`` cycles. ``ID`` and ``CORE_STATUS`` answer normally.
+     - apb (a ``STATUS`` read and a table write inside a long core reset, with the word unchanged afterwards) and ``ktp_apb_tb``.
+   * - ``rst_n`` falling during a core-side APB access
+     - An access that the core finished before its logic reset can end with or without an error. Any other ends with ``apb_pslverr`` high. A table write that reached the SRAM wrapper is written whole, also under an error, and a response without an error means that the access was done.
+     - reset_core (``rst_n`` in each ``clk`` cycle of a table write and of a ``STATUS`` read, with the word old or new, new after a response without an error, and the neighbouring word unchanged) and ``ktp_apb_tb`` (each offset into a waiting table read). Both check the end of the access only against a looser bound than 4 ``pclk`` cycles.
+   * - ``presetn`` falling during a core-side write
+     - A write that the core has taken completes in full, and one that it has not taken is dropped. An access in the first cycle after ``presetn`` waits until the handshake left from before has closed.
+     - reset_apb (``presetn`` in each ``pclk`` cycle of a table write, with the word read back in the first cycle after the release and its neighbour) and ``ktp_apb_tb``. The read-back accepts either word, so a read that did not wait for the old handshake could still pass.
+   * - APB access right behind the previous core-side access
+     - The access waits until the previous handshake has closed, so two accesses never overlap in the core.
+     - apb (256 table writes and 256 reads with no idle cycle between them, every word checked).
+   * - Report beats of several engines at the collector
+     - The engine granted keeps the collector from its first beat to its last, so reports never mix. The order between engines is free, and the reports of one engine leave in the order that it sent them.
+     - ``ktp_collect_tb`` (whole reports, engine number and the order of each engine under random ``obj_ready``) and every top-level run (whole reports against the model).
+   * - Innovations of several engines at the return arbiter
+     - The order between engines is free, and the innovations of one engine leave in the order of its updates.
+     - random_ready (none lost or repeated under random ``asc_innov_ready``), ``ktp_dist_tb`` (engine number in the track id) and every top-level run (frame order of each engine). The order within one frame of one engine is not checked.
+   * - Measurement fetches of several engines
+     - The distributor serves one fetch at a time. The order is free.
+     - Every top-level run, through the reports, and ``ktp_dist_tb``.
+   * - Divider, noise-table and measurement responses reaching one engine in one cycle
+     - One response a cycle is written to the working registers, the divider's first, then the table's, then the measurement. The others wait in their receive buffers.
+     - ``ktp_engine_tb`` with random answer stalls (every report and innovation against the model). The order among them is not checked.
+   * - Read and write of one bank address in one cycle, inside an engine
+     - This never occurs, because every bank word belongs to one thread (design specification, section Engine).
+     - Every run, through the bank wrapper's assertion.
