@@ -29,8 +29,7 @@ all: place
 synth: synth-engine synth-top
 floorplan: floorplan-engine floorplan-top
 place: place-engine place-top
-views: $(ENGINE)/views/ktp_engine.lef $(ENGINE)/views/ktp_engine_slow.lib $(ENGINE)/views/ktp_engine_fast.lib \
-  $(ENGINE)/views/ktp_engine_typ.lib
+views: views-engine views-top
 
 # ENGINE
 synth-engine: $(ENGINE)/synth/ktp_engine.v
@@ -110,6 +109,56 @@ $(TOP)/final.gds: $(TOP)/final.def $(ENGINE)/final.gds flow/ktp_top/gds.py
 	  -rd tech=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt \
 	  -rd lefs="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(foreach macro,$(TOP_MACROS),$(call sram_lef,$(macro))) $(ENGINE)/views/ktp_engine.lef" \
 	  -rd layouts="$(KIT_GDS) $(ENGINE)/final.gds" > $(TOP)/logs/gds.log 2>&1 || { tail -n 20 $(TOP)/logs/gds.log; exit 1; }
+
+# HAND-OFF VIEWS
+# Each level's views sit in its own views folder: layout, abstract, timing models
+# at three corners, netlist with scan, parasitics at two corners and constraints of
+# both modes.
+.PHONY: views-engine views-top
+views-engine: $(addprefix $(ENGINE)/views/ktp_engine,.gds .lef _slow.lib _typ.lib _fast.lib .v _slow.spef _fast.spef _func.sdc _shift.sdc)
+views-top: $(addprefix $(TOP)/views/ktp_top,.gds .lef _slow.lib _typ.lib _fast.lib .v _slow.spef _fast.spef _func.sdc _shift.sdc)
+
+# The finish stage's layout, netlist, parasitics and written functional constraints
+# are copied. The engine's shift constraints are its own mode file.
+$(ENGINE)/views/ktp_engine.gds $(ENGINE)/views/ktp_engine.v: $(ENGINE)/views/ktp_engine.%: $(ENGINE)/final.%
+	mkdir -p $(@D) && cp $< $@
+
+$(ENGINE)/views/ktp_engine_slow.spef $(ENGINE)/views/ktp_engine_fast.spef: $(ENGINE)/views/ktp_engine_%.spef: $(ENGINE)/final_%.spef
+	mkdir -p $(@D) && cp $< $@
+
+$(ENGINE)/views/ktp_engine_func.sdc: $(ENGINE)/final.sdc
+	mkdir -p $(@D) && cp $< $@
+
+$(ENGINE)/views/ktp_engine_shift.sdc: constraints/ktp_engine_shift.sdc
+	mkdir -p $(@D) && cp $< $@
+
+$(TOP)/views/ktp_top.gds $(TOP)/views/ktp_top.v: $(TOP)/views/ktp_top.%: $(TOP)/final.%
+	mkdir -p $(@D) && cp $< $@
+
+$(TOP)/views/ktp_top_slow.spef $(TOP)/views/ktp_top_fast.spef: $(TOP)/views/ktp_top_%.spef: $(TOP)/final_%.spef
+	mkdir -p $(@D) && cp $< $@
+
+$(TOP)/views/ktp_top_func.sdc: $(TOP)/final.sdc
+	mkdir -p $(@D) && cp $< $@
+
+# The top's timing models, one corner a session, each reading the engine's view and
+# the SRAMs' view of its own corner. The slow session also writes the abstract and
+# checks it against the final DEF. The typical and fast models are compared with
+# the slow one.
+TOP_VIEW_INPUTS := $(TOP)/final.odb flow/ktp_top/views.tcl constraints/ktp_top_func.sdc $(ENGINE)/views/ktp_engine.lef
+
+$(TOP)/views/ktp_top.lef $(TOP)/views/ktp_top_slow.lib &: $(TOP_VIEW_INPUTS) $(TOP)/final.def $(ENGINE)/views/ktp_engine_slow.lib
+	$(call layout,flow/ktp_top/views.tcl,$(TOP)/logs/views_slow.log,VIEW_CORNER=slow)
+
+$(TOP)/views/ktp_top_typ.lib: $(TOP_VIEW_INPUTS) $(ENGINE)/views/ktp_engine_typ.lib $(TOP)/views/ktp_top_slow.lib
+	$(call layout,flow/ktp_top/views.tcl,$(TOP)/logs/views_typ.log,VIEW_CORNER=typ)
+
+$(TOP)/views/ktp_top_fast.lib: $(TOP_VIEW_INPUTS) $(ENGINE)/views/ktp_engine_fast.lib $(TOP)/views/ktp_top_slow.lib
+	$(call layout,flow/ktp_top/views.tcl,$(TOP)/logs/views_fast.log,VIEW_CORNER=fast)
+
+# The shift constraints are written out in a session of their own.
+$(TOP)/views/ktp_top_shift.sdc: $(TOP_VIEW_INPUTS) constraints/ktp_top_shift.sdc $(ENGINE)/views/ktp_engine_slow.lib
+	$(call layout,flow/ktp_top/views.tcl,$(TOP)/logs/views_shift.log,VIEW_CORNER=slow VIEW_MODE=shift)
 
 # Pictures of the placed top for the documents.
 images: $(TOP)/final.def
@@ -192,7 +241,7 @@ clean:
 SIGNOFF_STEPS := views finish-top signoff-engine signoff-top final-checks
 .PHONY: signoff signoff-engine signoff-top final-checks
 
-signoff-engine: views
+signoff-engine: views-engine
 	signoff run signoff/ktp_engine.toml
 
 signoff-top: finish-top

@@ -127,38 +127,189 @@ In test mode both resets come straight from their ports.
 Hand-off views
 --------------
 
+``make views`` builds the views of both levels from the committed sources, and ``make signoff`` builds them as its first step.
+Each level's views are in one folder under ``build/``.
+The layout, netlist, parasitics and functional constraints are copies of the finish stage's files, and the abstracts and timing models are written from the final database.
+
 .. list-table::
    :header-rows: 1
-   :widths: 26 36 38
+   :widths: 16 20 32 32
 
    * - view
-     - levels
-     - corners and modes
+     - corner or mode
+     - ``ktp_top``
+     - ``ktp_engine``
    * - GDS
-     - ``ktp_top`` merged with the engines and macros, and ``ktp_engine`` alone
      -
+     - ``build/ktp_top/views/ktp_top.gds``, merged with the four engines and the SRAMs
+     - ``build/ktp_engine/views/ktp_engine.gds``
    * - LEF abstract
-     - ``ktp_top``, ``ktp_engine``
      -
-   * - Liberty timing model
-     - ``ktp_top``, ``ktp_engine``
-     - slow (1.08 V, 125 C), typical (1.2 V, 25 C), fast (1.32 V, -40 C, with the SRAMs' view at -55 C)
-   * - gate-level netlist
-     - both, with scan
+     - ``build/ktp_top/views/ktp_top.lef``
+     - ``build/ktp_engine/views/ktp_engine.lef``
+   * - Liberty
+     - slow, 1.08 V, 125 C
+     - ``build/ktp_top/views/ktp_top_slow.lib``
+     - ``build/ktp_engine/views/ktp_engine_slow.lib``
+   * - Liberty
+     - typical, 1.20 V, 25 C
+     - ``build/ktp_top/views/ktp_top_typ.lib``
+     - ``build/ktp_engine/views/ktp_engine_typ.lib``
+   * - Liberty
+     - fast, 1.32 V, -40 C
+     - ``build/ktp_top/views/ktp_top_fast.lib``
+     - ``build/ktp_engine/views/ktp_engine_fast.lib``
+   * - netlist with scan
      -
+     - ``build/ktp_top/views/ktp_top.v``
+     - ``build/ktp_engine/views/ktp_engine.v``
    * - SPEF
-     - both
-     - slow with maximum RC, fast with minimum RC
+     - slow
+     - ``build/ktp_top/views/ktp_top_slow.spef``
+     - ``build/ktp_engine/views/ktp_engine_slow.spef``
+   * - SPEF
+     - fast
+     - ``build/ktp_top/views/ktp_top_fast.spef``
+     - ``build/ktp_engine/views/ktp_engine_fast.spef``
    * - SDC
-     - both
-     - functional and scan shift
+     - functional
+     - ``build/ktp_top/views/ktp_top_func.sdc``
+     - ``build/ktp_engine/views/ktp_engine_func.sdc``
+   * - SDC
+     - scan shift
+     - ``build/ktp_top/views/ktp_top_shift.sdc``
+     - ``build/ktp_engine/views/ktp_engine_shift.sdc``
    * - insertion-delay table
-     - every engine clock port and every SRAM clock pin
      - slow and fast
+     - ``build/checks/insertion/insertion.rst``, both levels
+     -
 
-Each Liberty view is written in a session with one corner, from constraints without the driving cells of the slow library.
-The engine's views carry its clock latency at ``clk``.
-None of these views has been built yet.
+Timing models
+~~~~~~~~~~~~~
+
+Each timing model is written in a session that has only its own corner loaded, because with several corners loaded the fast model takes the slow delays.
+The models are written from the functional constraints without the port driving cells, so that no driver is counted into the arcs.
+At the top, the exceptions between ``clk`` and ``pclk`` are left out too, since the model writer takes no exception with ``-to``.
+They bound only paths between the bridge's registers, which a model does not contain, and models written with and without them were the same files.
+
+The top's model at each corner is timed with the libraries of that corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - corner
+     - standard cells
+     - SRAMs
+     - engine
+   * - slow
+     - ``slow_1p08V_125C``
+     - ``slow_1p08V_125C``
+     - ``ktp_engine_slow.lib``
+   * - typical
+     - ``typ_1p20V_25C``
+     - ``typ_1p20V_25C``
+     - ``ktp_engine_typ.lib``
+   * - fast
+     - ``fast_1p32V_m40C``
+     - ``fast_1p32V_m55C``
+     - ``ktp_engine_fast.lib``
+
+The PDK has no SRAM view at -40 C, so the fast models of both levels time the SRAMs at -55 C, 15 C colder than the rest of the corner.
+The engine's models read the same SRAM views at each corner.
+
+The build holds the typical and fast models of the top to the slow one.
+Each of the three clock-to-output arcs below must be at most 90% of its slow value, which a model that took the slow delays would fail.
+The values are the late delays at the smallest slew and load, and the engine's arc was read from its views by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - arc
+     - slow
+     - typical
+     - fast
+   * - ``ktp_top``, ``clk`` to ``asc_innov_valid``
+     - 2.416 ns
+     - 1.487 ns
+     - 0.977 ns
+   * - ``ktp_top``, ``clk`` to ``obj_valid``
+     - 2.364 ns
+     - 1.463 ns
+     - 0.966 ns
+   * - ``ktp_top``, ``pclk`` to ``apb_pready``
+     - 2.314 ns
+     - 1.383 ns
+     - 0.855 ns
+   * - ``ktp_engine``, ``clk`` to ``sts_done``
+     - 1.767 ns
+     - 1.079 ns
+     - 0.699 ns
+
+Abstracts
+~~~~~~~~~
+
+The top's abstract is 3,329.76 x 2,211.30 um, with 566 signal pins and the supply pins ``VDD`` and ``VSS``.
+Every routing layer from Metal1 to TopMetal2 is obstructed over the whole die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 32 28
+
+   * - pins
+     - edge
+     - layers
+   * - ``asc_*`` (180)
+     - west, within the strip
+     - Metal3, Metal5
+   * - ``obj_*`` (258)
+     - east, within the strip
+     - Metal3, Metal5
+   * - ``apb_*``, ``rst_n``, ``presetn`` (84)
+     - north, within the channel mouth
+     - Metal2, Metal4
+   * - ``clk``, ``pclk``
+     - north, within the channel mouth
+     - TopMetal1
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` (42)
+     - south, within the channel mouth
+     - Metal2, Metal4
+   * - ``VDD`` (36 straps), ``VSS`` (37 straps)
+     - west and east ends
+     - TopMetal2, 6 um wide at a 60 um pitch
+
+The supply pins also contain the Metal1 rail ends of the strip rows at the west and east edges, as the layout has them.
+The chip grid must connect at the TopMetal2 strap ends.
+
+The slow session reads the top's abstract back and holds it to the final DEF.
+Every pin must have the DEF's shapes, each signal pin must lie on its planned edge, layers and stretch of that edge, every TopMetal2 strap must reach both edges, and every layer up to TopMetal2 must be obstructed.
+The build fails on any difference.
+
+The engine's abstract is 1,644.96 x 876.96 um, with 429 signal pins on Metal2 and Metal4 along its south edge and ``VDD`` and ``VSS`` on 35 TopMetal1 straps each.
+It is obstructed from Metal1 to Metal5.
+TopMetal1 is left open so that the top's grid can place vias on the engine's supply straps, and the top's signals may cross an engine on that layer.
+
+Netlists, parasitics and constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The netlists contain the stitched scan chains and the fill cells. The top's netlist instantiates ``ktp_engine`` four times, and the engine's netlist is its own view.
+- Each SPEF holds the extracted wires of one level. A flat analysis reads the engine's file once for each instance, with ``read_spef -path``. The slow files carry 12% more capacitance than the nominal extraction and the fast files 12% less.
+- The functional constraints of both levels were written by the finish stage from the mode files, with each port delay fixed to the reference pin that the port-budget helper chose on the final layout, so they read without that helper. The top's shift constraints are written the same way, in a session of their own.
+- The engine's shift constraints are its mode file as committed. That file sources the sign-off command's SDC helper and does not read without it.
+- The engine's folder also holds ``raw.lef`` and ``view.sdc``, which its view script leaves there. They are not hand-off views.
+
+Estimates
+~~~~~~~~~
+
+Figures that rest on an abstract are estimates:
+
+- the top's own sign-off timing (setup and hold slack, port budgets, clock skew and latency), which reads each engine as its timing model and abstract, so it leaves out paths inside the engines and counts only the top's registers,
+- the top's power and IR drop, which take each engine's power from the engine's own run,
+- the arcs of the top's models at ``scan_in[15:0]`` and ``scan_out[15:0]``, which pass through the engine's model.
+
+The flat timing, the flat skew and the insertion-delay table read the netlists and parasitics of both levels and rest on no abstract.
+No figure rests on a typical-only SRAM view, because every SRAM has slow, typical and fast views.
 
 Insertion-delay table
 ~~~~~~~~~~~~~~~~~~~~~
