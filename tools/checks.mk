@@ -10,7 +10,7 @@ CHECK_THREADS = $(or $(THREADS),2)
 .PHONY: checks check-xprop check-xprop-rtl check-xprop-netlist check-scan check-holdarea
 .PHONY: check-floorplan-top check-insertion check-port-view
 
-checks: check-xprop check-scan check-holdarea check-floorplan-top check-insertion
+checks: check-xprop check-scan check-holdarea check-floorplan-top check-insertion check-port-view
 
 # SIMULATOR
 # Four states from an all-unknown start, cells and SRAM models without timing.
