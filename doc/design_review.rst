@@ -150,6 +150,12 @@ Every case held for the plan, so each is a fault of the plan that the specificat
      - Each timed write-data pin gets a second delay cell (``sg13g2_dlygate4sd1_1``), which leaves +0.06 ns at the slow corner. The SRAM delay cells take 0.8% of the engine's cell area and 1.6% of the top's.
      - yes
      - sign-off hold slack at slow and fast, hold-buffer area script
+   * - R23
+     - low
+     - ``FRAME_CYCLES`` and ``FRAME_COUNT`` take one frame when both buffer halves finish in the same cycle. ``ktp_regs`` then records only half 0's time as the last and worst figure, and counts one frame. It needs frame N+1 to finish in the cycle that frame N's last report leaves, which happens when an engine reports in frame N but not in N+1 and ``obj_ready`` holds that report back.
+     - Open. The RTL is frozen and no bench run reaches the case, so the registers' description in the interface specification stands, and software that reads them during back-to-back frames can miss one frame's time.
+     - no
+     - none
 
 Checked and sound
 -----------------

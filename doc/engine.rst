@@ -493,6 +493,7 @@ The model replays the operations that each track issued in the workload case and
 - The start-up program takes 80 cycles, and the header reaches the engines 3 cycles after its acceptance.
 - A fetch reaches the measurement buffer 3 cycles after issue, holds it for 2 cycles and returns in 5. A parameter read reaches the table in 3 cycles, holds it for 1 and returns in 5.
 - A divider request reaches the unit 1 cycle after issue, holds it for 9 cycles and returns in 3, which is the 13-cycle round trip without contention. The four engines share the unit in order of arrival.
+  The RTL holds the unit for 7 cycles an operation and shares it round robin, so the model's divider is the slower of the two.
 - All four engines start the frame in the same cycle, which is the case in which their divider requests bunch, and every measurement is in the buffer before its fetch.
 - A frame ends 5 cycles after the issue of its last report beat, when that report is on ``obj_*``.
 
