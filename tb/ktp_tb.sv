@@ -502,6 +502,10 @@ module ktp_tb;
 
   bit verbose = 1'b0;
 
+  // Threads take the local tracks in order, and in the coasting case every track
+  // runs the same program, so local track t must report before t + 16.
+  bit take_order_check = 1'b0;
+
   function automatic void take_report(logic [255:0] report);
     int frame;
     int slot;
@@ -537,6 +541,10 @@ module ktp_tb;
       return;
     end
     report_seen[slot] = 1'b1;
+    if (take_order_check && report[228] && report_wanted[slot - 16] && !report_seen[slot - 16]) begin
+      record_error($sformatf("engine %0d sent local track %0d before local track %0d in frame %0d", engine,
+                             report[228:224], report[228:224] - 5'd16, frame));
+    end
     if (report !== report_expected[slot]) begin
       record_error($sformatf("report of track %0d in frame %0d\n    got      %h\n    expected %h",
                              report[230:224], frame, report, report_expected[slot]));
@@ -1760,7 +1768,10 @@ module ktp_tb;
     case (test_name)
       "workload":               test_workload();
       "divider_single":         test_divider();
-      "coasting":               test_case();
+      "coasting": begin
+        take_order_check = 1'b1;
+        test_case();
+      end
       "one_engine":             test_case();
       "init_drop":              test_case();
       "gate_zero_class":        test_case();
