@@ -239,6 +239,64 @@ foreach side {west east} {
 }
 estimate_parasitics -placement
 puts "balance: [llength $chain] delay buffers"
+
+# SRAM CLOCK PINS
+# The tree builder balances each memory's clock pin with the flops, which left the
+# measurement buffer a few ps late of the top's mean once the halves were evened
+# out. Each pin has a leaf buffer of its own, which is sized, or taken out, to
+# bring the pin closest to 0.04 ns ahead of the mean at the slow corner.
+set memory_aim -0.04
+set flop_arrivals {}
+foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+  set cell [get_cells -of_objects $pin]
+  if {![get_property $cell is_macro] && ![get_property $cell is_memory]} {
+    lappend flop_arrivals [pin_arrival [get_full_name $pin] slow]
+  }
+}
+set top_mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
+foreach memory [concat [instances_of $buffer_master] [instances_of $table_master]] {
+  set pin [$memory getName]/A_CLK
+  set net [[$memory findITerm A_CLK] getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [llength [$net getITerms]] != 2} {
+    puts "sram clock: $pin shares its leaf buffer and stays as built"
+    continue
+  }
+  set best ""
+  foreach master [lrange $clock_buffers 1 end] {
+    replace_cell [$driver getName] $master
+    estimate_parasitics -placement
+    set offset [expr {[pin_arrival $pin slow] - $top_mean}]
+    if {$best eq "" || abs($offset - $memory_aim) < abs($best_offset - $memory_aim)} {
+      set best $master
+      set best_offset $offset
+    }
+  }
+  replace_cell [$driver getName] $best
+  puts "sram clock: $pin driven by $best, [format %+.3f $best_offset] ns from the top's mean"
+  if {$best_offset > 0} {
+    set upstream [[$driver findITerm A] getNet]
+    [$memory findITerm A_CLK] disconnect
+    [$memory findITerm A_CLK] connect $upstream
+    estimate_parasitics -placement
+    set offset [expr {[pin_arrival $pin slow] - $top_mean}]
+    if {$offset >= -0.1 && abs($offset - $memory_aim) < abs($best_offset - $memory_aim)} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      puts "sram clock: $pin moved ahead of its leaf buffer, [format %+.3f $offset] ns from the top's mean"
+    } else {
+      [$memory findITerm A_CLK] disconnect
+      [$memory findITerm A_CLK] connect $net
+    }
+    estimate_parasitics -placement
+  }
+}
+
 set_dont_touch [concat [get_cells {clk_root clk_*_buffer_* pclk_root}] $chain]
 detailed_placement
 
