@@ -229,7 +229,7 @@ if {$verdict eq "outside"} {
 }
 
 # Each SRAM clock pin against its own level's flop mean. Its share is 0 to 0.1 ns
-# early. Reported only, because the window is not yet a limit.
+# early.
 foreach pin $memories {
   set name [get_full_name $pin]
   set owner [lindex [split $name /] 0]
@@ -237,7 +237,10 @@ foreach pin $memories {
   set reference [expr {$owner in $engines ? [dict get $level_mean $owner] : $top_mean}]
   set lead [expr {[arrival $pin max] - $port_arrival - $reference}]
   set verdict [expr {$lead <= 0.0 && $lead >= -0.1 ? "within" : "outside"}]
-  puts $timing "$corner sram $name [format %+.3f $lead] against $level flops, window -0.100 to 0.000 $verdict (not judged)"
+  puts $timing "$corner sram $name [format %+.3f $lead] against $level flops, window -0.100 to 0.000 $verdict"
+  if {$verdict eq "outside"} {
+    lappend offset_failures "SRAM clock pin $name is [format %+.3f $lead] ns from the $level flop mean at $corner, outside 0 to 0.1 ns early"
+  }
 }
 
 set flat_failures 0
