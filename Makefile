@@ -238,14 +238,17 @@ clean:
 # Every level to GDS, the whole sign-off run of each level (the engine first,
 # because the top's levels check reads it), then the project's own checks on the
 # final netlists. Every step runs even after another failed.
+# SIGNOFF_FLAGS=--record writes the run's figures to the runs table, and
+# SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_STEPS := views finish-top signoff-engine signoff-top final-checks
+SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-engine signoff-top final-checks
 
 signoff-engine: views-engine
-	signoff run signoff/ktp_engine.toml
+	signoff run signoff/ktp_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top: finish-top
-	signoff run signoff/ktp_top.toml
+	signoff run signoff/ktp_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 final-checks: views finish-top
 	$(MAKE) --no-print-directory checks XCHECK_NETLISTS="$(TOP)/final.v $(ENGINE)/final.v" \
