@@ -119,7 +119,7 @@ views-engine: $(addprefix $(ENGINE)/views/ktp_engine,.gds .lef _slow.lib _typ.li
 views-top: $(addprefix $(TOP)/views/ktp_top,.gds .lef _slow.lib _typ.lib _fast.lib .v _slow.spef _fast.spef _func.sdc _shift.sdc)
 
 # The finish stage's layout, netlist, parasitics and written functional constraints
-# are copied. The engine's shift constraints are its own mode file.
+# are copied.
 $(ENGINE)/views/ktp_engine.gds $(ENGINE)/views/ktp_engine.v: $(ENGINE)/views/ktp_engine.%: $(ENGINE)/final.%
 	mkdir -p $(@D) && cp $< $@
 
@@ -129,8 +129,8 @@ $(ENGINE)/views/ktp_engine_slow.spef $(ENGINE)/views/ktp_engine_fast.spef: $(ENG
 $(ENGINE)/views/ktp_engine_func.sdc: $(ENGINE)/final.sdc
 	mkdir -p $(@D) && cp $< $@
 
-$(ENGINE)/views/ktp_engine_shift.sdc: constraints/ktp_engine_shift.sdc
-	mkdir -p $(@D) && cp $< $@
+$(ENGINE)/views/ktp_engine_shift.sdc: $(ENGINE)/final.odb flow/ktp_engine/views.tcl constraints/ktp_engine_shift.sdc
+	$(call layout,flow/ktp_engine/views.tcl,$(ENGINE)/logs/views_shift.log,VIEW_CORNER=slow VIEW_MODE=shift)
 
 $(TOP)/views/ktp_top.gds $(TOP)/views/ktp_top.v: $(TOP)/views/ktp_top.%: $(TOP)/final.%
 	mkdir -p $(@D) && cp $< $@

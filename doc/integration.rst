@@ -295,8 +295,7 @@ Netlists, parasitics and constraints
 
 - The netlists contain the stitched scan chains and the fill cells. The top's netlist instantiates ``ktp_engine`` four times, and the engine's netlist is its own view.
 - Each SPEF holds the extracted wires of one level. A flat analysis reads the engine's file once for each instance, with ``read_spef -path``. The slow files carry 12% more capacitance than the nominal extraction and the fast files 12% less.
-- The functional constraints of both levels were written by the finish stage from the mode files, with each port delay fixed to the reference pin that the port-budget helper chose on the final layout, so they read without that helper. The top's shift constraints are written the same way, in a session of their own.
-- The engine's shift constraints are its mode file as committed. That file sources the sign-off command's SDC helper and does not read without it.
+- The functional constraints of both levels were written by the finish stage from the mode files, with each port delay fixed to the reference pin that the port-budget helper chose on the final layout, so they read without that helper. The shift constraints of both levels are written the same way, each in a session of its own.
 - The engine's folder also holds ``raw.lef`` and ``view.sdc``, which its view script leaves there. They are not hand-off views.
 
 Estimates
