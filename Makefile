@@ -161,8 +161,11 @@ $(TOP)/views/ktp_top_shift.sdc: $(TOP_VIEW_INPUTS) constraints/ktp_top_shift.sdc
 	$(call layout,flow/ktp_top/views.tcl,$(TOP)/logs/views_shift.log,VIEW_CORNER=slow VIEW_MODE=shift)
 
 # Pictures of the placed top for the documents.
+# The congestion picture marks the global router's last overflow in the strip.
 images: $(TOP)/final.def
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/ktp_top/images.tcl > $(TOP)/logs/images.log 2>&1
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -gui scripts/draw_congestion.tcl > $(TOP)/logs/congestion_image.log 2>&1
+	grep "overflow markers" $(TOP)/logs/congestion_image.log
 
 # CHECKS
 check-floorplan: $(ENGINE)/place.def
