@@ -2,7 +2,7 @@ Project checks
 ==============
 
 Sign-off judges the bench, timing, layout and the decks, but it does not shift the scan chains, look for unknown outputs after reset, time the two levels flat, or measure the hold buffers and the top outline against our own targets.
-We cover these with five checks, written as short scripts in ``scripts/xcheck/`` and one bench, ``tb/xcheck_tb.sv``.
+We cover these with six checks, written as short scripts in ``scripts/xcheck/`` and one bench, ``tb/xcheck_tb.sv``.
 Each script ends with a line that starts with ``PASS`` or ``FAIL`` and exits non-zero on a failure.
 A missing input, an unreadable report, a crash or a simulation without a verdict is a failure.
 
@@ -27,10 +27,13 @@ The make targets are defined in the make include of ``tools/`` and write everyth
      - DEF of the top and of the engine, engine abstract
      - outline near 3:2, engine footprints equal to the engine layout
    * - ``check-insertion``
-     - routed netlists and parasitics of both levels, top constraints
-     - skew within 0.6 ns, insertion at most 5.1 ns, both corners
+     - routed netlists and parasitics of both levels, top constraints of both modes
+     - skew within 0.6 ns, insertion at most 5.1 ns, engine-to-top offset within 0.1 ns, SRAM clock pins 0 to 0.1 ns early, no negative flat slack in either mode, both corners
+   * - ``check-port-view``
+     - routed netlists and parasitics of both levels, the top's abstract and timing views
+     - every port figure present in both, differences tabled
 
-``make checks`` runs all five.
+``make checks`` runs all six.
 
 Unknown outputs after reset
 ---------------------------
@@ -119,4 +122,53 @@ The stage is set by ``INSERTION_STAGE`` (by default ``final``). The inputs are `
 
    make check-insertion INSERTION_STAGE=final
 
-The same sessions also report flat setup and hold over both levels, the worst setup and hold of the paths between each engine and the divider, distributor, noise table and collector, and each engine's offset from the top's mean flop arrival. ``make signoff`` runs every check on the final netlists of both levels.
+The same sessions also report flat setup and hold over both levels, the worst setup and hold of the paths between each engine and the divider, distributor, noise table and collector, and each engine's offset from the top's mean flop arrival.
+The offset must stay within 0.1 ns either way, and each SRAM clock pin must arrive between 0.1 ns before its own level's mean flop arrival and that mean, at both corners (design specification, section Skew).
+The ``pclk`` rows give the mean arrival at the APB slave's flops, midway between early and late, their spread and the insertion from the ``pclk`` port. They are reported, not judged.
+
+A second session at each corner times both levels flat in scan shift with the top's shift constraints.
+Chains 0 to 15 run from the top's scan ports into the engines and back, so the script also reports the setup and hold of each of these chains where it crosses an engine edge, which neither level's own run covers.
+A negative slack in either mode fails the check.
+
+Port timing against the top's view
+----------------------------------
+
+Chip timing reads the top as its Liberty view.
+``make check-port-view`` times the associator, object-list and APB ports of the routed design, flat with parasitics, and of the top's timing view placed alone, at each corner, both with the functional constraints, zero port delay and no uncertainty.
+It tables the worst input setup and hold and the late and early clock-to-output of each interface, the view's figure beside the routed one, their difference and the largest difference.
+It fails if a view, a corner or a figure is missing. No limit is set on the difference.
+
+.. code-block:: sh
+
+   make check-port-view
+
+Planted faults
+--------------
+
+Each check has been seen to fail on a bad input.
+The sign-off configurations hold these as planted faults, which every whole sign-off run plants in a copy of the project and its build and runs again (``tests/faults/``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - planted fault
+   * - ``check-xprop-rtl``
+     - the APB error flag loses its reset in the RTL
+   * - ``check-xprop-netlist``
+     - the same flop's reset pin is tied inactive in the stitched netlist
+   * - ``check-scan``
+     - a chain cut, and a scan enable stuck low, in the stitched netlist
+   * - ``check-holdarea``
+     - 2,500 delay cells added to the engine's routed DEF (9.4% of the cell area)
+   * - ``check-floorplan-top``
+     - one engine turned by 90 degrees in the top's DEF
+   * - ``check-insertion``
+     - the parasitics of the ``clk`` port net removed from the top's slow SPEF
+   * - ``check-floorplan``
+     - one bank of the engine mirrored in its DEF
+
+The SRAM clock window of ``check-insertion`` was also seen to fail on the earlier top layout, whose measurement buffer clock arrived 0.010 ns after the mean at the slow corner.
+``check-port-view`` was seen to fail on a view without a section, with a corner missing, or missing altogether, outside the planted faults.
+
+``make signoff`` runs every check on the final netlists of both levels.
