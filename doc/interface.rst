@@ -488,7 +488,7 @@ A run that only passes through a case, with no check that a different outcome wo
      - checked by
    * - APB write and engine read of one noise-table word
      - The table takes one access a cycle, in the order of the arbiter's grants. A read granted after the write returns the new word, and one granted before it returns the old word. Every read granted after the APB write has completed returns the new word. An engine read whose answer finds the engine's response channel not ready is dropped and read again later, and the engine gets the word of that later read.
-     - None. During frames the apb run writes only words that the engines do not read, or a word they read with its own value, and ``ktp_apb_tb`` keeps the engines' reads and the APB writes in different halves of the table.
+     - ``ktp_apb_tb``. All four engines read one word while the APB side writes it 40 times with numbered values, so writes meet reads that wait at the arbiter and reads still in the pipeline. Every answer is checked against the word at its grant and against the last write completed before the read was sent. No top-level run writes a new value to a word that the engines read during a frame, and no run aims at a dropped and repeated read.
    * - APB read and engine reads waiting for the noise table in one cycle
      - The side that was not served last goes first, so each side waits for at most one read of the other. Every answer carries its own word, and an engine's answer also its own thread.
      - apb (APB table reads during frames, each against its word, with the engines' reads checked through the reports) and ``ktp_apb_tb`` (engine reads beside APB traffic, word and thread checked). The bound of one read is not checked.
@@ -521,13 +521,13 @@ A run that only passes through a case, with no check that a different outcome wo
      - ``ktp_dist_tb`` (one engine takes frame N+1 while another still holds frame N), and every top-level run checks the frame order of each engine.
    * - ``CTRL.hold`` written while a header is being handed to the engines
      - An engine whose header beat left before or in the cycle of the write runs that frame. The others take the header only after ``CTRL.hold`` is cleared, so a table written in between is seen by part of the frame's engines only. ``STATUS`` shows the header held, and the next header waits at the input with ``asc_meas_ready`` low.
-     - None. The apb run and ``ktp_dist_tb`` set ``CTRL.hold`` before the header arrives.
+     - ``ktp_dist_tb``. Hold rises in the cycle that engine 0's header beat leaves, while the other engines still run the previous frame, and again in the cycle that engine 1 finishes its previous frame. The bench checks which engines have taken the header, ``header_held`` and ``asc_meas_ready``, and that every engine runs the frame after the release. It drives the hold bit as it leaves the register, so the write one cycle earlier is not simulated, and no top-level run writes ``CTRL.hold`` during a hand-over.
    * - Clearing write to ``ERR_COUNT`` and an error of the same counter in one cycle
      - The counter is cleared first and the error is then counted, so the counter reads 1 and no error is lost.
-     - None. lost_trailer_duplicate and ``ktp_apb_tb`` clear the counters only while no error occurs.
+     - ``ktp_apb_tb`` (errors in the cycle of the clearing write, first for one cleared and one kept counter and then for all three, with each cleared counter read back as 1). lost_trailer_duplicate clears the counters only while no error occurs.
    * - Clearing write to ``IRQ`` in the cycle a frame finishes
      - The frame-done flag stays set, and ``FRAME_COUNT`` counts the frame.
-     - None.
+     - ``ktp_apb_tb`` (a frame finishing in the cycle of the clearing write, with ``IRQ``, ``apb_irq`` and ``FRAME_COUNT`` read afterwards). No top-level run aims at that cycle.
    * - Core-side APB access while ``CORE_STATUS`` shows the core in reset
      - The access never reaches the core and ends with ``apb_pslverr`` high within 4 ``pclk`` cycles. ``ID`` and ``CORE_STATUS`` answer normally.
      - apb (a ``STATUS`` read and a table write inside a long core reset, with the word unchanged afterwards) and ``ktp_apb_tb``.

@@ -36,6 +36,15 @@ module ktp_apb_tb;
   logic [7:0] trip_max = 8'd13;
   logic       hold;
 
+  // EVENTS IN A REGISTER WRITE CYCLE
+  localparam logic [3:0] INDEX_IRQ = 4'd4;
+  localparam logic [3:0] INDEX_ERR_COUNT = 4'd8;
+
+  logic [2:0] error_with_clear = '0;       // counters that count in the ERR_COUNT write
+  logic [1:0] finish_with_clear = '0;      // halves that finish in the IRQ write
+  logic [2:0] error_event;
+  logic [1:0] finish_event;
+
   // DESIGN UNDER TEST
   logic        logic_rst_n;
   logic        memory_enable;
@@ -94,14 +103,17 @@ module ktp_apb_tb;
     .table_write_data (table_write_data), .table_done (table_done), .table_read_data (table_read_data)
   );
 
+  assign error_event = error_pulse | (error_with_clear & {3{register_write && (register_index == INDEX_ERR_COUNT)}});
+  assign finish_event = frame_finished | (finish_with_clear & {2{register_write && (register_index == INDEX_IRQ)}});
+
   ktp_regs u_regs (
     .clk (clk), .rst_n (logic_rst_n),
     .register_write (register_write), .register_index (register_index),
     .register_write_data (register_write_data), .register_read_data (register_read_data),
     .idle (idle), .header_held (header_held), .sts_busy (sts_busy),
-    .frame_start (frame_start), .start_tag (start_tag), .frame_finished (frame_finished),
+    .frame_start (frame_start), .start_tag (start_tag), .frame_finished (finish_event),
     .frame_waiting (frame_waiting), .report_left (report_left), .report_left_tag (report_left_tag),
-    .error_trailer (error_pulse[0]), .error_duplicate (error_pulse[1]), .error_format (error_pulse[2]),
+    .error_trailer (error_event[0]), .error_duplicate (error_event[1]), .error_format (error_event[2]),
     .trip_max (trip_max), .hold (hold), .irq_level (irq_level)
   );
 
@@ -120,12 +132,46 @@ module ktp_apb_tb;
     $error("%0t: %s", $time, message);
   endtask
 
+  // TABLE IN GRANT ORDER
+  // The model takes each granted APB write, and each granted engine read is
+  // given the model's word of that cycle. The arbiter grants one access a cycle.
+  logic [31:0] table_model [256];
+  logic [31:0] granted_word [4];
+  int          write_first = 0;          // APB write granted with a read of its word waiting
+  int          read_before = 0;          // APB write granted with a read of its word in the pipeline
+
+  always @(posedge clk) begin
+    if (logic_rst_n && u_noise.grant_bridge && table_write) begin
+      table_model[table_address] = table_write_data;
+    end
+    if (logic_rst_n && u_noise.grant_engine) begin
+      granted_word[u_noise.engine_grant] = table_model[u_noise.read_request[u_noise.engine_grant][7:0]];
+    end
+    if (logic_rst_n && u_noise.grant_bridge && table_write) begin
+      for (int engine = 0; engine < 4; engine++) begin
+        if (u_noise.read_valid[engine] && (u_noise.read_request[engine][7:0] == table_address)) begin
+          write_first += int'(!u_noise.in_flight[engine]);
+          read_before += int'(u_noise.in_flight[engine]);
+        end
+      end
+    end
+  end
+
   // ENGINE READERS
   // While enabled, each engine reads random words of the lower half of the
   // table, which the APB side leaves alone meanwhile, and checks data and thread.
+  // While contending, every engine reads the one word that the APB side keeps
+  // rewriting. Its writes number themselves in the low half of the word, and a
+  // read must return the word of its grant and no write older than the last one
+  // completed before the read was sent.
+  localparam logic [7:0] CONTESTED = 8'd64;
+
   logic [31:0] shadow [256];
   bit          engines_reading = 1'b0;
+  bit          contending = 1'b0;
+  int          writes_completed = 0;
   int          engine_reads [4];
+  int          contested_reads = 0;
 
   for (genvar engine = 0; engine < 4; engine++) begin : g_engine
     logic        read_valid = 1'b0;
@@ -149,12 +195,18 @@ module ktp_apb_tb;
     initial begin
       logic [7:0] address;
       logic [3:0] thread;
+      bit         contested;
+      int         oldest;
+      int         last_seen;
       engine_reads[engine] = 0;
+      last_seen = 0;
       forever begin
         wait (engines_reading);
         @(posedge clk);
-        address = 8'($urandom_range(0, 127));
+        contested = contending;
+        address = contested ? CONTESTED : 8'($urandom_range(0, 127));
         thread = 4'($urandom);
+        oldest = writes_completed;
         read_valid <= 1'b1;
         read_word <= {thread, address};
         @(posedge clk iff read_ready);
@@ -164,8 +216,18 @@ module ktp_apb_tb;
         if (answer_word[35:32] != thread) begin
           fail($sformatf("engine %0d: answer for thread %0d, expected %0d", engine, answer_word[35:32], thread));
         end
-        if (answer_word[31:0] != shadow[address]) begin
+        if (!contested && (answer_word[31:0] != shadow[address])) begin
           fail($sformatf("engine %0d: word %0d reads %h, expected %h", engine, address, answer_word[31:0], shadow[address]));
+        end
+        if (contested) begin
+          contested_reads++;
+          if (answer_word[31:0] != granted_word[engine]) begin
+            fail($sformatf("engine %0d: contested word reads %h, expected %h in grant order", engine, answer_word[31:0], granted_word[engine]));
+          end
+          if ((answer_word[31:16] != 16'hC0DE) || (int'(answer_word[15:0]) < oldest) || (int'(answer_word[15:0]) < last_seen)) begin
+            fail($sformatf("engine %0d: contested word reads %h after write %0d had completed and write %0d was seen", engine, answer_word[31:0], oldest, last_seen));
+          end
+          last_seen = int'(answer_word[15:0]);
         end
       end
     end
@@ -285,6 +347,27 @@ module ktp_apb_tb;
       end
     end
 
+    // APB writes and engine reads of one word
+    shadow[CONTESTED] = {16'hC0DE, 16'd0};
+    apb_write(12'h400 + 12'(4 * CONTESTED), shadow[CONTESTED], 1'b0);
+    contending = 1'b1;
+    engines_reading = 1'b1;
+    for (int write = 1; write <= 40; write++) begin
+      shadow[CONTESTED] = {16'hC0DE, 16'(write)};
+      apb_write(12'h400 + 12'(4 * CONTESTED), shadow[CONTESTED], 1'b0);
+      writes_completed = write;
+      if (write % 4 == 0) begin
+        apb_read_check(12'h400 + 12'(4 * CONTESTED), shadow[CONTESTED]);
+      end
+    end
+    engines_reading = 1'b0;
+    repeat (40) @(posedge clk);
+    contending = 1'b0;
+    if ((write_first == 0) || (read_before == 0) || (contested_reads < 100)) begin
+      fail($sformatf("contested word: %0d reads waiting and %0d in flight at a write, %0d reads", write_first, read_before, contested_reads));
+    end
+    $display("contested word: %0d engine reads, %0d waiting and %0d in flight at an APB write", contested_reads, write_first, read_before);
+
     // error counters, per-byte clear and saturation
     pulse_error(0, 3);
     pulse_error(1, 300);
@@ -293,6 +376,21 @@ module ktp_apb_tb;
     apb_write(12'h020, 32'h0000FF00, 1'b0);
     apb_read_check(12'h020, 32'h00070003);
     apb_write(12'h020, 32'h00FF00FF, 1'b0);
+    apb_read_check(12'h020, 32'h0);
+
+    // clearing writes in the cycle of an error
+    pulse_error(0, 5);
+    pulse_error(1, 9);
+    pulse_error(2, 2);
+    error_with_clear = 3'b011;
+    apb_write(12'h020, 32'h000000FF, 1'b0);
+    error_with_clear = 3'b000;
+    apb_read_check(12'h020, 32'h00020A01);
+    error_with_clear = 3'b111;
+    apb_write(12'h020, 32'h00FFFFFF, 1'b0);
+    error_with_clear = 3'b000;
+    apb_read_check(12'h020, 32'h00010101);
+    apb_write(12'h020, 32'h00FFFFFF, 1'b0);
     apb_read_check(12'h020, 32'h0);
 
     // interrupt, frame count and frame cycles: the frame's last report leaves
@@ -332,6 +430,19 @@ module ktp_apb_tb;
     if (apb_irq) begin
       fail("apb_irq high after IRQ was cleared");
     end
+
+    // clearing write to IRQ in the cycle a frame finishes
+    finish_with_clear = 2'b10;
+    apb_write(12'h010, 32'h1, 1'b0);
+    finish_with_clear = 2'b00;
+    repeat (10) @(posedge pclk);
+    if (!apb_irq) begin
+      fail("apb_irq low after a frame finished in the cycle of the clearing write");
+    end
+    apb_read_check(12'h010, 32'h1);
+    apb_read_check(12'h014, 32'h2);
+    apb_write(12'h010, 32'h1, 1'b0);
+    apb_read_check(12'h010, 32'h0);
 
     // core reset alone, at each offset into a waiting table read
     for (int offset = 0; offset < 12; offset++) begin

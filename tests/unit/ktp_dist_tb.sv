@@ -101,6 +101,8 @@ module ktp_dist_tb;
   int          format_errors = 0;
   int          frames_finished = 0;
   bit          frame_three_sent = 1'b0;
+  bit          frame_seven_sent = 1'b0;
+  logic [3:0]  handed_at_hold;
 
   task automatic fail(input string message);
     failures++;
@@ -374,6 +376,76 @@ module ktp_dist_tb;
     wait_frames(5);
     check_frame(4, 1'b1);
 
+    // hold raised in the cycle that engine 0 takes header 6, while engines 1
+    // to 3 still run frame 5 and cannot take it yet
+    release_engine <= 4'b0001;
+    send_word(header_word(16'h0105));
+    send_frame_body(5, 20);
+    send_word(trailer_word(16'h0105));
+    wait ((frames_seen[0] == 6) && (frames_seen[1] == 6) && (frames_seen[2] == 6) && (frames_seen[3] == 6));
+    fork
+      begin
+        @(posedge clk iff (dut.frm_taken != 4'h0));
+        hold <= 1'b1;
+        handed_at_hold = dut.frm_taken;
+      end
+    join_none
+    send_word(header_word(16'h0106));
+    send_frame_body(6, 20);
+    send_word(trailer_word(16'h0106));
+    fork
+      begin
+        send_word(header_word(16'h0107));
+        send_frame_body(7, 10);
+        send_word(trailer_word(16'h0107));
+        frame_seven_sent = 1'b1;
+      end
+    join_none
+    wait (hold);
+    release_engine <= 4'hF;
+    repeat (600) @(posedge clk);
+    if (handed_at_hold != 4'b0001) begin
+      fail($sformatf("hold raised as header 6 went to engines %b, expected engine 0 alone", handed_at_hold));
+    end
+    if ((frames_seen[0] != 7) || (frames_seen[1] != 6) || (frames_seen[2] != 6) || (frames_seen[3] != 6)) begin
+      fail($sformatf("frames seen %0d %0d %0d %0d while header 6 is held, expected 7 6 6 6", frames_seen[0], frames_seen[1], frames_seen[2], frames_seen[3]));
+    end
+    if (!header_held || idle) begin
+      fail("header 6 not shown held after engine 0 took it");
+    end
+    if (asc_meas_ready) begin
+      fail("asc_meas_ready high while header 7 waits behind the held header 6");
+    end
+    expect_count("finished frames while header 6 is held", frames_finished, 6);
+
+    // hold raised again in the cycle that engine 1 finishes frame 6, while the
+    // others already run frame 7
+    release_engine <= 4'b1101;
+    hold <= 1'b0;
+    wait ((frames_seen[0] == 8) && (frames_seen[1] == 7) && (frames_seen[2] == 8) && (frames_seen[3] == 8));
+    fork
+      begin
+        @(posedge clk iff dut.done_event[1]);
+        hold <= 1'b1;
+      end
+    join_none
+    release_engine <= 4'hF;
+    wait (hold);
+    repeat (300) @(posedge clk);
+    if ((frames_seen[0] != 8) || (frames_seen[1] != 7) || (frames_seen[2] != 8) || (frames_seen[3] != 8)) begin
+      fail($sformatf("frames seen %0d %0d %0d %0d while header 7 is held, expected 8 7 8 8", frames_seen[0], frames_seen[1], frames_seen[2], frames_seen[3]));
+    end
+    if (!header_held) begin
+      fail("header 7 not shown held");
+    end
+    expect_count("finished frames while header 7 is held", frames_finished, 7);
+    hold <= 1'b0;
+    wait (frame_seven_sent);
+    wait_frames(8);
+    check_frame(5, 1'b1);
+    check_frame(6, 1'b1);
+    check_frame(7, 1'b1);
+
     repeat (100) @(posedge clk);
     if (!idle) begin
       fail("not idle after the last frame");
@@ -385,7 +457,7 @@ module ktp_dist_tb;
         end
       end
     end
-    for (int frame = 0; frame < 5; frame++) begin
+    for (int frame = 0; frame < FRAMES; frame++) begin
       for (int id = 0; id < 128; id++) begin
         innovations_expected += int'(expected_status[frame][id] == 2'd2);
       end
@@ -393,7 +465,7 @@ module ktp_dist_tb;
     expect_count("innovations", innovations_seen, innovations_expected);
     expect_count("trailer errors", trailer_errors, 1);
     expect_count("format errors", format_errors, 3);
-    expect_count("finished frames", frames_finished, 5);
+    expect_count("finished frames", frames_finished, 8);
     if (failures == 0) begin
       $display("ktp_dist_tb: 1 passed, 0 failed");
     end else begin
