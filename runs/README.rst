@@ -96,6 +96,26 @@ One row per run that reached a stage. Slack is at the slow corner (1.08 V, 125 C
      - 0 router, 0 DRC, LVS clean
      - 6,659,528 with engines and macros
      - `top-signoff`_
+   * - clean-a
+     - ``ktp_engine``
+     - clean ``make signoff`` at 965fd6a, whole sign-off, SIGNOFF PASS
+     - +0.799
+     - 0
+     - +0.106 (functional), +0.044 (scan shift)
+     - 4 tracks on 4 gcell edges, over the adjusted capacity only
+     - 0 router, 0 DRC, LVS clean
+     - die 1,442,564 (cells 453,642, 54.4%)
+     - `clean-a`_
+   * - clean-a
+     - ``ktp_top``
+     - clean ``make signoff`` at 965fd6a, whole sign-off, SIGNOFF PASS, own checks pass
+     - +0.992
+     - 0
+     - +0.098
+     - 26 tracks on 26 gcell edges, over the adjusted capacity only
+     - 0 router, 0 DRC, LVS clean
+     - die 7,363,098 (own cells 689,681)
+     - `clean-a`_
 
 .. _r01-place: r01-place.rst
 .. _engine-r02-clock: engine-r02-clock.rst
@@ -103,3 +123,4 @@ One row per run that reached a stage. Slack is at the slow corner (1.08 V, 125 C
 .. _engine-r04-signoff: engine-r04-signoff.rst
 .. _top-clock-route: top-clock-route.rst
 .. _top-signoff: top-signoff.rst
+.. _clean-a: clean-a.rst
