@@ -2,99 +2,124 @@ Hefeia-KTP integration notes
 ============================
 
 Hefeia-KTP is delivered as one hard block, ``ktp_top``, that contains four placed copies of the hardened track engine ``ktp_engine``.
-The block is 3,339.36 x 2,218.86 um, with the associator on its west edge, the object-list buffer on its east edge, the APB and clocks at the middle of its north edge, and the test ports at the middle of its south edge.
+The block is 3,329.76 x 2,211.30 um, with the associator on its west edge, the object-list buffer on its east edge, the APB and clocks at the middle of its north edge, and the test ports at the middle of its south edge.
 What the block does at its ports is in the interface specification, and its floorplan and clock plan are in the design specification.
 
-Ports and budgets
------------------
+Budgets and clocks for integration
+----------------------------------
+
+The figures in this section come from the release run ``release-1.0`` (see the runs table), which rebuilt both levels from a clean checkout.
+
+Port budgets
+~~~~~~~~~~~~
 
 Every input of the associator and object-list interfaces goes straight into a flop, and every output leaves a flop.
-Budgets are the time the outside may take, in each direction, out of the clock period.
+A budget is the time that the outside may take, in each direction, out of the clock period.
+Every budget counts from the mean clock arrival at the level's own port registers, not from the clock port, and every minimum input and output delay is 0 ns.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 12 12 14 14 26
+   :widths: 14 30 10 10 12 12 12
 
-   * - interface
-     - edge
+   * - level
+     - ports
+     - mode
      - clock
      - input delay
      - output delay
-     - counted from
-   * - ``asc_*``
-     - west
+     - period
+   * - ``ktp_top``
+     - ``asc_*`` (west)
+     - functional
      - ``clk``
      - 5.6 ns
      - 5.6 ns
-     - mean ``clk`` arrival
-   * - ``obj_*``
-     - east
+     - 8.695 ns
+   * - ``ktp_top``
+     - ``obj_*`` (east)
+     - functional
      - ``clk``
      - 3.3 ns
      - 3.3 ns
-     - mean ``clk`` arrival
-   * - ``apb_*``
-     - north
+     - 8.695 ns
+   * - ``ktp_top``
+     - ``apb_*`` (north)
+     - functional
      - ``pclk``
      - 9.0 ns
      - 9.0 ns
-     - mean ``pclk`` arrival
-   * - ``scan_in``, ``scan_out``
-     - south
-     - both, shift
+     - 20.0 ns
+   * - ``ktp_top``
+     - ``scan_in``, ``scan_out`` (south)
+     - functional, idle
+     - ``clk``
+     - 5.217 ns
+     - 5.217 ns
+     - 8.695 ns
+   * - ``ktp_top``
+     - every port but the clocks and test pins
+     - scan shift
+     - ``clk``, ``pclk``
      - 10.0 ns
      - 10.0 ns
-     - mean ``clk`` arrival
-   * - ``rst_n``, ``presetn``
-     - north
-     - none
-     - asynchronous
-     -
-     - synchronized inside
-   * - ``scan_en``, ``test_mode``
-     - south
-     - none
-     - static in each mode
-     -
-     - held low in functional mode
+     - 50 ns
+   * - ``ktp_engine``
+     - every channel port (``frm_*``, ``mreq_*``, ``mrsp_*``, ``preq_*``, ``prsp_*``, ``dreq_*``, ``drsp_*``, ``inov_*``, ``rpt_*``, ``sts_*``) and ``scan_in``, ``scan_out``
+     - functional
+     - ``clk``
+     - 5.217 ns
+     - 5.217 ns
+     - 8.695 ns
+   * - ``ktp_engine``
+     - every port but the clock
+     - scan shift
+     - ``clk``
+     - 10.0 ns
+     - 10.0 ns
+     - 50 ns
 
-The minimum input and output delay of every functional port is 0 ns.
+``rst_n`` and ``presetn`` are asynchronous and synchronized inside, and ``scan_en`` and ``test_mode`` are static in each mode.
+The engine's 5.217 ns are 60% of the period, taken by the top's strip wiring, which leaves the engine 3.478 ns (design specification, section Engine ports).
 The design assumes a driver of ``sg13g2_buf_4`` strength and 10 fF of load on each port.
 
-The engine is handed over with its own budgets, which the top's strip wiring must meet.
-Every channel port of ``ktp_engine`` has an input and output delay of 5.217 ns (60% of the period) and a minimum of 0 ns, counted from the mean ``clk`` arrival at the engine's registers, which leaves the engine 3.478 ns.
-Its ``rst_n`` is bounded to one period as an asynchronous input, because the engine synchronizes it again.
-The derivation is in the design specification, section Engine ports.
-
-Clock arrival at the neighbours
--------------------------------
-
-The port budgets count from the mean arrival of the clock at the block's own port registers, not from the clock port.
-At the slow corner that arrival is about 3.5 ns after the edge at ``clk``, which is more than the 2.845 ns that the associator budget leaves inside the block.
-The associator's and the object-list buffer's flops that meet these ports must therefore be clocked at the same arrival as the block's port registers, at both the slow and the fast corner, and the APB master's flops at the mean ``pclk`` arrival.
-
-The hand-off Liberty views time each port from the clock port with the block's insertion included, so chip-level timing with these views shows whether the neighbours' clocks meet this requirement.
-The arrivals themselves are listed in the insertion-delay table.
+The mean arrival at the port registers, measured flat on the final layout of both levels with extracted parasitics:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - arrival at the port registers
+   * - arrival from the clock port
      - slow
      - fast
-     - status
-   * - ``clk``, mean
-     - 2.11 ns
-     - 0.84 ns
-     - measured flat on the final layout (budget 3.5 ns at the slow corner)
-   * - ``pclk``, mean
-     - no budget
-     - no budget
-     - not measured
+     - spread of the registers
+   * - ``clk``, the top's flops
+     - 2.111 ns
+     - 0.840 ns
+     - 0.166 / 0.069 ns over every flop and SRAM clock pin of both levels
+   * - ``clk``, each engine's flops
+     - 2.054 to 2.064 ns
+     - 0.822 to 0.826 ns
+     - included above
+   * - ``pclk``, the APB slave's flops
+     - 0.826 ns
+     - 0.319 ns
+     - 0.016 / 0.006 ns over 87 flops
+
+Neighbours' clocks
+~~~~~~~~~~~~~~~~~~
+
+At the slow corner the top's flops see ``clk`` about 2.1 ns after the clock port, so the associator's 5.6 ns and the object list's 3.3 ns can hold only if the neighbours' own flops are clocked at that arrival too.
+The associator's and the object-list buffer's flops that meet these ports must therefore be clocked at the mean ``clk`` arrival above, and the APB master's flops at the mean ``pclk`` arrival, at both the slow and the fast corner.
+The scan tester's edge must be aligned the same way.
+
+The hand-off timing models time each port arc from the block's clock port with the block's own insertion inside, so chip timing with these models and the neighbours' real clock trees shows whether the requirement is met: a neighbour clocked earlier or later than the arrival above loses that difference from its side of the budget.
+We compared the top's models with the routed design by timing the same ports both ways at each corner (``make check-port-view``, the port timing document).
+The associator and object-list ports agree within 4 ps.
+The APB inputs differ most, because their port nets are long and the model gives each one as a single pin capacitance: the largest difference is 33 ps of input setup at the slow corner, by which the model is optimistic, and 21 ps of input hold.
+The models carry no derate, so chip timing must apply the 5% derate of the block's constraints to them as well.
 
 Clocks
-------
+~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -110,8 +135,136 @@ Clocks
      - 50 MHz (20.0 ns), asynchronous to ``clk``
      - 20 MHz (50 ns)
 
+Both clocks enter on TopMetal1 at the north channel mouth and must be driven from there.
 The block's insertion delay from ``clk`` must stay within the specification's 5.1 ns.
-The clock enters on TopMetal1 at the north channel mouth and must be driven from there.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The insertion-delay table gives the arrival from the top's ``clk`` port at each engine clock port and each SRAM clock pin at both corners, and the ``pclk`` figures.
+It is written by ``scripts/xcheck/insertion_table.py`` (``make check-insertion``) from the final netlists and parasitics of both levels.
+In summary:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - pins
+     - slow
+     - fast
+     - window
+   * - engine clock ports
+     - 1.006 to 1.015 ns
+     - 0.389 to 0.393 ns
+     -
+   * - engine bank clock pins
+     - 1.988 to 2.011 ns
+     - 0.793 to 0.802 ns
+     - 0.046 to 0.066 ns (slow), 0.024 to 0.027 ns (fast) ahead of the engine's flops
+   * - measurement buffer ``A_CLK``
+     - 2.090 ns
+     - 0.831 ns
+     - 0.021 / 0.009 ns ahead of the top's flops
+   * - noise table ``A_CLK``
+     - 2.056 ns
+     - 0.827 ns
+     - 0.055 / 0.013 ns ahead of the top's flops
+   * - latest flop or SRAM clock pin (insertion)
+     - 2.149 ns
+     - 0.861 ns
+     - limit 5.1 ns
+
+All four engines come from one layout, so their own latencies are equal and the table differs between them only in the top's part.
+From its clock port, the engine's flops see the clock 1.05 ns (slow) and 0.43 ns (fast) later on average, and its bank clock pins 0.98 and 0.41 ns later.
+The engine's own sign-off, with its port driven by an ``sg13g2_buf_4``, reads a latency of 1.132 ns (slow) and 0.477 ns (fast), which its timing views carry.
+Each engine's mean flop arrival lies 0.046 to 0.057 ns (slow) and 0.013 to 0.018 ns (fast) before the top's, inside the 0.1 ns offset share of the skew split.
+The top's clock step aims the engine pins at 0.07 ns late against its placement estimate, and the extracted result lands at these offsets at both corners.
+
+Supply and IR drop
+~~~~~~~~~~~~~~~~~~
+
+The block has one supply, ``VDD`` and ``VSS``, on TopMetal2 straps that run east to west over the whole die, 6 um wide at a 60 um pitch.
+The chip grid must feed every strap at both its west and its east end, where the abstract has the strap ends as pins.
+The engines join their TopMetal1 supply pins to these straps, and the SRAMs' ``VDDARRAY!`` is joined to ``VDD``.
+TopMetal2 is used for supply only, and chip-level signals must not cross the block.
+
+The specification's static IR-drop limit is 3% of the supply on each rail, from the block's supply pins, shared equally between the levels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - level
+     - share
+     - measured in the release run
+   * - ``ktp_top`` grid
+     - 1.5%
+     - 0.127%, fed at the west and east strap ends only, with each engine at its own run's power
+   * - ``ktp_engine`` grid
+     - 1.5%
+     - 0.025%, fed over its TopMetal1 straps
+   * - outside the block
+     - not part of the budget
+     - the chip's own grid and bumps
+
+Scan and test
+~~~~~~~~~~~~~
+
+The block has 20 scan chains. No chain mixes clock domains or levels, and each ends on a flop whose value is known after reset.
+The lengths are those traced by ``make check-scan`` in the final netlists:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 30 42
+
+   * - chains
+     - clock
+     - flops
+     - holds
+   * - 0 to 15
+     - ``clk``
+     - 1,038 to 1,041 each
+     - engine n holds chains 4n to 4n+3
+   * - 16 to 18
+     - ``clk``
+     - 2,298 each
+     - the top's core-domain flops
+   * - 19
+     - ``pclk``
+     - 87
+     - the APB slave's flops
+
+At 20 MHz the longest chain takes 2,298 shifts of 50 ns, 114.9 us to load one pattern while the previous one is unloaded.
+The scan ports are timed like the functional ports, with 10 ns for the tester in each direction of the 50 ns shift period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - pin
+     - functional
+     - scan shift
+     - scan capture
+   * - ``test_mode``
+     - 0
+     - 1
+     - 1
+   * - ``scan_en``
+     - 0
+     - 1
+     - 0
+
+In test mode the reset synchronizers and clock gates are bypassed so that scan controls every flop, and every SRAM enable is held off.
+The SRAMs' BIST ports are tied inactive, so the macros are not tested through them.
+The RTL ties the top's own ``scan_out`` bits low, and the layout stitches the chains.
+
+Metal fill and density
+~~~~~~~~~~~~~~~~~~~~~~
+
+Neither level has metal fill, and the kit's density rules were not run at block level.
+The rules are judged over windows that reach across the block's edge, and the fill must be made together with the chip's own, so both belong to chip assembly.
+The chip must fill the block's whole area, the engines included, on every layer up to TopMetal2 before its density check, keep the fill out of the SRAM macros, whose layouts are complete, and then time the block again with the fill's coupling.
+
 
 Resets
 ------
@@ -280,6 +433,8 @@ Every routing layer from Metal1 to TopMetal2 is obstructed over the whole die.
      - TopMetal2, 6 um wide at a 60 um pitch
 
 The supply pins also contain the Metal1 rail ends of the strip rows at the west and east edges, as the layout has them.
+The ``clk`` and ``pclk`` pins carry the TopMetal1 trunk down the north channel, so their abstract gives a large area ratio on that layer (1,246 and 1,175) together with 2.0 um2 of diode area on each net.
+The kit's antenna rule does not apply to a net with a diode of that size, and the top's own antenna check passes, but a chip-level checker that ignores the diode area will flag the two pins.
 The chip grid must connect at the TopMetal2 strap ends.
 
 The slow session reads the top's abstract back and holds it to the final DEF.
@@ -309,62 +464,3 @@ Figures that rest on an abstract are estimates:
 
 The flat timing, the flat skew and the insertion-delay table read the netlists and parasitics of both levels and rest on no abstract.
 No figure rests on a typical-only SRAM view, because every SRAM has slow, typical and fast views.
-
-Insertion-delay table
-~~~~~~~~~~~~~~~~~~~~~
-
-The table lists, for each corner, the arrival measured from the ``clk`` port of the top at each of these pins:
-
-- the clock port of ``u_engine0`` to ``u_engine3``, with the engine's own latency to its flops and the resulting mean flop arrival,
-- the clock pins of the eight bank macros (``A_CLK`` and ``B_CLK`` of two banks in each engine),
-- the clock pins of the measurement buffer and the noise table,
-- the mean arrival at the top's own flops.
-
-The budget is 1.5 ns from the ``clk`` port to each engine clock port and 2.0 ns inside each engine at the slow corner, so that every flop sees about 3.5 ns.
-SRAM clock pins arrive between 0.1 ns before the mean of their level and the mean itself.
-All four engines come from one layout, so their internal latencies are equal, and the table differs between them only in the top's part.
-The table is in the insertion-delay table document, made by ``make check-insertion`` on the final layout: the engine clock ports arrive at 1.005 to 1.018 ns (slow) and 0.389 to 0.394 ns (fast), every SRAM clock pin within 2.2 ns (slow), and the flat skew over every flop and SRAM clock pin is 0.166 ns (slow) and 0.069 ns (fast).
-
-Supply and IR drop
-------------------
-
-The block has one supply, ``VDD`` and ``VSS``, on TopMetal2 straps that run east to west over the whole die.
-They are fed from both their west and their east ends, and the chip grid must connect to both ends.
-The engines join their TopMetal1 supply pins to these straps, and the SRAMs' ``VDDARRAY!`` is joined to ``VDD``.
-TopMetal2 is used for supply only, and chip-level signals must not cross the block.
-
-The specification's static IR-drop limit is 3% of the supply on each rail, measured from the block's supply pins.
-It is shared equally between the levels, 1.5% in the top's grid and 1.5% in each engine's.
-The drop outside the block is not part of this budget.
-Sign-off measured 0.025% in the engine and 0.13% in the top with the top's grid fed at the strap ends (engine r04 and top r3 runs).
-
-Scan and test
--------------
-
-The block has 20 scan chains, and no chain mixes clock domains or levels.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 26 52
-
-   * - chains
-     - clock
-     - flops
-   * - 0 to 15
-     - ``clk``
-     - engine n holds chains 4n to 4n+3
-   * - 16 to 18
-     - ``clk``
-     - the top's core-domain flops
-   * - 19
-     - ``pclk``
-     - the APB slave's flops
-
-Scan shift runs with ``scan_en`` and ``test_mode`` both high and both clocks at 20 MHz.
-In test mode the reset synchronizers and clock gates are bypassed so that scan controls every flop, and every SRAM enable is held off.
-The SRAMs' BIST ports are tied inactive, so the macros are not tested through them.
-The RTL ties the top's own ``scan_out`` bits low. The layout stitches the chains and ends each one on a flop whose value is known after reset.
-
-The scan ports are timed like the functional ports, from the mean clock arrival at the chain's end flops, with 10 ns for the tester in each direction of the 50 ns shift period.
-The tester's own edge must therefore be aligned to that arrival, which the hand-off timing models give at each corner.
-The engines' chains hold about 1,040 flops each, the top's three ``clk`` chains about 2,300 and its ``pclk`` chain 87, as traced by ``make check-scan``.

@@ -706,27 +706,28 @@ The sizes above that rest on the plan's estimates are replaced by these measured
      - run
    * - engine cells at ``THREADS`` = 8
      - 17,000
-     - 21,362 after synthesis
-     - r01
+     - 20,981 after synthesis, 24,658 placed with scan, tree and repair
+     - release-1.0
    * - top's own cells, divider included
      - 11,000
-     - 30,534 after synthesis
-     - r01
+     - 28,151 after synthesis
+     - release-1.0
    * - engine outline
      - 1,520 x 835 um
-     - 1,649.76 x 876.96 um, placed at 53.0%
-     - r01
+     - 1,644.96 x 876.96 um, 52.9% placed and 54.4% routed
+     - release-1.0
    * - die
      - 3,080 x 2,061 um
-     - 3,339.36 x 2,218.86 um (1.50:1), strip 464.94 um, channels 39.84 um
-     - r01
+     - 3,329.76 x 2,211.30 um (1.506:1), strip 457.38 um, channels 39.84 um
+     - release-1.0
    * - engine clock latency, slow / fast
      - 2.0 ns budget
      - 1.132 / 0.477 ns
-     - engine r04
+     - release-1.0
    * - engine flop skew
      - 0.25 ns share
      - 0.123 ns
-     - engine r04
+     - release-1.0
 
+The first placement (run r01) came before the last RTL change ahead of the freeze, which took every channel input straight into one flop. It counted 21,362 and 30,534 cells after synthesis, on an engine outline of 1,649.76 um and a die of 3,339.36 x 2,218.86 um.
 The engine stays at ``THREADS`` = 8 because it is above its planned size there, and the planned sizes are corrected to the measured ones.

@@ -109,8 +109,9 @@ Each failing script stands in the pending list with its figure until it passes.
 Results
 -------
 
-Every bench run passes in Verilator on the RTL, and signoff's bench, gate-level, coverage and mutant checks pass at both levels (runs engine r04 and top r3): ``frame_cycles`` is 6,805 and ``div_round_trip_cycles`` 13.
-Line coverage is 99.7% at the top and 100% in the engine. 29 of 30 mutants are caught at the top and 28 of 30 at the engine level, and the survivors are listed in the testbench notes with the reason that no port shows them.
+Every bench run passes in sign-off's simulator on the RTL, and signoff's bench, gate-level, coverage and mutant checks pass at both levels in the release run ``release-1.0``: ``frame_cycles`` is 6,805 and ``div_round_trip_cycles`` 13.
+Line coverage is 99.7% at the top and 100% in the engine.
+29 of 30 mutants are caught at each level, with every control mutant caught, in the release run and in the whole run before it (``clean-b``), with the same survivors in both. The survivors are listed in the testbench notes with the reason that no port shows them.
 Every own script passes on the final netlists of both levels.
 
 Not run: the unit benches on netlists, the kit's density rules, and metal fill.
