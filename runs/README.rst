@@ -116,6 +116,26 @@ One row per run that reached a stage. Slack is at the slow corner (1.08 V, 125 C
      - 0 router, 0 DRC, LVS clean
      - die 7,363,098 (own cells 689,681)
      - `clean-a`_
+   * - clean-b
+     - ``ktp_engine``
+     - clean ``make signoff`` at cdcef8f, whole sign-off with faults, SIGNOFF PASS
+     - +0.799
+     - 0
+     - +0.106 (functional), +0.044 (scan shift)
+     - 4 tracks on 4 gcell edges, over the adjusted capacity only
+     - 0 router, 0 DRC, LVS clean
+     - die 1,442,564 (cells 453,642, 54.4%)
+     - `clean-b`_
+   * - clean-b
+     - ``ktp_top``
+     - clean ``make signoff`` at cdcef8f, whole sign-off with faults, SIGNOFF PASS, own checks pass
+     - +0.911
+     - 0
+     - +0.086
+     - 26 tracks on 26 gcell edges, over the adjusted capacity only
+     - 0 router, 0 DRC, LVS clean
+     - die 7,363,098 (own cells 691,234)
+     - `clean-b`_
 
 .. _r01-place: r01-place.rst
 .. _engine-r02-clock: engine-r02-clock.rst
@@ -124,3 +144,4 @@ One row per run that reached a stage. Slack is at the slow corner (1.08 V, 125 C
 .. _top-clock-route: top-clock-route.rst
 .. _top-signoff: top-signoff.rst
 .. _clean-a: clean-a.rst
+.. _clean-b: clean-b.rst
