@@ -95,7 +95,7 @@ The mean arrival at the port registers, measured flat on the final layout of bot
    * - ``clk``, the top's flops
      - 2.111 ns
      - 0.840 ns
-     - 0.166 / 0.069 ns over every flop and SRAM clock pin of both levels
+     - 0.161 / 0.066 ns over every flop and SRAM clock pin of both levels
    * - ``clk``, each engine's flops
      - 2.054 to 2.064 ns
      - 0.822 to 0.826 ns
@@ -113,9 +113,10 @@ The associator's and the object-list buffer's flops that meet these ports must t
 The scan tester's edge must be aligned the same way.
 
 The hand-off timing models time each port arc from the block's clock port with the block's own insertion inside, so chip timing with these models and the neighbours' real clock trees shows whether the requirement is met: a neighbour clocked earlier or later than the arrival above loses that difference from its side of the budget.
-We compared the top's models with the routed design by timing the same ports both ways at each corner (``make check-port-view``, the port timing document).
+We compared the top's models with the routed design by timing the same ports both ways at each corner (``make check-port-view``, in the document Port timing of the top against its view).
 The associator and object-list ports agree within 4 ps.
-The APB inputs differ most, because their port nets are long and the model gives each one as a single pin capacitance: the largest difference is 33 ps of input setup at the slow corner, by which the model is optimistic, and 21 ps of input hold.
+The APB inputs differ most, because their port nets are long and the model gives each one as a single pin capacitance.
+There the model asks for up to 26 ps more input setup than the layout (slow corner), which is safe, and up to 20 ps less input hold, which is not, so chip timing should keep 20 ps of extra hold margin on the APB inputs.
 The models carry no derate, so chip timing must apply the 5% derate of the block's constraints to them as well.
 
 Clocks
@@ -158,9 +159,9 @@ In summary:
      - 0.389 to 0.393 ns
      -
    * - engine bank clock pins
-     - 1.988 to 2.011 ns
-     - 0.793 to 0.802 ns
-     - 0.046 to 0.066 ns (slow), 0.024 to 0.027 ns (fast) ahead of the engine's flops
+     - 1.988 to 2.008 ns
+     - 0.795 to 0.802 ns
+     - 0.056 to 0.066 ns (slow), 0.024 to 0.027 ns (fast) ahead of the engine's flops
    * - measurement buffer ``A_CLK``
      - 2.090 ns
      - 0.831 ns
@@ -175,7 +176,7 @@ In summary:
      - limit 5.1 ns
 
 All four engines come from one layout, so their own latencies are equal and the table differs between them only in the top's part.
-From its clock port, the engine's flops see the clock 1.05 ns (slow) and 0.43 ns (fast) later on average, and its bank clock pins 0.98 and 0.41 ns later.
+From its clock port, the engine's flops see the clock 1.05 ns (slow) and 0.43 ns (fast) later on average, and its bank clock pins 0.98 to 0.99 ns and 0.41 ns later.
 The engine's own sign-off, with its port driven by an ``sg13g2_buf_4``, reads a latency of 1.132 ns (slow) and 0.477 ns (fast), which its timing views carry.
 Each engine's mean flop arrival lies 0.046 to 0.057 ns (slow) and 0.013 to 0.018 ns (fast) before the top's, inside the 0.1 ns offset share of the skew split.
 The top's clock step aims the engine pins at 0.07 ns late against its placement estimate, and the extracted result lands at these offsets at both corners.
@@ -199,7 +200,7 @@ The specification's static IR-drop limit is 3% of the supply on each rail, from 
      - measured in the release run
    * - ``ktp_top`` grid
      - 1.5%
-     - 0.127%, fed at the west and east strap ends only, with each engine at its own run's power
+     - 0.126%, fed at the west and east strap ends only, with each engine at its own run's power
    * - ``ktp_engine`` grid
      - 1.5%
      - 0.025%, fed over its TopMetal1 straps

@@ -16,16 +16,16 @@ ktp_engine,timed_endpoints,18245
 ktp_engine,wire_length_um,1.4295e+06
 ktp_top,bench_div_round_trip_cycles,13
 ktp_top,bench_frame_cycles,6805
-ktp_top,cell_area_um2,689681
+ktp_top,cell_area_um2,691234
 ktp_top,core_area_um2,1.37193e+06
 ktp_top,die_area_um2,7.3631e+06
 ktp_top,excepted_endpoints,494
 ktp_top,exceptions,18
-ktp_top,hold_slack_ns,0.098014
+ktp_top,hold_slack_ns,0.085581
 ktp_top,max_delays_ns,47.39
 ktp_top,period_ns,8.695
-ktp_top,power_mw,153.951
-ktp_top,setup_slack_ns,0.991924
+ktp_top,power_mw,154.008
+ktp_top,setup_slack_ns,0.910569
 ktp_top,synth_cells,28151
 ktp_top,timed_endpoints,32320
-ktp_top,wire_length_um,3.12146e+06
+ktp_top,wire_length_um,3.10675e+06
