@@ -132,7 +132,7 @@ One row per run that reached a stage. Slack is at the slow corner (1.08 V, 125 C
      - +0.911
      - 0
      - +0.086
-     - 26 tracks on 26 gcell edges, over the adjusted capacity only
+     - 29 tracks on 28 gcell edges, over the adjusted capacity only
      - 0 router, 0 DRC, LVS clean
      - die 7,363,098 (own cells 691,234)
      - `clean-b`_
