@@ -136,6 +136,26 @@ One row per run that reached a stage. Slack is at the slow corner (1.08 V, 125 C
      - 0 router, 0 DRC, LVS clean
      - die 7,363,098 (own cells 691,234)
      - `clean-b`_
+   * - release-1.0
+     - ``ktp_engine``
+     - clean ``make signoff`` at 01a4f0e with the record written, then ``--release``: SIGNOFF PASS in both
+     - +0.799
+     - 0
+     - +0.106 (functional), +0.044 (scan shift)
+     - 4 tracks on 4 gcell edges, over the adjusted capacity only
+     - 0 router, 0 DRC, LVS clean
+     - die 1,442,564 (cells 453,642, 54.4%)
+     - `release-1.0`_
+   * - release-1.0
+     - ``ktp_top``
+     - clean ``make signoff`` at 01a4f0e with the record written, then ``--release``: SIGNOFF PASS in both, own checks pass
+     - +0.911
+     - 0
+     - +0.086
+     - 29 tracks on 28 gcell edges, over the adjusted capacity only
+     - 0 router, 0 DRC, LVS clean
+     - die 7,363,098 (own cells 691,234)
+     - `release-1.0`_
 
 .. _r01-place: r01-place.rst
 .. _engine-r02-clock: engine-r02-clock.rst
@@ -145,3 +165,4 @@ One row per run that reached a stage. Slack is at the slow corner (1.08 V, 125 C
 .. _top-signoff: top-signoff.rst
 .. _clean-a: clean-a.rst
 .. _clean-b: clean-b.rst
+.. _release-1.0: release-1.0.rst

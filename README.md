@@ -4,35 +4,40 @@ Hefeia-KTP is the Kalman track processor of an automotive radar companion chip, 
 It keeps 128 tracks in a six-state constant-acceleration model and runs an FP32 predict and a two-coordinate position update for every track in each radar frame.
 Four copies of one hardened track engine (`ktp_engine`, 32 tracks each, eight hardware threads, a pipelined FP32 multiply-add and two 512x32 two-port SRAM banks) sit in the corners of the top level (`ktp_top`), whose middle strip holds the shared divide and square-root unit, the measurement distributor with its 512x64 buffer, the 256x32 noise-parameter table, the object-list collector and the APB registers.
 
-![Routed top level: four engines in the corners, the strip with the measurement buffer (west) and the noise table (east)](doc/images/ktp_top.png)
+<img src="doc/images/ktp_top.png" alt="Routed top level: four engines in the corners, the strip with the measurement buffer (west) and the noise table (east)" width="480">
 
-**Status.** Both levels are built from one netlist and one engine layout to GDS, and the whole `signoff` run of each level ends SIGNOFF PASS (runs engine r04 and top r4, see runs/), with every own check passing on the same final netlists. These runs were made stage by stage on one build of the scripts and RTL of this commit; a single `make signoff` from a clean checkout has not yet been run end to end. The RTL is frozen at commit 6679c5f.
+**Status.** Release 1.0. Every figure below comes from the release run `release-1.0` unless its source says otherwise: one `make signoff THREADS=4 SIGNOFF_FLAGS=--record` from a clean checkout of commit 01a4f0e with an empty `build/`, followed by `signoff run --release` of both levels on that build (runs/release-1.0.rst). Both levels end SIGNOFF PASS, also under the release bars, and every own check passes on the same final netlists. The RTL is frozen at commit 6679c5f.
 
 ## Targets and results
 
-Figures name the run that made them: the runs in runs/, the bench runs of tb/, and the project's own checks (`make checks`, doc/checks.rst). Slack is at the slow corner (1.08 V, 125 C) with 5% derate and 0.25 ns setup uncertainty, hold at the fast corner (1.32 V, -40 C), both with extracted parasitics.
+Slack is at the slow corner (1.08 V, 125 C) with 5% derate and 0.25 ns setup uncertainty, hold at the fast corner (1.32 V, -40 C) with 0.05 ns hold uncertainty, both with extracted parasitics. "Sign-off" is the whole `signoff` run of the level in `release-1.0`, and `check-*` are the project's own checks of the same run (doc/checks.rst).
 
-| target | limit | measured | source |
+| target | limit | measured in release-1.0 | source |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) | setup +0.799 ns engine, +0.992 ns top; flat across both levels +0.716 ns | sign-off engine r04, top r4; `check-insertion` |
-| hold at the fast corner | met | +0.106 ns engine, +0.098 ns top; flat +0.097 ns | sign-off engine r04, top r4; `check-insertion` |
-| APB clock | 50 MHz, asynchronous | met, crossings bounded and synchronized | sign-off top r4 |
-| scan shift | 20 MHz | met (hold +0.044 ns engine, +0.098 ns top); all 20 chains shift intact | sign-off; `check-scan` |
-| associator, object-list, APB ports | 5.6, 3.3 and 9 ns | met, port-register skew 0.034 ns | sign-off top r4 |
-| outline | near 3:2 | 3,339.36 x 2,218.86 um (1.50:1) | `check-floorplan-top` |
-| engine utilization | 52% | 54.4% routed (53.0% placed) | sign-off engine r04, run r01 |
-| channels between engines | at most 40 um | 39.84 um | run r01, `check-floorplan` |
+| core clock | 115 MHz (8.695 ns) | setup +0.799 ns engine, +0.911 ns top; flat across both levels +0.577 ns | sign-off; `check-insertion` |
+| hold, both corners | met | +0.106 ns engine functional, +0.044 ns engine scan shift, +0.086 ns top; flat +0.071 ns in both modes | sign-off; `check-insertion` |
+| uncertainty | 0.25 ns setup, 0.05 ns hold | in the constraints of every mode and level | sign-off (sdc, slack) |
+| APB clock | 50 MHz, asynchronous | met; every crossing synchronized or qualified | sign-off (crossings) |
+| scan shift | 20 MHz | met; chains 0 to 15 across the engine edges +0.274 ns hold (fast); all 20 chains shift intact | sign-off; `check-insertion`, `check-scan` |
+| modes | functional and scan shift, SRAM BIST ports tied inactive | both modes signed off, BIST ports tied | sign-off |
+| associator, object-list, APB ports | 5.6, 3.3 and 9 ns | met, counted from the mean arrival at the port registers (`clk` 2.111 / 0.840 ns, `pclk` 0.826 / 0.319 ns, slow / fast); port-register skew 0.031 ns | sign-off; `check-insertion` |
+| outline | near 3:2 | 3,329.76 x 2,211.30 um (1.506:1), 7,363,098 um2 against the 7,420,000 um2 goal | sign-off (goals); `check-floorplan-top` |
+| engine utilization | 52% | 52.9% placed, 54.4% routed; 1,442,564 um2 against the 1,450,000 um2 goal | sign-off; `check-floorplan` |
+| channels between engines | at most 40 um | 39.84 um | `check-floorplan` |
 | routing layers | engines Metal1 to Metal5, top to TopMetal1, TopMetal2 for power | as limited | sign-off (routing) |
-| static IR drop | 3% per rail, 1.5% per level | 0.025% engine, 0.13% top, fed at the TopMetal2 strap ends | sign-off engine r04, top r4 |
-| clock skew, flat, every flop and SRAM clock pin | 0.6 ns | 0.166 ns slow, 0.069 ns fast | `check-insertion` |
-| insertion delay from the block's clock port | 5.1 ns | 2.153 ns slow, 0.863 ns fast | `check-insertion`, table in doc/insertion_delay.rst |
+| static IR drop | 3% per rail, 1.5% per level | 0.025% engine, 0.126% top, fed at the TopMetal2 strap ends | sign-off (ir) |
+| clock skew, flat, every flop and SRAM clock pin | 0.6 ns | 0.161 ns slow, 0.066 ns fast | `check-insertion` |
+| skew split: engine-to-top offset, SRAM clock pins | within 0.1 ns; 0 to 0.1 ns early | -0.046 to -0.057 ns slow, -0.013 to -0.018 ns fast; every SRAM clock pin 0.009 to 0.066 ns early | `check-insertion` |
+| insertion delay from the block's clock port | 5.1 ns | 2.149 ns slow, 0.861 ns fast | `check-insertion`, doc/insertion_delay.rst |
 | hold buffers | under 8% of cell area per level | 1.20% engine, 0.74% top | `check-holdarea` |
 | frame time | 128 tracks within 8,000 cycles | 6,805 cycles (worst of four back-to-back frames) | bench `+test=workload` |
+| multiply-add rate | one a cycle per engine | the multiply-add takes a new operation every cycle (`ktp_fma_tb`); the engine's sustained rate is not reported as a figure | `make unit` |
 | divider round trip | at most 20 cycles | 13 cycles | bench `+test=divider_single` |
-| DRC, LVS, antennas | clean | clean on both levels; the kit's stricter antenna deck on the merged top GDS of run top r3 showed no marker | sign-off; runs/top-clock-route.rst |
-| no unknown control output after reset | none | none on RTL and on the final netlists | `check-xprop` |
-| engine size | 17,000 cells estimated | 20,981 cells at `THREADS` = 8 | sign-off engine r04 |
-| top size | 11,000 cells estimated | 28,151 cells of its own, divider included | sign-off top r4 |
+| DRC, LVS, antennas | clean | clean on both levels; the kit's antenna deck in its stricter form on the merged top GDS: no marker | sign-off; runs/release-1.0.rst |
+| no unknown control output after reset | none | none on the RTL and the final netlists | `check-xprop` |
+| four engines from one netlist and one layout | yes | one engine GDS and netlist, placed four times | `check-floorplan-top`, sign-off (levels) |
+| engine size | 17,000 cells estimated | 20,981 cells at `THREADS` = 8 | sign-off |
+| top size | 11,000 cells estimated | 28,151 cells of its own, divider included | sign-off |
 
 The engine came out above the 17,000-cell estimate at the smallest accepted thread count, so `THREADS` stays at 8 and the planned size is corrected to the measured one.
 Of the top's own cells, about 11,400 are the boundary receivers that the channel rule needs and about 8,900 the divider.
@@ -40,30 +45,41 @@ Of the top's own cells, about 11,400 are the boundary receivers that the channel
 ## Sign-off
 
 `signoff` is the project's sign-off command, and only its SIGNOFF PASS counts.
-Open items stand in `signoff/pending`, which is empty at this commit.
 
-- Engine: SIGNOFF PASS (29 passed, run engine r04), repeated on the committed bench and cases.
-- Top: SIGNOFF PASS (30 passed, run top r4), on the layout rebuilt from the committed scripts after its third passing run, so that every scan chain ends on a flop known after reset.
-- Mutants survive at three places, none reachable at the ports (tb/README.rst, section Known survivors).
+- `ktp_engine`: SIGNOFF PASS in the whole run of `make signoff` (30 passed; the record check writes instead of comparing when `--record` is given) and under `--release` (31 passed).
+- `ktp_top`: SIGNOFF PASS in the whole run of `make signoff` (31 passed), and under `--release` (32 passed).
+- `signoff/pending` is empty: no item of either level is open.
+- Each of the project's own checks has a planted fault in the sign-off configurations, and every whole run caught all eight (doc/checks.rst, section Planted faults).
+- Mutants: 29 of 30 at each level and every control mutant, in release-1.0 and in the clean run before it (clean-b), with the same survivor in both: the report sender's `ready_seen` without reset at the engine and bit 7 of `DIV_TRIP` at the top, neither visible at a port (tb/README.rst, section Mutants).
+
+## Open items and what was not run
+
+- Review row R23 is open: `FRAME_CYCLES` and `FRAME_COUNT` take one frame when both buffer halves finish in the same cycle. The RTL is frozen and no bench run reaches the case (doc/design_review.rst).
+- One mutant of the top (the divider's rounding overflow) is proved equivalent in 16 to 44 s against the proof's 38 s limit. In the top's `--release` run, on a loaded machine, it was not decided in time and counted as a survivor, so that run scored 28 of 30, still above the bar of 26. The two whole runs in `make signoff` (clean-b and release-1.0) scored 29 of 30 with the same survivor.
+- The top's timing model asks for up to 20 ps less input hold on the APB inputs than the layout does (doc/port_timing.rst), so chip timing should keep that margin.
+- Not run: the kit's density rules and metal fill at either level, which the integration notes leave to chip assembly; the kit's extra rules, which sign-off's DRC leaves out for a design of over 10,000 cells at both levels; and the unit benches on netlists.
 
 ## Building
 
-The project needs the IHP SG13G2 PDK (`PDK_ROOT`), the OpenROAD flow scripts' platform files (`FLOW_HOME`), the tools listed in [tools/README.rst](tools/README.rst), and the sign-off command `signoff`.
+The project needs the IHP SG13G2 PDK (`PDK_ROOT`), the OpenROAD flow scripts' platform files (`FLOW_HOME`), the synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst) with their versions, OpenROAD and KLayout for pictures and the GDS merge, and the sign-off command `signoff`.
+CI (`.ci/run`) installs `make`, `gcc`, `libc6-dev`, `python3` and `python3-docutils` from the distribution's packages and then runs `make ci`. These are the only packages the project installs, each was available, and nothing stands in for a missing one.
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: unit benches and the model's tests, bench, mutants and coverage of both levels on the RTL, the engine through placement, the floorplan and scan checks, the equivalence proof of the placed engine netlist, and early sign-off of both levels (about 6 minutes) |
-| `make signoff` | every level to GDS and hand-off views, the whole sign-off run of each level, then the own checks on the final netlists |
-| `make place`, `make finish-engine`, `make finish-top`, `make views` | the flow stages one by one |
+| `make signoff` | every level to GDS and hand-off views, the whole sign-off run of each level, then the own checks on the final netlists (about 50 minutes at `THREADS=4`); `SIGNOFF_FLAGS=--record` writes runs/signoff.csv, `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make views` | the hand-off views of both levels under `build/ktp_engine/views/` and `build/ktp_top/views/`: GDS, LEF, Liberty at slow, typical and fast, netlist with scan, SPEF at slow and fast, SDC of both modes |
+| `make place`, `make finish-engine`, `make finish-top`, `make checks`, `make images` | flow stages, own checks and pictures one by one |
 
-`build/` holds every generated file and is never committed. Hand-off views are written under `build/ktp_engine/` (GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF, SDC) and `build/ktp_top/`.
+`build/` holds every generated file and is never committed.
 
 ## Documents
 
 - [doc/spec.rst](doc/spec.rst): the specification, with the floorplan, clocking and budgets.
-- [doc/interface.rst](doc/interface.rst): ports, formats, resets and registers.
+- [doc/interface.rst](doc/interface.rst): ports, formats, resets, registers and the outcome of concurrent requests.
 - [doc/engine.rst](doc/engine.rst): the engine's program and operation format.
 - [doc/design_review.rst](doc/design_review.rst): the review table.
-- [doc/integration.rst](doc/integration.rst) and [doc/insertion_delay.rst](doc/insertion_delay.rst): notes and the insertion-delay table for chip integration.
+- [doc/integration.rst](doc/integration.rst), [doc/insertion_delay.rst](doc/insertion_delay.rst) and [doc/port_timing.rst](doc/port_timing.rst): notes, budgets, views, the insertion-delay table and the port timing of the top's view for chip integration.
 - [doc/verification.rst](doc/verification.rst) and [doc/checks.rst](doc/checks.rst): the verification plan and the project's own checks.
+- [doc/release.rst](doc/release.rst): release notes.
 - [runs/README.rst](runs/README.rst): the table of runs and their records.
