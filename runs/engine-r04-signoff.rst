@@ -71,6 +71,8 @@ Two of the six survivors of the second run (``ktp_fma.sv`` lines 50 and 65) were
 The remaining survivors are ``ktp_chan_send.sv`` line 22 (``u_rpt.u_send.ready_seen`` never reset), ``ktp_engine_constants.sv`` line 22, ``ktp_fma.sv`` line 47 and ``ktp_engine.sv`` line 498, and bench runs that reach them would give the margin back.
 With nothing left under it, the pending row was removed and the signoff/pending file with it.
 
+A later reading of the cached bench logs showed that these runs did not use the same bench: the second ran older ``gate_zero_class`` and ``init_drop`` cases, and the third an older ``init_drop``. The scores rose with the cases, not by chance (testbench notes, section Mutants).
+
 The fourth run checked the same layout with no pending rows and ended::
 
    PASS  mutants      2 of 2 items passed, 394 s
