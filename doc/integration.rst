@@ -112,7 +112,7 @@ At the slow corner the top's flops see ``clk`` about 2.1 ns after the clock port
 The associator's and the object-list buffer's flops that meet these ports must therefore be clocked at the mean ``clk`` arrival above, and the APB master's flops at the mean ``pclk`` arrival, at both the slow and the fast corner.
 The scan tester's edge must be aligned the same way.
 
-The hand-off timing models time each port arc from the block's clock port with the block's own insertion inside, so chip timing with these models and the neighbours' real clock trees shows whether the requirement is met: a neighbour clocked earlier or later than the arrival above loses that difference from its side of the budget.
+The hand-off timing models time each port arc from the block's clock port with the block's own insertion inside, so chip timing with these models and the neighbours' real clock trees shows whether the requirement is met. A neighbour clocked earlier or later than the arrival above takes the difference out of the budget of one direction.
 We compared the top's models with the routed design by timing the same ports both ways at each corner (``make check-port-view``, in the document Port timing of the top against its view).
 The associator and object-list ports agree within 4 ps.
 The APB inputs differ most, because their port nets are long and the model gives each one as a single pin capacitance.
