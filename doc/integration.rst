@@ -114,6 +114,25 @@ The scan tester's edge must be aligned the same way.
 
 The hand-off timing models time each port arc from the block's clock port with the block's own insertion inside, so chip timing with these models and the neighbours' real clock trees shows whether the requirement is met. A neighbour clocked earlier or later than the arrival above takes the difference out of the budget of one direction.
 We compared the top's models with the routed design by timing the same ports both ways at each corner (``make check-port-view``, in the document Port timing of the top against its view).
+The largest difference of each interface in release-1.0, view less layout, over input setup, input hold and the late and early clock-to-output:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - interface
+     - slow
+     - fast
+   * - ``asc_*``
+     - +0.004 ns (clock-to-output, late)
+     - +0.002 ns (clock-to-output, late)
+   * - ``obj_*``
+     - 0.002 ns or less in every figure
+     - 0.001 ns or less in every figure
+   * - ``apb_*``
+     - +0.026 ns (input setup), -0.020 ns (input hold)
+     - +0.021 ns (input setup), -0.013 ns (input hold)
+
 The associator and object-list ports agree within 4 ps.
 The APB inputs differ most, because their port nets are long and the model gives each one as a single pin capacitance.
 There the model asks for up to 26 ps more input setup than the layout (slow corner), which is safe, and up to 20 ps less input hold, which is not, so chip timing should keep 20 ps of extra hold margin on the APB inputs.
