@@ -186,7 +186,7 @@ equivalence: $(ENGINE)/place.odb
 	$(call prove,$(EQUIVALENCE),job.yaml)
 
 # The engine at its placed database, the top at its synthesized netlist.
-early: $(ENGINE)/place.def $(TOP)/synth/ktp_top.v views
+early: $(ENGINE)/place.def $(TOP)/synth/ktp_top.v views-engine
 	signoff run signoff/ktp_engine.toml --early $(ENGINE)/place.def
 	signoff run signoff/ktp_top.toml --early $(TOP)/synth/ktp_top.v
 
