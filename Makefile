@@ -167,6 +167,92 @@ images: $(TOP)/final.def
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -gui scripts/draw_congestion.tcl > $(TOP)/logs/congestion_image.log 2>&1
 	grep "overflow markers" $(TOP)/logs/congestion_image.log
 
+# ECO
+# Release 1.1 changes the released top by an ECO. The patches of eco/ are applied
+# to a copy of the sources, the copy is synthesized, and the cones of the inputs
+# that it changes are copied into the released top's routed database. The start
+# stays as make builds it, and the engine is used as released.
+ECO := build/ktp_top_eco
+ECO_SOURCE := $(ECO)/source
+ECO_TREE := $(ECO)/tree
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb tests model doc designs design.json
+ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(TOP_RTL))
+ECO_LIBERTY := $(CELL_SLOW) $(foreach macro,$(TOP_MACROS),$(call sram_slow,$(macro))) $(ENGINE)/views/ktp_engine_slow.lib
+.PHONY: eco-source synth-eco eco-top finish-eco views-eco
+
+eco-source: $(ECO)/design.json
+synth-eco: $(ECO)/synth/ktp_top.v
+eco-top: $(ECO)/route.odb
+finish-eco: $(ECO)/final.gds
+
+$(ECO)/design.json: $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f) scripts/eco_design.py
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE) < $$patch || exit 1; done
+	python3 scripts/eco_design.py $(ECO_SOURCE)/design.json --source $(ECO_SOURCE) --out $@
+
+$(ECO_RTL): $(ECO)/design.json
+
+$(ECO)/synth/ktp_top.v: $(ECO)/design.json constraints/ktp_top_func.sdc tools/synth.tcl $(ENGINE)/views/ktp_engine_slow.lib
+	$(call synthesize,ktp_top,$(ECO_RTL),constraints/ktp_top_func.sdc,$(ECO_LIBERTY),$(CELL_LEF) $(foreach macro,$(TOP_MACROS),$(call sram_lef,$(macro))) $(ENGINE)/views/ktp_engine.lef,ktp_engine,$(ECO)/synth)
+
+# The points that differ in functional mode. The top's scan outputs differ only
+# because the copy's netlist has no chains.
+$(ECO)/eco/changed.txt: $(ECO)/synth/ktp_top.v $(TOP)/final.v tools/eco_points.py
+	$(call eco_points,$(ECO)/synth/ktp_top.v,$(TOP)/final.v,$(ECO_LIBERTY),scan_en: 0$(comma) test_mode: 0,scan_out*,$(ECO)/eco)
+
+$(ECO)/eco/edits.tcl: $(ECO)/eco/changed.txt scripts/eco_cones.py
+	python3 scripts/eco_cones.py --routed $(TOP)/final.v --patched $(ECO)/synth/ktp_top.v --changed $< \
+	  --top ktp_top $(addprefix --liberty ,$(ECO_LIBERTY)) --out $@ --report $(ECO)/eco/edits.txt
+
+$(ECO)/route.odb: $(ECO)/eco/edits.tcl $(TOP)/final.odb flow/ktp_top/eco.tcl flow/common/eco.tcl
+	$(call layout,flow/ktp_top/eco.tcl,$(ECO)/logs/eco.log)
+
+# The released finish and view scripts run unchanged in a folder whose build/ktp_top
+# is the ECO's folder.
+$(ECO_TREE)/.tree: $(ECO)/route.odb
+	rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)/build
+	ln -s $(CURDIR)/flow $(CURDIR)/tools $(CURDIR)/constraints $(ECO_TREE)/
+	ln -s $(abspath $(ECO)) $(ECO_TREE)/build/ktp_top
+	ln -s $(abspath $(ENGINE)) $(ECO_TREE)/build/ktp_engine
+	touch $@
+
+$(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.sdc \
+  $(ECO)/final_slow.spef $(ECO)/final_typ.spef $(ECO)/final_fast.spef &: $(ECO)/route.odb $(ECO_TREE)/.tree flow/ktp_top/finish.tcl
+	$(call layout,flow/ktp_top/finish.tcl,$(abspath $(ECO))/logs/finish.log,cd $(ECO_TREE) &&)
+
+$(ECO)/final.gds: $(ECO)/final.def $(ENGINE)/final.gds flow/ktp_top/gds.py
+	klayout -zz -r flow/ktp_top/gds.py -rd def=$(ECO)/final.def -rd out=$@ \
+	  -rd tech=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt \
+	  -rd lefs="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(foreach macro,$(TOP_MACROS),$(call sram_lef,$(macro))) $(ENGINE)/views/ktp_engine.lef" \
+	  -rd layouts="$(KIT_GDS) $(ENGINE)/final.gds" > $(ECO)/logs/gds.log 2>&1 || { tail -n 20 $(ECO)/logs/gds.log; exit 1; }
+
+views-eco: $(addprefix $(ECO)/views/ktp_top,.gds .lef _slow.lib _typ.lib _fast.lib .v _slow.spef _fast.spef _func.sdc _shift.sdc)
+
+$(ECO)/views/ktp_top.gds $(ECO)/views/ktp_top.v: $(ECO)/views/ktp_top.%: $(ECO)/final.%
+	mkdir -p $(@D) && cp $< $@
+
+$(ECO)/views/ktp_top_slow.spef $(ECO)/views/ktp_top_fast.spef: $(ECO)/views/ktp_top_%.spef: $(ECO)/final_%.spef
+	mkdir -p $(@D) && cp $< $@
+
+$(ECO)/views/ktp_top_func.sdc: $(ECO)/final.sdc
+	mkdir -p $(@D) && cp $< $@
+
+ECO_VIEW_INPUTS := $(ECO)/final.odb $(ECO_TREE)/.tree flow/ktp_top/views.tcl constraints/ktp_top_func.sdc $(ENGINE)/views/ktp_engine.lef
+
+$(ECO)/views/ktp_top.lef $(ECO)/views/ktp_top_slow.lib &: $(ECO_VIEW_INPUTS) $(ECO)/final.def $(ENGINE)/views/ktp_engine_slow.lib
+	$(call layout,flow/ktp_top/views.tcl,$(abspath $(ECO))/logs/views_slow.log,cd $(ECO_TREE) && VIEW_CORNER=slow)
+
+$(ECO)/views/ktp_top_typ.lib: $(ECO_VIEW_INPUTS) $(ENGINE)/views/ktp_engine_typ.lib $(ECO)/views/ktp_top_slow.lib
+	$(call layout,flow/ktp_top/views.tcl,$(abspath $(ECO))/logs/views_typ.log,cd $(ECO_TREE) && VIEW_CORNER=typ)
+
+$(ECO)/views/ktp_top_fast.lib: $(ECO_VIEW_INPUTS) $(ENGINE)/views/ktp_engine_fast.lib $(ECO)/views/ktp_top_slow.lib
+	$(call layout,flow/ktp_top/views.tcl,$(abspath $(ECO))/logs/views_fast.log,cd $(ECO_TREE) && VIEW_CORNER=fast)
+
+$(ECO)/views/ktp_top_shift.sdc: $(ECO_VIEW_INPUTS) constraints/ktp_top_shift.sdc $(ENGINE)/views/ktp_engine_slow.lib
+	$(call layout,flow/ktp_top/views.tcl,$(abspath $(ECO))/logs/views_shift.log,cd $(ECO_TREE) && VIEW_CORNER=slow VIEW_MODE=shift)
+
 # CHECKS
 check-floorplan: $(ENGINE)/place.def
 	python3 scripts/check_floorplan.py --level ktp_engine --def $(ENGINE)/place.def
@@ -230,22 +316,25 @@ unit: $(UNIT)/fma_vectors $(UNIT)/divsqrt_vectors
 
 # Testbench, mutants and coverage of each level on its RTL. Each run has its own
 # output folder, because a run empties the folder it writes.
-rtl-signoff:
+# The ECO's configuration runs the patched bench on the patched RTL.
+rtl-signoff: $(ECO)/design.json
 	signoff run signoff/ktp_engine.toml --only lock,design,bench,mutants,coverage --out build/signoff/rtl_ktp_engine
 	signoff run signoff/ktp_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/rtl_ktp_top
+	signoff run signoff/ktp_top_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/rtl_ktp_top_eco
 
 clean:
-	rm -rf $(ENGINE) $(TOP)
+	rm -rf $(ENGINE) $(TOP) $(ECO)
 
 # SIGN-OFF
-# Every level to GDS, the whole sign-off run of each level (the engine first,
-# because the top's levels check reads it), then the project's own checks on the
-# final netlists. Every step runs even after another failed.
+# Every level of release 1.0 to GDS, the whole sign-off run of each level (the
+# engine first, because the top's levels check reads it), then the project's own
+# checks on the final netlists. The ECO'd top follows, with its own sign-off run
+# and the same checks. Every step runs even after another failed.
 # SIGNOFF_FLAGS=--record writes the run's figures to the runs table, and
 # SIGNOFF_FLAGS=--release applies the release bars.
-SIGNOFF_STEPS := views finish-top signoff-engine signoff-top final-checks
+SIGNOFF_STEPS := views finish-top signoff-engine signoff-top final-checks views-eco signoff-eco final-checks-eco
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-engine signoff-top final-checks
+.PHONY: signoff signoff-engine signoff-top final-checks signoff-eco final-checks-eco
 
 signoff-engine: views-engine
 	signoff run signoff/ktp_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS)
@@ -255,6 +344,16 @@ signoff-top: finish-top
 
 final-checks: views finish-top
 	$(MAKE) --no-print-directory checks XCHECK_NETLISTS="$(TOP)/final.v $(ENGINE)/final.v" \
+	  HOLDAREA_STAGE=final FLOORPLAN_STAGE=final INSERTION_STAGE=final
+
+signoff-eco: finish-eco views-engine
+	signoff run signoff/ktp_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# The checks of the ECO'd top write their own folder, and the four-state run on
+# RTL reads the patched copy.
+final-checks-eco: views-eco finish-eco views-engine
+	$(MAKE) --no-print-directory checks CHECK_TOP=$(ECO) CHECKS=build/checks_eco \
+	  XCHECK_NETLISTS="$(ECO)/final.v $(ENGINE)/final.v" XCHECK_RTL="$(ECO_RTL)" \
 	  HOLDAREA_STAGE=final FLOORPLAN_STAGE=final INSERTION_STAGE=final
 
 signoff:
