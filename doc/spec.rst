@@ -61,6 +61,11 @@ At most 7 cycles pass from the edge that samples an operation's read addresses t
 Each thread therefore issues at most once every 8 cycles, and the multiply-add can be busy every cycle only with 8 or more threads.
 If the engine comes out above its planned size at ``THREADS`` = 8, the planned size is corrected and ``THREADS`` stays at 8.
 
+The multiply-add sustains one operation a cycle only if every issue slot of at least one full turn of the eight threads carries a multiply-add, which is 8 consecutive cycles, because each thread issues once in a turn.
+A frame average does not show this rate, since the one issue slot also carries loads, divider requests, branches and reports, so the average counts the program's share of multiply-adds rather than the unit's rate.
+The engine's unit bench therefore measures the longest run of consecutive cycles in which the multiply-add takes an operation, and fails below 8 cycles.
+The track program allows such runs, because the predict and the update of the state and covariance contain stretches of 60 and 78 multiply-adds with no other operation between them.
+
 Every bank word belongs to exactly one thread, so no read and write meet on one address in one cycle.
 The bank wrapper asserts this in every bench run. Each port has one write source, the multiply-add's result, so at most one write per port per cycle holds by construction.
 

@@ -508,6 +508,30 @@ module ktp_engine_tb;
     end
   end
 
+  // MULTIPLY-ADD RUN
+  // The bench looks inside the engine here. The multiply-add's input valid is an
+  // accepted FMA three stages after issue, and those stages never stall, so a run
+  // at the unit is the same run at the issue stage.
+  localparam int TURN_CYCLES = 8;   // issue interval of one thread
+
+  int multiply_add_run;
+  int multiply_add_longest;
+  int multiply_add_cycles;
+
+  always_ff @(posedge clk) begin
+    if (!released) begin
+      multiply_add_run <= 0;
+    end else if (dut.u_fma.in_valid) begin
+      multiply_add_run <= multiply_add_run + 1;
+      multiply_add_cycles <= multiply_add_cycles + 1;
+      if (multiply_add_run + 1 > multiply_add_longest) begin
+        multiply_add_longest <= multiply_add_run + 1;
+      end
+    end else begin
+      multiply_add_run <= 0;
+    end
+  end
+
   // A mid-frame reset of the engine, from +reset_frame=N and +reset_cycle=C,
   // is followed by a rerun of the case from its first frame, which initializes
   // every track again, so the model's outputs apply unchanged.
@@ -609,6 +633,15 @@ module ktp_engine_tb;
     end
     $display("ktp_engine_tb: %0d reports and %0d innovations compared", reports_seen, innovations_seen);
     $display("FIGURE cycles %0d", busy_cycles);
+    $display("ktp_engine_tb: multiply-add run: longest %0d cycles back to back, bar %0d", multiply_add_longest,
+             TURN_CYCLES);
+    $display("ktp_engine_tb: multiply-add issued in %0d of %0d busy cycles (%0.1f%%)", multiply_add_cycles,
+             busy_cycles, 100.0 * multiply_add_cycles / busy_cycles);
+    if (multiply_add_longest < TURN_CYCLES) begin
+      $error("ktp_engine_tb: longest multiply-add run %0d cycles, below the %0d-cycle turn", multiply_add_longest,
+             TURN_CYCLES);
+      errors++;
+    end
     if (errors == 0 && reports_seen == expected_reports && innovations_seen == expected_innovations) begin
       $display("BENCH PASS");
     end else begin

@@ -31,7 +31,7 @@ Slack is at the slow corner (1.08 V, 125 C) with 5% derate and 0.25 ns setup unc
 | insertion delay from the block's clock port | 5.1 ns | 2.149 ns slow, 0.861 ns fast | `check-insertion`, doc/insertion_delay.rst |
 | hold buffers | under 8% of cell area per level | 1.20% engine, 0.74% top | `check-holdarea` |
 | frame time | 128 tracks within 8,000 cycles | 6,805 cycles (worst of four back-to-back frames) | bench `+test=workload` |
-| multiply-add rate | one a cycle per engine | the multiply-add takes a new operation every cycle (`ktp_fma_tb`); the engine's sustained rate is not reported as a figure | `make unit` |
+| multiply-add rate | one a cycle per engine | 569 consecutive cycles with a multiply-add issued (bar 8, one turn of the eight threads); 15,720 of 20,294 busy cycles carry one; the unit takes a new operation every cycle (`ktp_fma_tb`) | `make unit` (`ktp_engine_tb`, workload run), on the release 1.0 RTL |
 | divider round trip | at most 20 cycles | 13 cycles | bench `+test=divider_single` |
 | DRC, LVS, antennas | clean | clean on both levels; the kit's antenna deck in its stricter form on the merged top GDS: no marker | sign-off; runs/release-1.0.rst |
 | no unknown control output after reset | none | none on the RTL and the final netlists | `check-xprop` |
