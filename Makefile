@@ -350,11 +350,14 @@ signoff-eco: finish-eco views-engine
 	signoff run signoff/ktp_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # The checks of the ECO'd top write their own folder, and the four-state run on
-# RTL reads the patched copy.
+# RTL reads the patched copy. Its clock arrivals are then compared with the
+# released top's, which final-checks wrote.
 final-checks-eco: views-eco finish-eco views-engine
 	$(MAKE) --no-print-directory checks CHECK_TOP=$(ECO) CHECKS=build/checks_eco \
 	  XCHECK_NETLISTS="$(ECO)/final.v $(ENGINE)/final.v" XCHECK_RTL="$(ECO_RTL)" \
 	  HOLDAREA_STAGE=final FLOORPLAN_STAGE=final INSERTION_STAGE=final
+	python3 scripts/xcheck/insertion_diff.py --start build/checks/insertion --eco build/checks_eco/insertion \
+	  --table build/checks_eco/insertion/difference.rst
 
 signoff:
 	@passed=0; failed=0; \
