@@ -194,6 +194,15 @@ $(ECO)/design.json: $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f) scripts/e
 
 $(ECO_RTL): $(ECO)/design.json
 
+# The patched registers' unit bench, with its file list pointed at the copy.
+UNIT_ECO := $(ECO)/unit
+.PHONY: unit-eco
+unit-eco: $(ECO)/design.json
+	mkdir -p $(UNIT_ECO)
+	sed -e 's#^rtl/#$(ECO_SOURCE)/rtl/#' -e 's#^tests/#$(ECO_SOURCE)/tests/#' $(ECO_SOURCE)/tests/unit/ktp_apb_tb.f \
+	  > $(UNIT_ECO)/ktp_apb_tb.f
+	$(call unit_sim,$(UNIT_ECO)/ktp_apb_tb.f,ktp_apb_tb,,$(UNIT_ECO)/apb.log)
+
 $(ECO)/synth/ktp_top.v: $(ECO)/design.json constraints/ktp_top_func.sdc tools/synth.tcl $(ENGINE)/views/ktp_engine_slow.lib
 	$(call synthesize,ktp_top,$(ECO_RTL),constraints/ktp_top_func.sdc,$(ECO_LIBERTY),$(CELL_LEF) $(foreach macro,$(TOP_MACROS),$(call sram_lef,$(macro))) $(ENGINE)/views/ktp_engine.lef,ktp_engine,$(ECO)/synth)
 
@@ -277,7 +286,7 @@ early: $(ENGINE)/place.def $(TOP)/synth/ktp_top.v views-engine
 	signoff run signoff/ktp_top.toml --early $(TOP)/synth/ktp_top.v
 
 # Each step runs even after another failed, so that one run shows every miss.
-CI_STEPS := unit rtl-signoff place-engine check-floorplan equivalence early
+CI_STEPS := unit unit-eco rtl-signoff place-engine check-floorplan equivalence early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -353,6 +362,7 @@ signoff-eco: finish-eco views-engine
 # RTL reads the patched copy. Its clock arrivals are then compared with the
 # released top's, which final-checks wrote.
 final-checks-eco: views-eco finish-eco views-engine
+	$(MAKE) --no-print-directory unit-eco
 	$(MAKE) --no-print-directory checks CHECK_TOP=$(ECO) CHECKS=build/checks_eco \
 	  XCHECK_NETLISTS="$(ECO)/final.v $(ENGINE)/final.v" XCHECK_RTL="$(ECO_RTL)" \
 	  HOLDAREA_STAGE=final FLOORPLAN_STAGE=final INSERTION_STAGE=final

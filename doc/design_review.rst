@@ -152,10 +152,50 @@ Every case held for the plan, so each is a fault of the plan that the specificat
      - sign-off hold slack at slow and fast, hold-buffer area script
    * - R23
      - low
-     - ``FRAME_CYCLES`` and ``FRAME_COUNT`` take one frame when both buffer halves finish in the same cycle. ``ktp_regs`` then records only half 0's time as the last and worst figure, and counts one frame. It needs frame N+1 to finish in the cycle that frame N's last report leaves, which happens when an engine reports in frame N but not in N+1 and ``obj_ready`` holds that report back.
-     - Open. The RTL is frozen and no bench run reaches the case, so the registers' description in the interface specification stands, and software that reads them during back-to-back frames can miss one frame's time.
+     - ``FRAME_CYCLES`` takes one frame when both buffer halves finish in the same cycle. ``ktp_regs`` then records only half 0's time as the last and worst figure. It needs frame N+1 to finish in the cycle that frame N's last report leaves, which happens when an engine reports in frame N but not in N+1 and ``obj_ready`` holds that report back. The finding also named ``FRAME_COUNT``, which does not lose the frame: it counts the distributor's frame ends, and these never fall in one cycle, because an engine takes header N+1 only after its done of frame N, so the half of N+1 stays in use after the half of N is released.
+     - Closed in release 1.1 by an ECO of ``ktp_regs`` (eco/). When both timers stop in one cycle, the last field takes the time of the frame that started later, and the larger of the two times goes into the worst field if it exceeds the worst so far. ``FRAME_COUNT`` is left as it is. Release 1.0's RTL keeps the fault.
      - no
-     - none
+     - init_drop of the ECO configuration (two frame pairs ahead of the case, which fail on release 1.0's RTL), ``ktp_apb_tb`` of the patched copy; release run release-1.1
+
+Release 1.1 change plan
+-----------------------
+
+The plan for the ECO of release 1.1 was read against the requirements, the sign-off command's notes and the released project before the work started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - high
+     - The plan edited the RTL, the bench and the top's sign-off configuration in place. Main could then no longer rebuild or sign off release 1.0.
+     - rtl/, tb/, the flow stages and both release 1.0 configurations stay. eco/ holds the patches, ``flow/ktp_top/eco.tcl`` works on release 1.0's routed top, and ``signoff/ktp_top_eco.toml`` includes its own locked limits and holds ``[frozen]`` and the ECO's goals.
+     - ``make signoff`` rebuilds release 1.0 with its figures, then signs off ``ktp_top_eco`` (release-1.1)
+   * - E2
+     - high
+     - A new bench run would be the thirteenth, one more than sign-off allows. A ``FRAME_COUNT`` check in the new case could never fail, since the distributor's frame ends never coincide.
+     - The frame pairs join the init_drop run as a test patch. The fix and the interface text are limited to ``FRAME_CYCLES``, and R23's row gives the reason.
+     - init_drop fails on release 1.0's RTL and passes on the patch
+   * - E3
+     - medium
+     - An engine ECO with no patch would still repair, route and extract, and the router moves neighbours and clock trunks, so the released engine could change.
+     - No engine ECO runs in release 1.1. The ECO configuration reads the same release 1.0 engine views as the top, and the rebuilt release 1.0 is shown by its figures.
+     - release record: engine and top figures of the rebuilt release 1.0
+   * - E4
+     - medium
+     - The top bench sees only ports, and the engine's issue slot also carries loads, divider requests and reports, so a frame average measures the program's mix, not the multiply-add rate.
+     - The engine's unit bench measures the longest run of consecutive multiply-add issues against a bar of 8 cycles that the specification derives.
+     - ``make unit`` figure in the README
+   * - E5
+     - medium
+     - ``[frozen]`` placement allows no start cell moved or removed, yet a repair over the whole top resizes drivers and removes buffers.
+     - Repair is restricted to the new cells and the nets that the patch touched, with start cells and untouched nets held, and only the gates that the sweep removes are listed under ``except``.
+     - ``frozen`` check of ``ktp_top_eco``
 
 Checked and sound
 -----------------
