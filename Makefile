@@ -29,7 +29,7 @@ all: place
 synth: synth-engine synth-top
 floorplan: floorplan-engine floorplan-top
 place: place-engine place-top
-views: views-engine views-top
+views: views-engine views-top views-eco
 
 # ENGINE
 synth-engine: $(ENGINE)/synth/ktp_engine.v
