@@ -205,8 +205,8 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The 116 nets whose pins changed, and the neighbours that the router moves while
-# it connects them.
+# The 116 nets whose pins changed, and the neighbours that the detailed router
+# rips up and routes again while it clears the 872 markers of its first pass.
 [[goal]]
 figure = "nets_rerouted"
-max = 800
+max = 700

@@ -42,11 +42,6 @@ set moved_nets [concat $eco_touched_nets [eco_instance_nets $eco_new_cells]]
 puts "eco: [llength $eco_new_cells] cells added, [llength $eco_removed_cells] removed, [eco_destroy_wires $moved_nets] nets unrouted"
 global_route -end_incremental
 
-# ANTENNAS ON THE NEW ROUTES
-repair_antennas sg13g2_antennanp -ratio_margin 10
-eco_legalize [eco_new_instances $start_names]
-global_connect
-
 # DETAILED ROUTE
 proc route_changes {} {
   detailed_route -output_drc $::build/reports/eco_drc.rpt -bottom_routing_layer [lindex $::signal_layers 0] \
@@ -103,8 +98,19 @@ for {set round 1} {$round <= 2 && ![timing_met]} {incr round} {
   extract_corners
 }
 
-# ANTENNAS AFTER ROUTING
+# ANTENNAS
+# Judged on the routed wires only. Before detailed routing the global router's
+# estimate flagged 65 start nets that release 1.0 had routed clean, and repairing
+# them rerouted those nets for nothing.
 set antenna_nets [check_antennas -report_file $build/reports/eco_antennas.rpt]
+if {$antenna_nets} {
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  eco_legalize [eco_new_instances $start_names]
+  global_connect
+  route_changes
+  extract_corners
+  set antenna_nets [check_antennas -report_file $build/reports/eco_antennas.rpt]
+}
 puts "antennas: $antenna_nets nets"
 
 # CHECKS
