@@ -81,7 +81,7 @@ check-insertion: $(INSERTION_INPUTS) constraints/ktp_top_func.sdc constraints/kt
 	mkdir -p $(CHECKS)/insertion
 	failed=0; \
 	for corner in slow fast; do \
-	  rm -f $(CHECKS)/insertion/$$corner.txt $(CHECKS)/insertion/$${corner}_timing.txt $(CHECKS)/insertion/$${corner}_shift.txt; \
+	  rm -f $(CHECKS)/insertion/$$corner.txt $(CHECKS)/insertion/$${corner}_timing.txt $(CHECKS)/insertion/$${corner}_shift.txt $(CHECKS)/insertion/$${corner}_sinks.txt; \
 	  if $(call flat_session,$$corner,constraints/ktp_top_func.sdc,scripts/xcheck/insertion.tcl,$(CHECKS)/insertion/$$corner.log,\
 	    INSERTION_MODE=func INSERTION_OUTPUT=$(CHECKS)/insertion/$$corner.txt); \
 	  then tail -n 2 $(CHECKS)/insertion/$$corner.log; \
