@@ -142,6 +142,20 @@ It fails if a view, a corner or a figure is missing. No limit is set on the diff
 
    make check-port-view
 
+The ECO'd top
+-------------
+
+Release 1.1 changes the released top by an ECO (ECO patches), so ``make final-checks-eco`` runs the same checks on the ECO'd top.
+It first runs the patched registers' unit bench (``make unit-eco``), then ``make checks`` with the ECO's final netlist in place of the top's, the patched copy's RTL for the four-state run, and ``build/checks_eco/`` as its folder.
+The engine is read as released, since no engine ECO runs in release 1.1.
+
+``scripts/xcheck/insertion_diff.py`` then compares the flat timing sessions of the released top (``build/checks/insertion/``) with those of the ECO'd top (``build/checks_eco/insertion/``).
+It writes one row for each engine clock port and SRAM clock pin, the flat skew, the insertion delay, the ``pclk`` figures, the mean top flop arrival, each engine's offset and the worst flat slacks of both modes, at each corner, with both values and their difference, to ``build/checks_eco/insertion/difference.rst``.
+It lists every clock pin that moved by more than 1 ps, each of which needs a reason from the patch.
+The flat timing script also writes the late and early arrival and the clock net of every sink (``CORNER_sinks.txt``), so the comparison adds a second table: for each clock net, how many flop and SRAM clock pins moved by more than 1 ps and the largest move.
+It sets no other limit, since the limits are judged by the checks themselves, and it fails if either run names other pins, sinks or figures, has a line it cannot read, or lacks a file.
+It was seen to fail on an ECO folder with one SRAM clock pin removed from the fast arrivals, on one with the slow scan-shift timing removed, on one with a sink line removed, and on one with a sink line that has an extra word.
+
 Planted faults
 --------------
 

@@ -140,6 +140,15 @@ foreach pin $sinks {
 set late [lsort -real -index 0 $late]
 set early [lsort -real -index 0 $early]
 puts $data "late [join [lindex $late 0]] [join [lindex $late end]]"
+
+# Every sink's late and early arrival and the clock net at its pin, so that two
+# layouts can be compared pin by pin.
+set sink_file [open [file rootname $output]_sinks.txt w]
+foreach pin $sinks {
+  puts $sink_file [format "%s %.4f %.4f %s" [get_full_name $pin] [expr {[arrival $pin max] - $port_arrival}] \
+    [expr {[arrival $pin min] - $port_arrival}] [get_full_name [get_nets -of_objects $pin]]]
+}
+close $sink_file
 puts $data "early [join [lindex $early 0]] [join [lindex $early end]]"
 
 # APB CLOCK

@@ -1,5 +1,6 @@
 """Clock arrivals and flat timing of the ECO'd top against the released top, at
-every engine clock port and SRAM clock pin, from the flat timing sessions of both."""
+every engine clock port and SRAM clock pin, from the flat timing sessions of both,
+and every register clock pin of both levels that moved, grouped by its clock net."""
 import argparse
 import os
 import sys
@@ -47,6 +48,35 @@ def corner_figures(folder, corner):
     return figures
 
 
+def read_sinks(path):
+    """Late and early arrival and clock net of every sink, keyed by pin."""
+    sinks = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if len(words) != 4:
+                raise ValueError(f"{path} line {number}: not a sink line")
+            sinks[words[0]] = (float(words[1]), float(words[2]), words[3])
+    if not sinks:
+        raise ValueError(f"{path}: no sinks")
+    return sinks
+
+
+def sink_moves(start_folder, eco_folder, corner):
+    """Pins whose late or early arrival moved by more than the limit, by clock net."""
+    start = read_sinks(os.path.join(start_folder, f"{corner}_sinks.txt"))
+    eco = read_sinks(os.path.join(eco_folder, f"{corner}_sinks.txt"))
+    if set(start) != set(eco):
+        raise ValueError(f"{corner}: the two runs have other sinks")
+    nets = {}
+    for pin, (late, early, net) in start.items():
+        move = max(abs(eco[pin][0] - late), abs(eco[pin][1] - early))
+        if move > MOVE_LIMIT:
+            count, worst, worst_pin = nets.get(net, (0, 0.0, ""))
+            nets[net] = (count + 1, max(worst, move), pin if move > worst else worst_pin)
+    return len(start), nets
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--start", required=True, help="insertion folder of the released top's checks")
@@ -69,6 +99,14 @@ def main():
                 rows.append([key[0], key[1], corner, f"{start[key]:.3f}", f"{eco[key]:.3f}", f"{difference * 1000:+.0f}"])
                 if key[1] in ("engine clock port", "SRAM clock pin") and abs(difference) > MOVE_LIMIT:
                     moved.append(f"{corner} {key[0]} {difference * 1000:+.1f} ps")
+        sink_rows = []
+        sink_counts = {}
+        for corner in ("slow", "fast"):
+            total, nets = sink_moves(arguments.start, arguments.eco, corner)
+            sink_counts[corner] = (total, sum(count for count, _, _ in nets.values()),
+                                   max((worst for _, worst, _ in nets.values()), default=0.0))
+            for net, (count, worst, pin) in sorted(nets.items(), key=lambda item: -item[1][1]):
+                sink_rows.append([net, corner, str(count), f"{worst * 1000:.1f}", pin])
     except (OSError, ValueError, KeyError) as error:
         print(error)
         print("FAIL: no insertion comparison")
@@ -92,6 +130,24 @@ def main():
         f"Pins that moved by more than {MOVE_LIMIT * 1000:.0f} ps: {', '.join(moved) if moved else 'none'}.",
         "",
     ] + lines
+    summary = "; ".join(f"{corner} {moved} of {total}, at most {worst * 1000:.1f} ps"
+                        for corner, (total, moved, worst) in sink_counts.items())
+    page += [
+        "",
+        "Register clock pins",
+        "-------------------",
+        "",
+        f"Clock pins of flops and SRAMs, in both levels, whose late or early arrival moved by more than {MOVE_LIMIT * 1000:.0f} ps: {summary}.",
+        "",
+    ]
+    if sink_rows:
+        headings = ["clock net", "corner", "pins moved", "largest move (ps)", "pin of the largest move"]
+        widths = [max(len(row[column]) for row in sink_rows + [headings]) for column in range(len(headings))]
+        rule = "  ".join("=" * width for width in widths)
+        table = [rule, "  ".join(text.ljust(width) for text, width in zip(headings, widths)).rstrip(), rule]
+        table += ["  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip() for row in sink_rows]
+        table.append(rule)
+        page += table
     os.makedirs(os.path.dirname(os.path.abspath(arguments.table)), exist_ok=True)
     with open(arguments.table, "w") as handle:
         handle.write("\n".join(page) + "\n")
@@ -100,6 +156,7 @@ def main():
     print(f"pins moved by more than {MOVE_LIMIT * 1000:.0f} ps: {len(moved)}")
     for line in moved:
         print(f"  {line}")
+    print(f"register clock pins moved by more than {MOVE_LIMIT * 1000:.0f} ps: {summary}")
     return 0
 
 
