@@ -273,3 +273,41 @@ proc eco_instance_nets {instances} {
   }
   return $names
 }
+
+# CLOCK WIRES
+# The shapes of every clock net's wires, so that the ECO can report which clock
+# nets the router moved to make way for the new wires.
+proc eco_clock_wires {} {
+  set wires [dict create]
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set shapes {}
+    $iterator begin [$net getWire]
+    while {[$iterator next $shape]} {
+      set layer [expr {[$shape isVia] ? "via" : [[$shape getTechLayer] getName]}]
+      lappend shapes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+    dict set wires [$net getName] [lsort $shapes]
+  }
+  return $wires
+}
+
+proc eco_changed_clock_wires {before} {
+  set after [eco_clock_wires]
+  set changed {}
+  dict for {name shapes} $before {
+    if {![dict exists $after $name] || [dict get $after $name] ne $shapes} {
+      lappend changed $name
+    }
+  }
+  dict for {name shapes} $after {
+    if {![dict exists $before $name]} {
+      lappend changed $name
+    }
+  }
+  return [lsort $changed]
+}

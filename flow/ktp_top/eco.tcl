@@ -27,6 +27,8 @@ foreach inst [$block getInsts] {
   dict set start_names [$inst getName] 1
 }
 
+set start_clock_wires [eco_clock_wires]
+
 # ROUTING SETTINGS OF THE ROUTE STAGE
 set_routing_layers -signal [join $signal_layers -] -clock Metal5-[lindex $signal_layers end]
 set_global_routing_layer_adjustment [join $signal_layers -] 0.3
@@ -128,7 +130,16 @@ puts $report "cells removed [llength $eco_removed_cells]"
 foreach name $eco_removed_cells {
   puts $report "  - $name"
 }
+# The detailed router may move wires of clock nets to keep their non-default
+# spacing from new wires; the flat timing comparison gives what that did to the
+# clock arrivals.
+set moved_clock_nets [eco_changed_clock_wires $start_clock_wires]
+puts $report "clock nets with moved wires [llength $moved_clock_nets]"
+foreach name $moved_clock_nets {
+  puts $report "  ~ $name"
+}
 close $report
+puts "eco: [llength $moved_clock_nets] of [dict size $start_clock_wires] clock nets have moved wires"
 
 set endpoints {}
 foreach line [split [read [open $edits]] \n] {
