@@ -237,6 +237,12 @@ $(ECO)/final.gds: $(ECO)/final.def $(ENGINE)/final.gds flow/ktp_top/gds.py
 	  -rd lefs="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(foreach macro,$(TOP_MACROS),$(call sram_lef,$(macro))) $(ENGINE)/views/ktp_engine.lef" \
 	  -rd layouts="$(KIT_GDS) $(ENGINE)/final.gds" > $(ECO)/logs/gds.log 2>&1 || { tail -n 20 $(ECO)/logs/gds.log; exit 1; }
 
+# Pictures of the change: new cells, and the clock nets whose wires moved.
+.PHONY: images-eco
+images-eco: $(ECO)/final.def $(ECO)/route.odb
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -gui flow/ktp_top/eco_images.tcl > $(ECO)/logs/images.log 2>&1 || { tail -n 20 $(ECO)/logs/images.log; exit 1; }
+	grep -E "^area|highlighted" $(ECO)/logs/images.log
+
 views-eco: $(addprefix $(ECO)/views/ktp_top,.gds .lef _slow.lib _typ.lib _fast.lib .v _slow.spef _fast.spef _func.sdc _shift.sdc)
 
 $(ECO)/views/ktp_top.gds $(ECO)/views/ktp_top.v: $(ECO)/views/ktp_top.%: $(ECO)/final.%

@@ -1,0 +1,58 @@
+# Pictures of the ECO'd top around the change: the new cells, and the clock nets
+# whose wires the ECO's router moved (listed in the ECO's report).
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach master {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
+  read_lef $kit/sg13g2_sram/lef/$master.lef
+}
+read_lef build/ktp_engine/views/ktp_engine.lef
+read_def build/ktp_top_eco/final.def
+file mkdir doc/images
+
+# AREA
+# The new cells' bounding box with 30 um around it.
+set block [ord::get_db_block]
+set xs {}
+set ys {}
+foreach inst [$block getInsts] {
+  if {[string match eco_cell_* [$inst getName]]} {
+    set box [$inst getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+}
+if {![llength $xs]} {
+  puts "no ECO cell in build/ktp_top_eco/final.def"
+  exit 1
+}
+set margin [ord::microns_to_dbu 30]
+set area [list [ord::dbu_to_microns [expr {[tcl::mathfunc::min {*}$xs] - $margin}]] \
+  [ord::dbu_to_microns [expr {[tcl::mathfunc::min {*}$ys] - $margin}]] \
+  [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] + $margin}]] \
+  [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]]
+puts "area $area um"
+
+# NEW CELLS
+select -type Inst -name eco_cell_* -highlight 0
+save_image -area $area -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} -display_option {Instances/Physical/* false} doc/images/ktp_top_eco.png
+gui::clear_highlights -1
+gui::clear_selections
+
+# CLOCK NETS WITH MOVED WIRES
+set report [open build/ktp_top_eco/reports/eco.txt]
+set moved 0
+while {[gets $report line] >= 0} {
+  if {[lindex $line 0] eq "~"} {
+    select -type Net -name [lindex $line 1] -highlight 1
+    incr moved
+  }
+}
+close $report
+puts "clock nets with moved wires highlighted: $moved"
+save_image -area $area -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} -display_option {Instances/Physical/* false} \
+  -display_option {Instances/StdCells/* false} doc/images/ktp_top_eco_clock.png
+exit
