@@ -187,8 +187,9 @@ except = [
   "_22556_", "_22546_", "_22545_"]
 
 # ECO FOOTPRINT
-# The new cones are the patched netlist's 278 gates and need no repair cells, and
-# no start cell may be resized or moved.
+# The new cones are the patched netlist's 278 gates, and the repair adds a buffer
+# on each of the three timer outputs that the new compares load beyond the kit's
+# fanout limit of 8. No start cell may be resized or moved.
 [[goal]]
 figure = "cells_added"
 max = 300

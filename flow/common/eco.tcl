@@ -261,6 +261,11 @@ proc eco_destroy_wires {names} {
   return $count
 }
 
+# A cell's master, place and orientation, which decide where its pins lie.
+proc eco_cell_shape {inst} {
+  list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+}
+
 proc eco_instance_nets {instances} {
   set names {}
   foreach inst $instances {

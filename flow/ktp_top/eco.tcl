@@ -71,9 +71,11 @@ proc extract_corners {} {
 proc timing_met {} {
   set setup [worst_slack -max -corner slow]
   set hold [worst_slack -min -corner fast]
-  puts "eco: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns"
-  return [expr {$setup >= 0.0 && $hold >= 0.0 && [sta::max_slew_violation_count] == 0
-    && [sta::max_capacitance_violation_count] == 0}]
+  set slews [sta::max_slew_violation_count]
+  set loads [sta::max_capacitance_violation_count]
+  set fanouts [sta::max_fanout_violation_count]
+  puts "eco: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns, $slews slew, $loads capacitance and $fanouts fanout violations"
+  return [expr {$setup >= 0.0 && $hold >= 0.0 && $slews == 0 && $loads == 0 && $fanouts == 0}]
 }
 
 extract_corners
@@ -87,6 +89,10 @@ for {set round 1} {$round <= 2 && ![timing_met]} {incr round} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
   }
+  set shapes [dict create]
+  foreach inst [eco_new_instances $start_names] {
+    dict set shapes [$inst getName] [eco_cell_shape $inst]
+  }
   eco_hold_start $start_names [concat $moved_nets [eco_instance_nets [eco_new_instances $start_names]]]
   repair_design
   repair_timing -setup -skip_buffer_removal -skip_last_gasp -skip_cell_moves
@@ -94,7 +100,15 @@ for {set round 1} {$round <= 2 && ![timing_met]} {incr round} {
   eco_release_start
   set changed [eco_new_instances $before]
   eco_legalize [eco_new_instances $start_names]
-  puts "eco: repair round $round, [llength $changed] cells added, [eco_destroy_wires [eco_instance_nets [eco_new_instances $start_names]]] nets unrouted"
+  # Only the nets of cells that this round added, resized or moved lose their wires.
+  set touched $changed
+  foreach inst [eco_new_instances $start_names] {
+    set name [$inst getName]
+    if {[dict exists $shapes $name] && [dict get $shapes $name] ne [eco_cell_shape $inst]} {
+      lappend touched $inst
+    }
+  }
+  puts "eco: repair round $round, [llength $changed] cells added, [expr {[llength $touched] - [llength $changed]}] resized or moved, [eco_destroy_wires [eco_instance_nets $touched]] nets unrouted"
   global_route -end_incremental
   route_changes
   extract_corners
