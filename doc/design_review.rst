@@ -180,22 +180,22 @@ The plan for the ECO of release 1.1 was read against the requirements, the sign-
      - high
      - A new bench run would be the thirteenth, one more than sign-off allows. A ``FRAME_COUNT`` check in the new case could never fail, since the distributor's frame ends never coincide.
      - The frame pairs join the init_drop run as a test patch. The fix and the interface text are limited to ``FRAME_CYCLES``, and R23's row gives the reason.
-     - init_drop fails on release 1.0's RTL and passes on the patch
+     - init_drop fails on release 1.0's RTL and passes on the patch (release-1.1, section The R23 test)
    * - E3
      - medium
      - An engine ECO with no patch would still repair, route and extract, and the router moves neighbours and clock trunks, so the released engine could change.
      - No engine ECO runs in release 1.1. The ECO configuration reads the same release 1.0 engine views as the top, and the rebuilt release 1.0 is shown by its figures.
-     - release record: engine and top figures of the rebuilt release 1.0
+     - release-1.1: engine and top figures of the rebuilt release 1.0
    * - E4
      - medium
      - The top bench sees only ports, and the engine's issue slot also carries loads, divider requests and reports, so a frame average measures the program's mix, not the multiply-add rate.
      - The engine's unit bench measures the longest run of consecutive multiply-add issues against a bar of 8 cycles that the specification derives.
-     - ``make unit`` figure in the README
+     - ``make unit`` figure in the README (the engine unit bench's workload run)
    * - E5
      - medium
      - ``[frozen]`` placement allows no start cell moved or removed, yet a repair over the whole top resizes drivers and removes buffers.
      - Repair is restricted to the new cells and the nets that the patch touched, with start cells and untouched nets held, and only the gates that the sweep removes are listed under ``except``.
-     - ``frozen`` check of ``ktp_top_eco``
+     - ``frozen`` check of ``ktp_top_eco`` (release-1.1)
 
 Checked and sound
 -----------------

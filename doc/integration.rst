@@ -357,6 +357,15 @@ The layout, netlist, parasitics and functional constraints are copies of the fin
      - ``build/checks/insertion/insertion.rst``, both levels
      -
 
+Views of release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 hands over the ECO'd top, which ``make views`` and ``make signoff`` also build, under ``build/ktp_top_eco/views/`` with the same file names as the top's views above.
+They are written by the released finish and view scripts, run unchanged on the ECO's database, so their corners, modes and estimates are those of this section.
+The engine's views are release 1.0's, since release 1.1 does not change the engine.
+The ECO kept the top's outline, pins, pin order, placement and clock tree (the frozen check of the ECO's sign-off), so the abstract has the same pins and the chip floorplan does not change.
+The insertion-delay table of the ECO'd top is ``build/checks_eco/insertion/insertion.rst``, and its difference from release 1.0's is ``build/checks_eco/insertion/difference.rst`` (the release's copy is Clock arrivals after the ECO, among the documents).
+
 Timing models
 ~~~~~~~~~~~~~
 

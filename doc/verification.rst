@@ -106,6 +106,18 @@ Each failing script stands in the pending list with its figure until it passes.
    * - insertion-delay table
      - the arrival at every engine clock port and SRAM clock pin at both corners, for the hand-off
 
+Release 1.1 change
+------------------
+
+Release 1.1 closes review row R23 by an ECO of ``ktp_regs``, held with its tests as patches in ``eco/`` that make applies to a copy of the sources (``build/ktp_top_eco/source``).
+The bench, the unit benches and the cases of ``main`` stay as release 1.0 has them, so ``make ci`` and ``make signoff`` test both.
+
+- The bench patch gives the init_drop run two frame pairs whose timers stop in one cycle: an engine reports in frame N but not in N+1, ``obj_ready`` holds N's last report back, and N+1 finishes in the cycle that the report leaves. After each pair the run reads ``FRAME_CYCLES`` and ``FRAME_COUNT`` and checks both fields against the bench's own frame times, within 32 cycles. The run count stays at twelve.
+- The unit patch has ``ktp_apb_tb`` stop both frame timers in one cycle four times, with the later frame in either half, either frame the longer, and once neither time above the worst so far (``make unit-eco``).
+- On the RTL of release 1.0 with only the bench patch applied, init_drop fails with ``BENCH FAIL: 2 errors, first: frame pair 1: FRAME_CYCLES worst 1950 is more than 32 cycles from the bench's 5608``, and ``ktp_apb_tb`` with only the unit patch fails all four checks of the same cycle. Both pass with the RTL patch.
+- ``make ci`` runs the bench, mutants and coverage of the ECO's configuration on the patched copy (``signoff/ktp_top_eco.toml``) beside those of both release 1.0 levels, and ``make unit-eco`` beside ``make unit``. The mutants of the ECO's configuration are drawn on the patched RTL, with the same bar and rule on survivors.
+- ``FRAME_COUNT`` gets no check of its own in the new case: it counts the distributor's frame ends, and no two of these fall in one cycle, so such a check could not fail (review row R23).
+
 Results
 -------
 
