@@ -22,3 +22,5 @@ The copy is synthesized, and its netlist is the ECO's synthesized netlist in ``s
 
 The layout side of the ECO is ``flow/ktp_top/eco.tcl`` with the steps in ``flow/common/eco.tcl``, which an engine ECO can reuse.
 It starts from release 1.0's final top database, copies the cones of the changed register inputs from the copy's netlist, removes the gates that then drive nothing, places the new cells with every start cell locked, and routes only the nets whose pins changed.
+Where timing, slew, capacitance or fanout is not met after extraction, a repair round works on the new cells and the touched nets only, with every start cell and untouched net held, and reroutes the nets that it changed; in release 1.1 it buffered three timer outputs that the new compares load beyond the fanout limit.
+The ECO's report lists the cells added and removed and the clock nets whose wires the router moved.
