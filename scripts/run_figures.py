@@ -58,7 +58,8 @@ def worst_path(path):
 def overflow(log):
     if not os.path.exists(log):
         fail(f"{log} is missing")
-    lines = [line for line in open(log) if "Overflow:" in line or "gcell edges exceed" in line]
+    text = open(log).readlines()
+    lines = [line for line in text if "Overflow:" in line] or [line for line in text if "gcell edges exceed" in line]
     if not lines:
         fail(f"{log}: no overflow line")
     return re.sub(r"^\[INFO GRT-\d+\] (Overflow: )?", "", lines[-1].strip())
