@@ -1,12 +1,97 @@
-Hefeia-KTP release 1.0
-======================
+Hefeia-KTP release notes
+========================
+
+Release 1.1
+-----------
+
+Release 1.1 hands over ``ktp_top_eco``: release 1.0's top with review row R23 fixed by an ECO on its routed database, around the release 1.0 engine.
+It was built from commit 7a1cde5 by one ``make signoff THREADS=4 SIGNOFF_FLAGS=--record`` from a clean checkout with an empty ``build/``, and judged again on that build by ``signoff run --release`` of the engine and of the ECO'd top (run ``release-1.1`` in the runs table).
+The same ``make signoff`` still builds and signs off release 1.0 first, and its figures in that run equal release-1.0's, so the database that the ECO starts from is the released one.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+When the frame timers of both measurement-buffer halves stop in one cycle, release 1.0's ``ktp_regs`` records only half 0's time in ``FRAME_CYCLES``, so software that reads it during back-to-back frames loses a frame (review row R23).
+This happens when an engine reports in frame N but not in N+1, ``obj_ready`` holds back N's last report, and every engine has finished N+1 before that report leaves.
+The interface specification of release 1.1 states the rule:
+
+   ``FRAME_CYCLES[15:0]`` then takes the time of N+1, the frame that started later, and ``FRAME_CYCLES[31:16]`` takes the larger of the two times if it exceeds the worst so far.
+   ``FRAME_COUNT`` counts both frames, because no two frames are finished by all four engines in the same cycle.
+
+``FRAME_COUNT`` needed no change: it counts the distributor's frame ends, which never fall in one cycle.
+
+A released block changes by an ECO, so ``main`` keeps release 1.0's RTL, bench, constraints, flow stages and sign-off configurations.
+The change is four patches in ``eco/`` (the RTL of ``ktp_regs``, the init_drop bench case, the registers' unit bench and the interface specification), which make applies to a copy of the sources under ``build/ktp_top_eco/source``.
+The copy is synthesized, an equivalence job against the rebuilt top's final netlist names the 32 register inputs that differ (``u_regs.cycles_last`` and ``u_regs.cycles_worst``), and ``flow/ktp_top/eco.tcl`` copies their fan-in cones into release 1.0's routed top database, removes the gates that then drive nothing, places the new cells with every start cell locked, repairs only the new cells and the nets whose pins changed, routes only those nets, and extracts.
+The released finish and view scripts then run unchanged on the ECO's database.
+``signoff/ktp_top_eco.toml`` signs off the result with the top's locked limits, a ``[frozen]`` table on release 1.0's routed top and goals on the ECO's footprint.
+
+Footprint
+~~~~~~~~~
+
+- 281 cells added: the 278 gates of the new cones and 3 buffers that the repair put on ``u_regs.timer`` outputs, which the new compares load beyond the kit's fanout limit of 8.
+- 178 cells removed: the 175 synthesized gates and 3 repair buffers of the old cones, each listed under ``except``.
+- No start cell resized or moved; placement, clock tree, pins, pin order and outline kept (frozen check).
+- 678 nets rerouted: the 116 nets whose pins changed, the new nets, and neighbours that the router moved to clear its first pass.
+- 7 of 1,429 clock nets, all leaves of the east tree beside the patched registers, have wires that the router moved to keep their non-default spacing from the new wires.
+
+Clocks and hold
+~~~~~~~~~~~~~~~
+
+No engine clock port or SRAM clock pin moved by more than 1 ps at either corner, and the flat skew (0.161 ns slow, 0.066 ns fast), insertion delay (2.149 ns, 0.861 ns) and engine-to-top offsets are release 1.0's to the picosecond, but for engine 3's slow offset (-0.046 to -0.047 ns).
+At the register clock pins the ECO is not invisible: 111 of 23,544 pins moved by more than 1 ps at the slow corner, at most 25.2 ps, and 66 at the fast corner, at most 8.4 ps, all on 20 leaf nets of the east tree around ``u_regs`` and ``u_noise``, where the new wires add capacitance to the clock wires and 7 of the leaves were rerouted.
+Flat setup is +0.514 ns (slow, on the new compare into ``u_regs.cycles_worst[15]``, from +0.577 ns) and flat hold +0.072 ns (fast, from +0.071 ns).
+Hold cells stay 1.20% of the engine's and 0.74% of the top's standard-cell area.
+The comparison table is Clock arrivals after the ECO, among the documents.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - whole run in ``make signoff``
+     - ``--release``
+     - own checks
+   * - ``ktp_engine``
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 31 passed
+     - pass
+   * - ``ktp_top`` (release 1.0, rebuilt)
+     - SIGNOFF PASS, 31 passed
+     - not run in release 1.1
+     - pass
+   * - ``ktp_top_eco``
+     - SIGNOFF PASS, 31 passed, frozen and 8 goals passing
+     - started after the record was written; no verdict recorded
+     - pass
+
+``signoff/pending`` is empty. The kit's antenna deck in its stricter form found no marker on the ECO'd top's merged GDS.
+
+Open items
+~~~~~~~~~~
+
+- ``main``'s RTL, and the ``ktp_top`` that ``make signoff`` rebuilds as release 1.0, keep the R23 fault; only ``ktp_top_eco`` and the patched copy have the fix and its interface text.
+- The clock arrivals of 111 register pins moved by up to 25.2 ps (above). Two other ways were tried on the development build of commit 97fb4fd and moved more pins (runs/release-1.1.rst, section ECO trials): holding every clock wire fixed while routing (251 pins over 1 ps, with the new wires at 26 places closer to clock wires than their non-default spacing) and padding the new cells by two sites (168 pins, and setup fell to +0.087 ns in the ECO step).
+- The ECO copies whole fan-in cones and shares no existing gate, so it adds more cells than a hand edit would.
+- The ECO's configuration plants none of the own checks' faults; the checks are the same scripts, planted in the release 1.0 configurations of the same run.
+- The open items of release 1.0 below still hold, but for R23 in the ECO'd top.
+
+Not run
+~~~~~~~
+
+- The kit's density rules and metal fill, at any level, and the unit benches on netlists, as in release 1.0.
+
+Release 1.0
+-----------
 
 Release 1.0 hands Hefeia-KTP to chip integration as the hard block ``ktp_top``, with four placed copies of the hardened track engine ``ktp_engine``, both built from one netlist and one layout.
 It was built from commit 01a4f0e by one ``make signoff THREADS=4 SIGNOFF_FLAGS=--record`` from a clean checkout with an empty ``build/``, and judged again on that build by ``signoff run --release`` of each level (run ``release-1.0`` in the runs table).
 The RTL is frozen at commit 6679c5f.
 
 Contents
---------
+~~~~~~~~
 
 - RTL of both levels (``rtl/``), with the SRAM, clock-gate and synchronizer wrappers, and the engine's micro-program generated by ``model/ucode.py``.
 - The top-level testbench with its 12 runs, the unit benches and the bit-exact reference model (``tb/``, ``tests/``, ``model/``).
@@ -18,7 +103,7 @@ The hand-off views are not committed. ``make views`` (or ``make signoff``) write
 The integration notes list each view with its corner and mode and say which figures are estimates.
 
 Verdicts
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -41,16 +126,16 @@ Every planted fault of the project's own checks was caught in each of these runs
 The main figures are in the README's table of targets, and the record of the run has the figures of both levels and the worst setup and hold path of each mode and corner.
 
 Open items
-----------
+~~~~~~~~~~
 
-- Review row R23 is open: the frame registers take one frame when both buffer halves finish in the same cycle, and no bench run reaches that case.
+- Review row R23 is open: the frame registers take one frame when both buffer halves finish in the same cycle, and no bench run reaches that case. Release 1.1 fixes it in the ECO'd top.
 - Two mutants survive, one at each level, because no port can show them (the testbench notes give the reasons). One mutant of the top that the proof decides equivalent takes 16 to 44 s against a 38 s limit. In the top's ``--release`` run it was not decided in time and counted as a survivor, which gave 28 of 30 there against 29 of 30 in the whole run.
 - The top's timing model asks for up to 20 ps less input hold on the APB inputs than the layout does, so chip timing should keep that margin there.
 - The ``clk`` and ``pclk`` pins of the top's abstract carry a large TopMetal1 area ratio with a diode on each net, which a checker that ignores diode area will flag.
 
 Not run
--------
+~~~~~~~
 
 - The kit's density rules and metal fill, at either level. Both belong to chip assembly, and the integration notes say what the chip must do.
-- The kit's extra rules, which sign-off's DRC leaves out for a design of over 10,000 cells, at both levels.
+- The kit's extra rules, which sign-off's DRC then left out for a design of over 10,000 cells, at both levels. The sign-off command of release 1.1 runs them (862 KLayout rules at each level).
 - The unit benches on netlists. The top-level bench runs on the netlists in sign-off's gate-level check.

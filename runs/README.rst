@@ -156,6 +156,46 @@ One row per run that reached a stage. Slack is at the slow corner (1.08 V, 125 C
      - 0 router, 0 DRC, LVS clean
      - die 7,363,098 (own cells 691,234)
      - `release-1.0`_
+   * - release-1.1 (02041dc)
+     - ``ktp_top_eco``
+     - clean ``make signoff`` at 02041dc: release 1.0 levels SIGNOFF PASS, ``ktp_top_eco`` SIGNOFF FAIL on fanout (3 timer outputs at 9, at most 8)
+     - +0.785
+     - 0
+     - +0.086
+     - 5 gcell edges over the adjusted capacity by 5 tracks (ECO's incremental route)
+     - 0 router, 0 DRC, LVS clean
+     - die 7,363,098
+     - `release-1.1`_
+   * - release-1.1
+     - ``ktp_engine``
+     - clean ``make signoff`` at 7a1cde5 with the record written, then ``--release``: SIGNOFF PASS in both, figures equal to release-1.0
+     - +0.799
+     - 0
+     - +0.106 (functional), +0.044 (scan shift)
+     - 4 tracks on 4 gcell edges, over the adjusted capacity only
+     - 0 router, 0 DRC, LVS clean
+     - die 1,442,564 (cells 453,642, 54.4%)
+     - `release-1.1`_
+   * - release-1.1
+     - ``ktp_top``
+     - rebuilt release 1.0 in the same run: SIGNOFF PASS, figures equal to release-1.0
+     - +0.911
+     - 0
+     - +0.086
+     - 29 tracks on 28 gcell edges, over the adjusted capacity only
+     - 0 router, 0 DRC, LVS clean
+     - die 7,363,098 (own cells 691,234)
+     - `release-1.1`_
+   * - release-1.1
+     - ``ktp_top_eco``
+     - ECO on the rebuilt top in the same run: SIGNOFF PASS, frozen and goals pass, own checks pass
+     - +0.785
+     - 0
+     - +0.086
+     - 5 gcell edges over the adjusted capacity by 5 tracks (ECO's incremental route)
+     - 0 router, 0 DRC, LVS clean
+     - die 7,363,098 (own cells 692,364)
+     - `release-1.1`_
 
 .. _r01-place: r01-place.rst
 .. _engine-r02-clock: engine-r02-clock.rst
@@ -166,3 +206,4 @@ One row per run that reached a stage. Slack is at the slow corner (1.08 V, 125 C
 .. _clean-a: clean-a.rst
 .. _clean-b: clean-b.rst
 .. _release-1.0: release-1.0.rst
+.. _release-1.1: release-1.1.rst

@@ -29,3 +29,18 @@ ktp_top,setup_slack_ns,0.910569
 ktp_top,synth_cells,28151
 ktp_top,timed_endpoints,32320
 ktp_top,wire_length_um,3.10675e+06
+ktp_top_eco,bench_div_round_trip_cycles,13
+ktp_top_eco,bench_frame_cycles,6805
+ktp_top_eco,cell_area_um2,692364
+ktp_top_eco,core_area_um2,1.37193e+06
+ktp_top_eco,die_area_um2,7.3631e+06
+ktp_top_eco,excepted_endpoints,494
+ktp_top_eco,exceptions,18
+ktp_top_eco,hold_slack_ns,0.085581
+ktp_top_eco,max_delays_ns,47.39
+ktp_top_eco,period_ns,8.695
+ktp_top_eco,power_mw,154.02
+ktp_top_eco,setup_slack_ns,0.784618
+ktp_top_eco,synth_cells,28292
+ktp_top_eco,timed_endpoints,32320
+ktp_top_eco,wire_length_um,3.1213e+06
