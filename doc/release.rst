@@ -64,7 +64,7 @@ Verdicts
      - pass
    * - ``ktp_top_eco``
      - SIGNOFF PASS, 31 passed, frozen and 8 goals passing
-     - started after the record was written; no verdict recorded
+     - SIGNOFF PASS, 32 passed
      - pass
 
 ``signoff/pending`` is empty. The kit's antenna deck in its stricter form found no marker on the ECO'd top's merged GDS.
