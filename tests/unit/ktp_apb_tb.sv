@@ -290,6 +290,48 @@ module ktp_apb_tb;
     end
   endtask
 
+  // FRAME TIMERS STOPPING TOGETHER
+  // The earlier frame starts in one half and the later one 40 cycles after it
+  // in the other. Each frame's report leaves the given number of cycles after
+  // its own start. The distributor finishes the halves in separate cycles, and
+  // the collector releases both in the same cycle.
+  task automatic stop_together(input bit later_half, input int earlier_time, input int later_time,
+                               inout int worst);
+    logic [31:0] data;
+    bit          error;
+    int          cycles;
+    int          stop_cycle;
+    int          earlier_report;
+    int          later_report;
+    earlier_report = earlier_time;
+    later_report = 40 + later_time;
+    stop_cycle = ((earlier_report > later_report) ? earlier_report : later_report) + 20;
+    for (int cycle = 0; cycle <= stop_cycle; cycle++) begin
+      @(posedge clk);
+      frame_start[!later_half] <= (cycle == 0);
+      frame_start[later_half] <= (cycle == 40);
+      start_tag <= (cycle == 0) ? 16'hA001 : 16'hB002;
+      report_left <= (cycle == earlier_report) || (cycle == later_report);
+      report_left_tag <= (cycle == earlier_report) ? 16'hA001 : 16'hB002;
+      frame_finished[!later_half] <= (cycle == stop_cycle - 8);
+      frame_finished[later_half] <= (cycle == stop_cycle - 4);
+      frame_waiting <= (cycle > 0 && cycle < stop_cycle) ? 2'b11 : 2'b00;
+    end
+    if (earlier_time > worst) begin
+      worst = earlier_time;
+    end
+    if (later_time > worst) begin
+      worst = later_time;
+    end
+    repeat (5) @(posedge clk);
+    apb_transfer(1'b0, 12'h018, 32'd0, data, error, cycles);
+    if (error || (int'(data[15:0]) < later_time - 2) || (int'(data[15:0]) > later_time + 2)
+        || (int'(data[31:16]) < worst - 2) || (int'(data[31:16]) > worst + 2)) begin
+      fail($sformatf("FRAME_CYCLES reads %h after both halves stopped together (later frame in half %0d), expected last %0d and worst %0d",
+                     data, later_half, later_time, worst));
+    end
+  endtask
+
   // SEQUENCE
   initial begin
     logic [31:0] data;
@@ -297,6 +339,7 @@ module ktp_apb_tb;
     logic [31:0] new_value;
     bit          error;
     int          cycles;
+    int          worst;
 
     repeat (20) @(posedge clk);
     rst_n <= 1'b1;
@@ -521,6 +564,15 @@ module ktp_apb_tb;
     apb_read_check(12'h000, 32'h4B545001);
     apb_read_check(12'h400 + 12'(4 * 77), shadow[77]);
     apb_read_check(12'h020, 32'h0);
+
+    // both timers stopping in one cycle: the later frame gives the last time,
+    // and the larger time goes into the worst if it exceeds it
+    worst = 0;
+    stop_together(1'b1, 300, 120, worst);
+    stop_together(1'b0, 500, 200, worst);
+    stop_together(1'b1, 150, 700, worst);
+    stop_together(1'b0, 400, 100, worst);
+    apb_read_check(12'h014, 32'd8);
 
     if (failures == 0) begin
       $display("ktp_apb_tb: 1 passed, 0 failed");
