@@ -14,6 +14,12 @@ set dont_use {
   sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
 }
 read_liberty -dont_use $dont_use {*}$env(SYNTH_LIBS)
+
+# A patch for spare cells is mapped onto the spares' functions and the registers only.
+if {[info exists env(SYNTH_CELLS)] && $env(SYNTH_CELLS) ne ""} {
+  set_dont_use -quiet sg13g2_*
+  unset_dont_use $env(SYNTH_CELLS)
+}
 read_lef -tech $env(SYNTH_TECH_LEF)
 read_lef -library {*}$env(SYNTH_LEFS)
 

@@ -3,13 +3,13 @@
 THREADS ?= 4
 
 # SYNTHESIS
-# $(call synthesize,TOP,RTL,SDC,LIBERTY,LEF,BLACKBOX,OUT)
+# $(call synthesize,TOP,RTL,SDC,LIBERTY,LEF,BLACKBOX,OUT[,CELLS])
 SYNTH := gatesyn
 define synthesize
 	mkdir -p $(7)
 	SYNTH_TOP='$(1)' SYNTH_RTL='$(2)' SYNTH_SDC='$(3)' SYNTH_LIBS='$(4)' \
 	SYNTH_TECH_LEF='$(TECH_LEF)' SYNTH_LEFS='$(5)' SYNTH_BLACKBOX='$(6)' \
-	SYNTH_OUT='$(7)' SYNTH_THREADS=$(THREADS) \
+	SYNTH_OUT='$(7)' SYNTH_THREADS=$(THREADS) SYNTH_CELLS='$(8)' \
 	$(SYNTH) --run-record $(7)/record.json tools/synth.tcl > $(7)/synth.log 2>&1 \
 	  || { tail -n 30 $(7)/synth.log; exit 1; }
 endef
