@@ -695,6 +695,101 @@ The 11,530 um2 left pays for about 700 delay cells, so at most about 40% of thos
 The strip wire itself adds delay on most of them, and the shares of the skew split bound how much the two trees can differ.
 The flat timing run at the fast corner gives the real count.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a fault found after the base layers are fixed can be mended in the metal layers alone.
+A group holds what a small fix needs, its own repair included: logic for the change, buffers for a load beyond the fanout limit of 8, a delay cell for a fast-corner hold miss, antenna diodes, and a scan flop for a new register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in a group
+     - for
+   * - ``sg13g2_inv_1``
+     - 2
+     - inversion, and the inverter pair of a buffer
+   * - ``sg13g2_nand2_1``
+     - 2
+     - logic
+   * - ``sg13g2_nor2_1``
+     - 2
+     - logic
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - AND-OR inverting logic
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - OR-AND inverting logic
+   * - ``sg13g2_mux2_1``
+     - 1
+     - selection
+   * - ``sg13g2_xnor2_1``
+     - 1
+     - comparison and parity
+   * - ``sg13g2_buf_2``
+     - 2
+     - fanout, slew and capacitance repair
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - hold repair
+   * - ``sg13g2_antennanp``
+     - 2
+     - antenna repair
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - a new register
+   * - ``sg13g2_tielo``
+     - 4
+     - the group's inputs, at most 7 each
+   * - ``sg13g2_tiehi``
+     - 1
+     - the flop's reset
+
+A group is 21 cells in two adjacent rows, 30.72 um and 31.68 um long, and takes 235.9 um2.
+Every gate input, the delay cell's and the diodes' included, goes to one of the group's own tie cells, and every gate output is left open, so a fix only cuts a tie and adds metal.
+The flop is a scan reset flop on the clock of its region, with its data tied low and its reset tied inactive.
+The scan stitch takes it like any other flop, so its output drives only the next scan input, and the clock tree takes it as a balanced sink, so a new register changes no clock wire.
+Names begin with ``spare_`` and the group's number, such as ``spare_07_nand1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - area
+     - groups
+     - on ``clk``
+     - on ``pclk``
+     - share of cell area
+   * - engine
+     - the whole core, west and south-west included
+     - 26
+     - 26
+     - 0
+     - 1.5%
+   * - top
+     - the strip
+     - 26
+     - 24
+     - 2, in the APB region
+     - 1.0%
+
+The groups stand on a grid of points at most 220 um apart in x and y, half a step inside the area, and a point that falls on a macro or its halo is dropped.
+In the top the grid points inside the APB region are replaced by two groups on ``pclk`` at a quarter and three quarters of its width.
+The flow creates the groups after the first global placement and before the scan stitch, on the nearest free pair of rows, and fixes them in place.
+The gates and ties are dont_touch, while the flops are left free of dont_touch so that the clock tree builder can connect them.
+
+The pitch follows from the wire that a fix may add.
+With the grid above, no cell is more than 220 um (Manhattan) from the nearest group, half a step in each direction.
+A fix that takes a net to a spare gate and back adds at most twice that, 440 um, which at about 0.2 fF/um (an estimate for Metal2 to Metal4 with their neighbours) is 88 fF.
+At the slow corner a ``sg13g2_nand2_1`` drives that in about 0.38 ns more than an unloaded output (4.3 ps/fF from its Liberty table), and a ``sg13g2_a21oi_1`` in about 0.8 ns (9 ps/fF).
+A fix of two gates of the first kind therefore costs up to about 0.75 ns of setup, against the levels' worst slack of about 0.8 ns, and most register paths have several nanoseconds to spare.
+The added wire only slows a path, so it cannot cause a hold miss by itself, and where a fix shortens a path the group's delay cell adds about 0.7 ns at the slow corner.
+A net that gains a load past the fanout limit of 8 is split with the group's buffers.
+The 88 fF stays far below the 300 fF capacitance limit of the smallest spare gate.
+The spares take about 1 to 2% of each level's cell area, as the table shows, and the engine's outline stays as it was.
+
 RTL freeze and measured sizes
 -----------------------------
 

@@ -56,3 +56,19 @@ proc make_block_tracks {} {
   make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
   make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 }
+
+# SPARE CELLS
+# One group in two lines of cells: the scan flop with the ties, then the gates.
+set spare_flop sg13g2_sdfrbpq_1
+set spare_tie_loads 7
+set spare_lines {
+  lower {
+    {flop sg13g2_sdfrbpq_1} {tiehi sg13g2_tiehi} {tielo0 sg13g2_tielo} {tielo1 sg13g2_tielo}
+    {tielo2 sg13g2_tielo} {tielo3 sg13g2_tielo} {inv0 sg13g2_inv_1} {inv1 sg13g2_inv_1} {diode0 sg13g2_antennanp}
+  }
+  upper {
+    {nand0 sg13g2_nand2_1} {nand1 sg13g2_nand2_1} {nor0 sg13g2_nor2_1} {nor1 sg13g2_nor2_1}
+    {aoi sg13g2_a21oi_1} {oai sg13g2_o21ai_1} {mux sg13g2_mux2_1} {xnor sg13g2_xnor2_1}
+    {buf0 sg13g2_buf_2} {buf1 sg13g2_buf_2} {dly sg13g2_dlygate4sd3_1} {diode1 sg13g2_antennanp}
+  }
+}

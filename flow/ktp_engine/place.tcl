@@ -1,5 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../common/scan.tcl
+source [file dirname [info script]]/../common/spares.tcl
 
 # DESIGN
 read_libraries $macros
@@ -12,6 +13,12 @@ set_routing_layers -signal [join $signal_layers -]
 # FIRST PLACEMENT
 # A quick wire-length placement gives the flops their places for the chain order.
 global_placement -density $place_density -random_seed $place_seed -skip_io
+
+# SPARE CELLS
+# Spread over the whole core, west and south-west included, all on clk.
+set core [[ord::get_db_block] getCoreArea]
+place_spare_grid [spare_points [ord::dbu_to_microns [$core xMin]] [ord::dbu_to_microns [$core yMin]] \
+  [ord::dbu_to_microns [$core xMax]] [ord::dbu_to_microns [$core yMax]] $spare_pitch $spare_pitch] {clk} scan_en
 
 # SCAN CHAINS
 dict for {clock chains} $scan_chains {

@@ -42,3 +42,5 @@ set pins_west_of_clock {
 
 # SCAN
 set scan_chains {clk {0 1 2 3}}
+
+set spare_pitch 220.0 ;# spare groups at most this far apart

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../common/scan.tcl
+source [file dirname [info script]]/../common/spares.tcl
 
 # DESIGN
 read_libraries $macros $engine_lefs $engine_liberty
@@ -12,6 +13,30 @@ set_routing_layers -signal [join $signal_layers -]
 # FIRST PLACEMENT
 # A quick wire-length placement gives the flops their places for the chain order.
 global_placement -density $place_density -random_seed $place_seed -skip_io
+
+# SPARE CELLS
+# A grid over the strip on clk, with two groups on pclk in the APB foot in place of
+# the grid points that fall there.
+set core [[ord::get_db_block] getCoreArea]
+set engine_height [ord::dbu_to_microns [[[ord::get_db] findMaster $engine_master] getHeight]]
+set strip_bottom [expr {$engine_height + $engine_keep_out}]
+set strip_top [expr {[ord::dbu_to_microns [$core yMax]] - $engine_height - $engine_keep_out}]
+set foot [lindex [[[ord::get_db_block] findRegion apb_foot] getBoundaries] 0]
+set foot_box [lmap value [list [$foot xMin] [$foot yMin] [$foot xMax] [$foot yMax]] { ord::dbu_to_microns $value }]
+lassign $foot_box foot_left foot_bottom foot_right foot_top
+set points {}
+foreach point [spare_points [ord::dbu_to_microns [$core xMin]] $strip_bottom [ord::dbu_to_microns [$core xMax]] $strip_top \
+  $spare_pitch $spare_pitch] {
+  lassign $point x y
+  if {$x < $foot_left || $x > $foot_right || $y < $foot_bottom || $y > $foot_top} {
+    lappend points $point
+  }
+}
+set foot_y [expr {($foot_bottom + $foot_top) / 2}]
+foreach share {0.25 0.75} {
+  lappend points [list [expr {$foot_left + $share * ($foot_right - $foot_left)}] $foot_y]
+}
+place_spare_grid $points [list clk pclk $foot_box] scan_en
 
 # SCAN CHAINS
 dict for {clock chains} $scan_chains {

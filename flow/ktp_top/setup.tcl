@@ -57,3 +57,5 @@ set clock_pin_layer TopMetal1
 
 # SCAN
 set scan_chains {clk {16 17 18} pclk {19}}
+
+set spare_pitch 220.0 ;# spare groups at most this far apart
