@@ -764,31 +764,35 @@ Names begin with ``spare_`` and the group's number, such as ``spare_07_nand1``.
      - share of cell area
    * - engine
      - the whole core, west and south-west included
-     - 26
-     - 26
+     - 32
+     - 32
      - 0
-     - 1.5%
+     - 1.8%
    * - top
      - the strip
-     - 26
-     - 24
+     - 32
+     - 30
      - 2, in the APB region
-     - 1.0%
+     - 1.2%
 
-The groups stand on a grid of points at most 220 um apart in x and y, half a step inside the area, and a point that falls on a macro or its halo is dropped.
+The groups stand on a grid of points at most 220 um apart in x and y, half a step inside the area.
+A point that falls on a macro takes the nearest pair of free rows beside it, so the cells along an SRAM keep their spares close.
 In the top the grid points inside the APB region are replaced by two groups on ``pclk`` at a quarter and three quarters of its width.
 The flow creates the groups after the first global placement and before the scan stitch, on the nearest free pair of rows, and fixes them in place.
 The gates and ties are dont_touch, while the flops are left free of dont_touch so that the clock tree builder can connect them.
 
 The pitch follows from the wire that a fix may add.
-With the grid above, no cell is more than 220 um (Manhattan) from the nearest group, half a step in each direction.
-A fix that takes a net to a spare gate and back adds at most twice that, 440 um, which at about 0.2 fF/um (an estimate for Metal2 to Metal4 with their neighbours) is 88 fF.
-At the slow corner a ``sg13g2_nand2_1`` drives that in about 0.38 ns more than an unloaded output (4.3 ps/fF from its Liberty table), and a ``sg13g2_a21oi_1`` in about 0.8 ns (9 ps/fF).
-A fix of two gates of the first kind therefore costs up to about 0.75 ns of setup, against the levels' worst slack of about 0.8 ns, and most register paths have several nanoseconds to spare.
+With the grid above, no cell is more than 260 um (Manhattan) from the nearest group: half a step in each direction, plus the spread of a group's cells about its centre and the groups moved off the SRAMs.
+A fix that takes a net to a spare gate and back adds at most twice that, 520 um, which at about 0.2 fF/um (an estimate for Metal2 to Metal4 with their neighbours) is 104 fF.
+At the slow corner a ``sg13g2_nand2_1`` drives that in about 0.45 ns more than an unloaded output (4.3 ps/fF from its Liberty table), and a ``sg13g2_a21oi_1`` in about 0.95 ns (9 ps/fF).
+A fix of two gates of the first kind therefore costs up to about 0.9 ns of setup.
+Most register paths have several nanoseconds to spare, while on the few paths within 1 ns of the limit a fix must take the nearest spares or a faster gate.
 The added wire only slows a path, so it cannot cause a hold miss by itself, and where a fix shortens a path the group's delay cell adds about 0.7 ns at the slow corner.
 A net that gains a load past the fanout limit of 8 is split with the group's buffers.
-The 88 fF stays far below the 300 fF capacitance limit of the smallest spare gate.
+The 104 fF stays far below the 300 fF capacitance limit of the smallest spare gate.
+An ECO maps a gate onto a spare within two grid steps (440 um) and refuses a patch that the spares there cannot implement.
 The spares take about 1 to 2% of each level's cell area, as the table shows, and the engine's outline stays as it was.
+Utilization is given with and without the spares in the release records.
 
 RTL freeze and measured sizes
 -----------------------------

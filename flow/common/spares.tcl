@@ -20,10 +20,10 @@ proc spare_row_fit {row x width} {
   lassign $row y left right
   set site [ord::microns_to_dbu $::site_width]
   set x [expr {$left + (($x - $left) / $site) * $site}]
-  set x [expr {max($left, min($x, $right - $width))}]
-  if {$x < $left} {
+  if {$right - $left < $width} {
     return ""
   }
+  set x [expr {max($left, min($x, $right - $width))}]
   foreach taken [dict get $::spare_taken $y] {
     lassign $taken taken_left taken_right
     if {$x < $taken_right && $x + $width > $taken_left} {
@@ -41,34 +41,36 @@ proc spare_width {masters} {
   return $width
 }
 
-# Two adjacent rows that hold a group's two lines of cells, centred on a point.
-# The nearest such pair within the search distance is taken.
+# Two adjacent rows that hold a group's two lines of cells, as near to a point as
+# the free sites allow.
 proc spare_site {x y widths} {
   set rows [spare_rows]
-  set site [ord::microns_to_dbu $::site_width]
   set step [ord::microns_to_dbu [expr {4 * $::row_height}]]
   set best ""
-  foreach shift {0 1 -1 2 -2 3 -3 4 -4 6 -6 8 -8 10 -10} {
-    set px [expr {$x + $shift * $step}]
-    for {set index 0} {$index < [llength $rows] - 1} {incr index} {
-      set lower [lindex $rows $index]
-      set upper [lindex $rows [expr {$index + 1}]]
-      set lower_y [lindex $lower 0]
-      if {[lindex $upper 0] - $lower_y != [ord::microns_to_dbu $::row_height]} {
-        continue
-      }
-      set dy [expr {abs($lower_y - $y)}]
-      if {$best ne "" && $dy + abs($px - $x) >= [lindex $best 0]} {
-        continue
-      }
-      set lower_x [spare_row_fit $lower [expr {$px - [lindex $widths 0] / 2}] [lindex $widths 0]]
-      set upper_x [spare_row_fit $upper [expr {$px - [lindex $widths 1] / 2}] [lindex $widths 1]]
-      if {$lower_x ne "" && $upper_x ne ""} {
-        set best [list [expr {$dy + abs($px - $x)}] $lower $lower_x $upper $upper_x]
-      }
+  set height [ord::microns_to_dbu $::row_height]
+  foreach lower $rows {
+    set lower_y [lindex $lower 0]
+    set dy [expr {abs($lower_y - $y)}]
+    if {$best ne "" && $dy >= [lindex $best 0]} {
+      continue
     }
-    if {$best ne ""} {
-      break
+    set above [expr {$lower_y + $height}]
+    if {![dict exists $::spare_rows_by_y $above]} {
+      continue
+    }
+    foreach upper [dict get $::spare_rows_by_y $above] {
+      foreach shift {0 1 -1 2 -2 3 -3 4 -4 6 -6 8 -8 12 -12 16 -16} {
+        set px [expr {$x + $shift * $step}]
+        set lower_x [spare_row_fit $lower [expr {$px - [lindex $widths 0] / 2}] [lindex $widths 0]]
+        set upper_x [spare_row_fit $upper [expr {$px - [lindex $widths 1] / 2}] [lindex $widths 1]]
+        if {$lower_x eq "" || $upper_x eq ""} {
+          continue
+        }
+        set dx [expr {max(abs($lower_x + [lindex $widths 0] / 2 - $x), abs($upper_x + [lindex $widths 1] / 2 - $x))}]
+        if {$best eq "" || $dy + $dx < [lindex $best 0]} {
+          set best [list [expr {$dy + $dx}] $lower $lower_x $upper $upper_x]
+        }
+      }
     }
   }
   return $best
@@ -171,12 +173,14 @@ proc place_spare_group {index x y clock_net enable_net} {
 }
 
 # Groups on a grid of points over the core, each clocked by the clock whose area
-# holds the point. Points that fall on a macro or its halo are dropped.
+# holds the point. A point on a macro takes the nearest free rows beside it.
 proc place_spare_grid {points clocks enable_port} {
   set ::spare_taken [dict create]
   set ::spare_clocks [dict create]
+  set ::spare_rows_by_y [dict create]
   foreach row [spare_rows] {
     dict set ::spare_taken [lindex $row 0] {}
+    dict lappend ::spare_rows_by_y [lindex $row 0] $row
   }
   set enable_net [port_net $enable_port]
   set index 0
@@ -190,31 +194,12 @@ proc place_spare_grid {points clocks enable_port} {
         set clock $name
       }
     }
-    if {[spare_on_macro $x $y]} {
-      continue
-    }
     incr cells [place_spare_group $index [ord::microns_to_dbu $x] [ord::microns_to_dbu $y] [port_net $clock] $enable_net]
     dict incr ::spare_clocks $clock
     incr index
   }
   puts "spares: $index groups, $cells cells, [join [lmap {clock count} $::spare_clocks {list $count on $clock}] {, }]"
   return $index
-}
-
-proc spare_on_macro {x y} {
-  set x [ord::microns_to_dbu $x]
-  set y [ord::microns_to_dbu $y]
-  set halo [ord::microns_to_dbu $::macro_halo]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    if {$x >= [$box xMin] - $halo && $x <= [$box xMax] + $halo && $y >= [$box yMin] - $halo && $y <= [$box yMax] + $halo} {
-      return 1
-    }
-  }
-  return 0
 }
 
 # Grid points at most a pitch apart, the outer ones half a step inside the area.
