@@ -8,9 +8,9 @@ CHECK_TOP = $(or $(TOP),build/ktp_top)
 CHECK_THREADS = $(or $(THREADS),2)
 
 .PHONY: checks check-xprop check-xprop-rtl check-xprop-netlist check-scan check-holdarea
-.PHONY: check-floorplan-top check-insertion check-port-view
+.PHONY: check-floorplan-top check-insertion check-port-view check-spares
 
-checks: check-xprop check-scan check-holdarea check-floorplan-top check-insertion check-port-view
+checks: check-xprop check-scan check-holdarea check-floorplan-top check-insertion check-port-view check-spares
 
 # SIMULATOR
 # Four states from an all-unknown start, cells and SRAM models without timing.
@@ -117,3 +117,30 @@ check-port-view: $(INSERTION_INPUTS) $(PORT_VIEWS) constraints/ktp_top_func.sdc
 	  --view $(CHECKS)/ports/view_slow.txt $(CHECKS)/ports/view_fast.txt --table $(CHECKS)/ports/ports.rst \
 	  || failed=$$((failed + 1)); \
 	test $$failed -eq 0 || { echo "FAIL: $$failed of 5 port timing steps failed"; exit 1; }
+
+# SPARE CELLS
+# Each level's spares in its final layout and netlist against the specification,
+# and against the placed DEF, where the flow created them. The ECO'd top has no
+# placement of its own, so the top's is read from the released top. SPARES_USED
+# names the list of spares that an ECO of the top used, which are exempt from the
+# tie and open-output rules.
+SPARES_STAGE ?= final
+SPARES_USED ?=
+SPARES_PLACED_TOP ?= $(or $(TOP),build/ktp_top)/place.def
+CHECK_CELL_LEF = $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+# $(call spare_check,FINAL PREFIX,PLACED DEF,REPORT,OPTIONS)
+define spare_check
+python3 scripts/xcheck/spares.py --def $(1).def --netlist $(1).v --placed $(2) --spec doc/spec.rst \
+	    --liberty $(CHECK_CELL_LIBERTY) --lef $(CHECK_CELL_LEF) $(4) > $(3) 2>&1
+endef
+
+check-spares: $(CHECK_ENGINE)/$(SPARES_STAGE).def $(CHECK_ENGINE)/$(SPARES_STAGE).v $(CHECK_ENGINE)/place.def \
+  $(CHECK_TOP)/$(SPARES_STAGE).def $(CHECK_TOP)/$(SPARES_STAGE).v $(SPARES_PLACED_TOP) doc/spec.rst $(SPARES_USED)
+	mkdir -p $(CHECKS)/spares
+	failed=0; \
+	if $(call spare_check,$(CHECK_ENGINE)/$(SPARES_STAGE),$(CHECK_ENGINE)/place.def,$(CHECKS)/spares/ktp_engine.txt); \
+	then tail -n 1 $(CHECKS)/spares/ktp_engine.txt; else grep -E "^FAIL" $(CHECKS)/spares/ktp_engine.txt || tail -n 20 $(CHECKS)/spares/ktp_engine.txt; failed=$$((failed + 1)); fi; \
+	if $(call spare_check,$(CHECK_TOP)/$(SPARES_STAGE),$(SPARES_PLACED_TOP),$(CHECKS)/spares/ktp_top.txt,$(if $(SPARES_USED),--used $(SPARES_USED))); \
+	then tail -n 1 $(CHECKS)/spares/ktp_top.txt; else grep -E "^FAIL" $(CHECKS)/spares/ktp_top.txt || tail -n 20 $(CHECKS)/spares/ktp_top.txt; failed=$$((failed + 1)); fi; \
+	test $$failed -eq 0 || { echo "FAIL: spares of $$failed of 2 levels off the specification"; exit 1; }
