@@ -1,8 +1,8 @@
 Project checks
 ==============
 
-Sign-off judges the bench, timing, layout and the decks, but it does not shift the scan chains, look for unknown outputs after reset, time the two levels flat, or measure the hold buffers and the top outline against our own targets.
-We cover these with six checks, written as short scripts in ``scripts/xcheck/`` and one bench, ``tb/xcheck_tb.sv``.
+Sign-off judges the bench, timing, layout and the decks, but it does not shift the scan chains, look for unknown outputs after reset, time the two levels flat, measure the hold buffers and the top outline against our own targets, or hold the spare cells to the specification.
+We cover these with seven checks, written as short scripts in ``scripts/xcheck/`` and one bench, ``tb/xcheck_tb.sv``.
 Each script ends with a line that starts with ``PASS`` or ``FAIL`` and exits non-zero on a failure.
 A missing input, an unreadable report, a crash or a simulation without a verdict is a failure.
 
@@ -32,8 +32,11 @@ The make targets are defined in the make include of ``tools/`` and write everyth
    * - ``check-port-view``
      - routed netlists and parasitics of both levels, the top's abstract and timing views
      - every port figure present in both, differences tabled
+   * - ``check-spares``
+     - final DEF and netlist and placed DEF of each level, the specification
+     - the mix, group count, clocks and distance bound of the specification, ties and open outputs, no spare moved since placement
 
-``make checks`` runs all six.
+``make checks`` runs all seven.
 
 Unknown outputs after reset
 ---------------------------
@@ -142,6 +145,43 @@ It fails if a view, a corner or a figure is missing. No limit is set on the diff
 
    make check-port-view
 
+Spare cells
+-----------
+
+The specification (section Spare cells) gives the mix of a group, the number of groups of each level and how many are on each clock, the shape of a group and the largest distance from a cell to the nearest group.
+``scripts/xcheck/spares.py`` reads these from the specification itself, so a changed figure there changes the check, and a section, table row or sentence that it cannot read fails it.
+It reads each level's final DEF and final netlist, the cells' LEF and Liberty views, and the placed DEF, the stage at which the flow creates the spares.
+Spares are the instances named ``spare_NN_SUFFIX``, where ``NN`` is the group.
+It prints one ``pass`` or ``FAIL`` line for each of these:
+
+- the count of every kind among the spares is the number of groups times the count in a group, the netlist holds the same spares as the DEF, and every group holds the whole mix.
+- every group stands in two adjacent rows, as two lines of the lengths that the specification gives, one above the other.
+- for every kind, the largest Manhattan distance from a logic cell to the nearest spare of that kind, centre to centre, is within the bound. Logic cells are the cells of LEF class ``CORE`` that are neither spares nor tie cells, so fill, decap and antenna cells, SRAMs and engines are left out. The line names the worst cell and its place.
+- every gate input, the delay cell's and the diodes' included, is driven by a tie-low cell of its own group, and every gate output has no net or a net without loads.
+- the flop's data input is on a tie-low cell and its reset on the tie-high cell of its own group, its scan enable comes from ``scan_en`` through buffers or an even number of inverters, and its output reaches only scan data inputs or a ``scan_out`` port, through buffers, delay cells or inverters.
+- the flops' clocks, traced back through the tree to a port, are on ``clk`` and ``pclk`` in the numbers of the specification. In the top the groups on ``pclk`` must lie wholly inside the APB slave's region of the DEF and no other group in it.
+- every spare has the same master, place and orientation in the final DEF as in the placed DEF, and none is missing or added.
+
+Each level ends with a line that starts with ``PASS`` or ``FAIL``, and the full reports are written to ``build/checks/spares/ktp_engine.txt`` and ``ktp_top.txt``.
+The stage is set by ``SPARES_STAGE`` (by default ``final``).
+
+.. code-block:: sh
+
+   make check-spares
+
+The ECO'd top has no placement of its own, so its spares are compared with the released top's placed DEF (``SPARES_PLACED_TOP``).
+``SPARES_USED`` names a list of the spares that the ECO used, one name a line, with blank lines and lines that start with ``#`` ignored.
+The listed spares are exempt from the tie and open-output rules, a used flop still keeps its clock and scan enable, and every listed spare is still counted and held to its place. A name in the list that is not a spare fails the check.
+``make final-checks-eco`` names the list that the ECO step writes, ``build/ktp_top_eco/reports/spares_used.txt``. The list applies to the top only.
+
+The planted fault moves ``spare_07_nand1`` of the top's final DEF by one site, and the check prints
+
+.. code-block:: text
+
+   FAIL  spares unchanged since placement: 672 placed, 0 missing, 0 added, 0 resized, 1 moved (spare_07_nand1), 0 turned
+
+It was also seen to fail on a netlist with ``spare_07_nand1.B`` tied to group 8's tie cell (``every gate input on a tielo of its own group (832 inputs, 1 not: spare_07_nand1.B on spare_08_tielo0)``), on a used list with a name that is not a spare, and on a specification with a table row or the distance sentence changed.
+
 The ECO'd top
 -------------
 
@@ -181,6 +221,8 @@ The sign-off configurations hold these as planted faults, which every whole sign
      - the parasitics of the ``clk`` port net removed from the top's slow SPEF
    * - ``check-floorplan``
      - one bank of the engine mirrored in its DEF
+   * - ``check-spares``
+     - one spare gate moved by a site in the top's final DEF
 
 The SRAM clock window of ``check-insertion`` was also seen to fail on the earlier top layout, whose measurement buffer clock arrived 0.010 ns after the mean at the slow corner.
 ``check-port-view`` was seen to fail on a view without a section, with a corner missing, or missing altogether, outside the planted faults.

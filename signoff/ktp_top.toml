@@ -208,3 +208,12 @@ command = """make check-insertion -o build/ktp_top/final.v -o build/ktp_engine/f
 says = "1 clock nets have no parasitics"
 needs = ["build/ktp_top/final.v", "build/ktp_engine/final.v", "build/ktp_top/final_slow.spef",
   "build/ktp_top/final_fast.spef", "build/ktp_engine/final_slow.spef", "build/ktp_engine/final_fast.spef"]
+
+[[fault]]
+name = "spare_moved"
+build = "python3 tests/faults/plant.py moved-spare"
+command = """make check-spares -o build/ktp_engine/final.def -o build/ktp_engine/final.v -o build/ktp_engine/place.def \
+  -o build/ktp_top/final.def -o build/ktp_top/final.v -o build/ktp_top/place.def"""
+says = "1 moved (spare_07_nand1)"
+needs = ["build/ktp_engine/final.def", "build/ktp_engine/final.v", "build/ktp_engine/place.def",
+  "build/ktp_top/final.def", "build/ktp_top/final.v", "build/ktp_top/place.def"]

@@ -98,6 +98,14 @@ def bare_clock_net():
     rewrite(os.path.join(TOP, "final_slow.spef"), edit)
 
 
+def moved_spare():
+    # One site (0.48 um) east in the top's final layout, a move that a metal-only ECO
+    # cannot make.
+    rewrite(os.path.join(TOP, "final.def"), lambda text: replace_once(
+        text, r"^(\s*- spare_07_nand1 sg13g2_nand2_1 \+ FIXED \( )(\d+)( \d+ \) \S+ ;)",
+        lambda match: f"{match.group(1)}{int(match.group(2)) + 480}{match.group(3)}", "spare_07_nand1"))
+
+
 FAULTS = {
     "unreset-pslverr": unreset_pslverr,
     "cut-chain": cut_chain,
@@ -106,6 +114,7 @@ FAULTS = {
     "turned-engine": turned_engine,
     "mirrored-bank": mirrored_bank,
     "bare-clock-net": bare_clock_net,
+    "moved-spare": moved_spare,
 }
 
 
