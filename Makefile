@@ -29,7 +29,7 @@ all: place
 synth: synth-engine synth-top
 floorplan: floorplan-engine floorplan-top
 place: place-engine place-top
-views: views-engine views-top views-eco
+views: views-engine views-top
 
 # ENGINE
 synth-engine: $(ENGINE)/synth/ktp_engine.v
@@ -160,18 +160,23 @@ $(TOP)/views/ktp_top_fast.lib: $(TOP_VIEW_INPUTS) $(ENGINE)/views/ktp_engine_fas
 $(TOP)/views/ktp_top_shift.sdc: $(TOP_VIEW_INPUTS) constraints/ktp_top_shift.sdc $(ENGINE)/views/ktp_engine_slow.lib
 	$(call layout,flow/ktp_top/views.tcl,$(TOP)/logs/views_shift.log,VIEW_CORNER=slow VIEW_MODE=shift)
 
-# Pictures of the placed top for the documents.
+# Pictures of the placed top and of both levels' spare groups for the documents.
 # The congestion picture marks the global router's last overflow in the strip.
 images: $(TOP)/final.def
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/ktp_top/images.tcl > $(TOP)/logs/images.log 2>&1
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -gui scripts/draw_congestion.tcl > $(TOP)/logs/congestion_image.log 2>&1
 	grep "overflow markers" $(TOP)/logs/congestion_image.log
+	for level in ktp_engine ktp_top; do \
+	  SPARE_LEVEL=$$level QT_QPA_PLATFORM=offscreen openroad -no_splash -gui scripts/draw_spares.tcl \
+	    > $(TOP)/logs/spares_image_$$level.log 2>&1 || exit 1; \
+	  grep highlighted $(TOP)/logs/spares_image_$$level.log || exit 1; \
+	done
 
 # ECO
-# Release 1.1 changes the released top by an ECO. The patches of eco/ are applied
-# to a copy of the sources, the copy is synthesized, and the cones of the inputs
-# that it changes are copied into the released top's routed database. The start
-# stays as make builds it, and the engine is used as released.
+# The metal-only ECO procedure, rehearsed on the released top. The patches of eco/
+# are applied to a copy of the sources, the copy is synthesized onto the spare
+# cells' functions, and the gates that the copy adds are mapped onto free spares of
+# the released top's routed database. The start stays as make builds it.
 ECO := build/ktp_top_eco
 ECO_SOURCE := $(ECO)/source
 ECO_TREE := $(ECO)/tree
@@ -203,8 +208,12 @@ unit-eco: $(ECO)/design.json
 	  > $(UNIT_ECO)/ktp_apb_tb.f
 	$(call unit_sim,$(UNIT_ECO)/ktp_apb_tb.f,ktp_apb_tb,,$(UNIT_ECO)/apb.log)
 
+# The spare groups' functions, and the flop that a spare flop can stand for.
+ECO_CELLS := sg13g2_inv_* sg13g2_nand2_* sg13g2_nor2_* sg13g2_a21oi_* sg13g2_o21ai_* sg13g2_mux2_* \
+  sg13g2_xnor2_* sg13g2_buf_* sg13g2_dfrbpq_* sg13g2_tiehi sg13g2_tielo
+
 $(ECO)/synth/ktp_top.v: $(ECO)/design.json constraints/ktp_top_func.sdc tools/synth.tcl $(ENGINE)/views/ktp_engine_slow.lib
-	$(call synthesize,ktp_top,$(ECO_RTL),constraints/ktp_top_func.sdc,$(ECO_LIBERTY),$(CELL_LEF) $(foreach macro,$(TOP_MACROS),$(call sram_lef,$(macro))) $(ENGINE)/views/ktp_engine.lef,ktp_engine,$(ECO)/synth)
+	$(call synthesize,ktp_top,$(ECO_RTL),constraints/ktp_top_func.sdc,$(ECO_LIBERTY),$(CELL_LEF) $(foreach macro,$(TOP_MACROS),$(call sram_lef,$(macro))) $(ENGINE)/views/ktp_engine.lef,ktp_engine,$(ECO)/synth,$(ECO_CELLS))
 
 # The points that differ in functional mode. The top's scan outputs differ only
 # because the copy's netlist has no chains.
@@ -215,7 +224,7 @@ $(ECO)/eco/edits.tcl: $(ECO)/eco/changed.txt scripts/eco_cones.py
 	python3 scripts/eco_cones.py --routed $(TOP)/final.v --patched $(ECO)/synth/ktp_top.v --changed $< \
 	  --top ktp_top $(addprefix --liberty ,$(ECO_LIBERTY)) --out $@ --report $(ECO)/eco/edits.txt
 
-$(ECO)/route.odb: $(ECO)/eco/edits.tcl $(TOP)/final.odb flow/ktp_top/eco.tcl flow/common/eco.tcl
+$(ECO)/route.odb: $(ECO)/eco/edits.tcl $(TOP)/final.odb flow/ktp_top/eco.tcl flow/common/eco.tcl flow/common/scan.tcl
 	$(call layout,flow/ktp_top/eco.tcl,$(ECO)/logs/eco.log)
 
 # The released finish and view scripts run unchanged in a folder whose build/ktp_top
@@ -341,15 +350,14 @@ clean:
 	rm -rf $(ENGINE) $(TOP) $(ECO)
 
 # SIGN-OFF
-# Every level of release 1.0 to GDS, the whole sign-off run of each level (the
-# engine first, because the top's levels check reads it), then the project's own
-# checks on the final netlists. The ECO'd top follows, with its own sign-off run
-# and the same checks. Every step runs even after another failed.
+# Both levels to GDS, the whole sign-off run of each level (the engine first,
+# because the top's levels check reads it), then the project's own checks on the
+# final netlists. Every step runs even after another failed.
 # SIGNOFF_FLAGS=--record writes the run's figures to the runs table, and
 # SIGNOFF_FLAGS=--release applies the release bars.
-SIGNOFF_STEPS := views finish-top signoff-engine signoff-top final-checks views-eco signoff-eco final-checks-eco
+SIGNOFF_STEPS := views finish-top signoff-engine signoff-top final-checks
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-engine signoff-top final-checks signoff-eco final-checks-eco
+.PHONY: signoff signoff-engine signoff-top final-checks signoff-eco final-checks-eco rehearsal
 
 signoff-engine: views-engine
 	signoff run signoff/ktp_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS)
@@ -364,13 +372,15 @@ final-checks: views finish-top
 signoff-eco: finish-eco views-engine
 	signoff run signoff/ktp_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-# The checks of the ECO'd top write their own folder, and the four-state run on
-# RTL reads the patched copy. Its clock arrivals are then compared with the
-# released top's, which final-checks wrote.
+# The checks of the ECO'd top write their own folder, the spare check exempts the
+# spares that the ECO used, and the four-state run on RTL reads the patched copy.
+# Its clock arrivals are then compared with the released top's, which final-checks
+# wrote.
 final-checks-eco: views-eco finish-eco views-engine
 	$(MAKE) --no-print-directory unit-eco
 	$(MAKE) --no-print-directory checks CHECK_TOP=$(ECO) CHECKS=build/checks_eco \
 	  XCHECK_NETLISTS="$(ECO)/final.v $(ENGINE)/final.v" XCHECK_RTL="$(ECO_RTL)" \
+	  SPARES_USED=$(ECO)/reports/spares_used.txt \
 	  HOLDAREA_STAGE=final FLOORPLAN_STAGE=final INSERTION_STAGE=final
 	python3 scripts/xcheck/insertion_diff.py --start build/checks/insertion --eco build/checks_eco/insertion \
 	  --table build/checks_eco/insertion/difference.rst
@@ -378,6 +388,18 @@ final-checks-eco: views-eco finish-eco views-engine
 signoff:
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== make $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else echo "=== make $$step failed"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The metal-only ECO rehearsal on the signed-off top, after make signoff.
+REHEARSAL_STEPS := views-eco signoff-eco final-checks-eco
+rehearsal:
+	@passed=0; failed=0; \
+	for step in $(REHEARSAL_STEPS); do \
 	  echo "=== make $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else echo "=== make $$step failed"; failed=$$((failed + 1)); fi; \

@@ -153,50 +153,22 @@ from = ["u_apb.request_address", "u_apb.request_write", "u_apb.request_write_dat
 reason = "request and read-data words stay unchanged while the synchronized request or acknowledge that qualifies them is high"
 
 # FROZEN LAYOUT
-# The ECO starts from release 1.0's routed top. The cells below are the gates of
-# the old FRAME_CYCLES cones (cycles_last and cycles_worst) that drive nothing once
-# the new cones take over those 32 register inputs, and the ECO's sweep removes
-# them. The list is the one in the ECO's report of removed cells.
+# The rehearsal starts from release 2.0's routed top and changes metal only: its
+# patch is mapped onto free spare cells, so every cell, fill included, stays where
+# it was.
 [frozen]
 start = "build/ktp_top/final.def"
-keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
-reason = "release 1.1 changes FRAME_CYCLES by an ECO on release 1.0's routed top; every other cell, the clock tree, the pins and the outline stay"
-except = [
-  "_22562_", "_22573_", "_22579_", "_22586_", "_22592_", "_22598_", "_22604_", "_22609_",
-  "_22614_", "_22619_", "_22624_", "_22629_", "_22634_", "_22639_", "_22644_", "_22650_",
-  "_22696_", "_22700_", "_22702_", "_22704_", "_22706_", "_22708_", "_22710_", "_22712_",
-  "_22714_", "_22716_", "_22718_", "_22720_", "_22722_", "_22724_", "_22726_", "_22727_",
-  "_22561_", "_22572_", "_22578_", "_22585_", "_22554_", "_22597_", "_22603_", "_22608_",
-  "_22613_", "_22618_", "_22623_", "_22628_", "_22633_", "_22638_", "_22643_", "_22649_",
-  "_22553_", "_22695_", "_22699_", "_22701_", "_22703_", "_22705_", "_22707_", "_22709_",
-  "_22711_", "_22693_", "_22713_", "_22715_", "_22717_", "_22719_", "_22721_", "_22723_",
-  "_22725_", "_22692_", "_22697_", "rebuffer3492", "rebuffer3491", "_22583_", "rebuffer4351",
-  "_22691_", "_22590_", "_22690_", "_22552_", "_22688_", "_22689_", "_22648_", "_22687_",
-  "_22647_", "_22686_", "_22685_", "_22683_", "_22645_", "_22646_", "_22684_", "_22682_",
-  "_22642_", "_22680_", "_22681_", "_22640_", "_22641_", "_22679_", "_22632_", "_22637_",
-  "_22678_", "_22677_", "_22630_", "_22631_", "_22635_", "_22636_", "_22627_", "_22676_",
-  "_22675_", "_22625_", "_22626_", "_22671_", "_22674_", "_22669_", "_22672_", "_22670_",
-  "_22617_", "_22667_", "_22612_", "_22673_", "_22622_", "_22668_", "_22615_", "_22616_",
-  "_22611_", "_22610_", "_22620_", "_22621_", "_22666_", "_22663_", "_22664_", "_22665_",
-  "_22662_", "_22602_", "_22596_", "_22651_", "_22653_", "_22661_", "_22595_", "_22652_",
-  "_22601_", "_22607_", "_22660_", "_22591_", "_22584_", "_22593_", "_22594_", "_22599_",
-  "_22600_", "_22605_", "_22606_", "_22655_", "_22659_", "_22582_", "_22654_", "_22589_",
-  "_22658_", "_22577_", "_22570_", "_22580_", "_22581_", "_22587_", "_22588_", "_22657_",
-  "_22569_", "_22656_", "_22558_", "_22576_", "_22565_", "_22568_", "_22555_", "_22557_",
-  "_22574_", "_22575_", "_22564_", "_22563_", "_22567_", "_22566_", "_22549_", "_22548_",
-  "_22556_", "_22546_", "_22545_"]
+keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
+reason = "the rehearsal changes the routed top by a metal-only ECO onto its spare cells, so the base layers, the placement, the clock tree, the pins and the outline stay"
 
 # ECO FOOTPRINT
-# The new cones are the patched netlist's 278 gates, and the repair adds a buffer
-# on each of the three timer outputs that the new compares load beyond the kit's
-# fanout limit of 8. No start cell may be resized or moved.
 [[goal]]
 figure = "cells_added"
-max = 300
+max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 178
+max = 0
 
 [[goal]]
 figure = "cells_resized"
@@ -205,9 +177,3 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
-
-# The 116 nets whose pins changed, and the neighbours that the detailed router
-# rips up and routes again while it clears the 872 markers of its first pass.
-[[goal]]
-figure = "nets_rerouted"
-max = 700

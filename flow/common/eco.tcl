@@ -6,6 +6,9 @@ set eco_new_cells {}
 set eco_touched_nets {}
 set eco_released_nets {}
 set eco_removed_cells {}
+set eco_clocks [dict create]
+set eco_ties [dict create]
+set eco_used_spares {}
 
 proc eco_find_inst {name} {
   set inst [[ord::get_db_block] findInst $name]
@@ -53,7 +56,17 @@ proc eco_add_net {name} {
   lappend ::eco_touched_nets $name
 }
 
+# A new register's clock and a constant are kept aside for the spare mapping, which
+# takes the spare flop's own clock and the spare group's own ties.
 proc eco_connect {inst_name pin kind args} {
+  if {$kind eq "clock"} {
+    dict set ::eco_clocks $inst_name [lindex $args 0]
+    return
+  }
+  if {$kind eq "tie"} {
+    dict set ::eco_ties $inst_name $pin [lindex $args 0]
+    return
+  }
   set net [eco_net $kind {*}$args]
   [eco_find_iterm $inst_name $pin] connect $net
   lappend ::eco_touched_nets [$net getName]
@@ -166,6 +179,9 @@ proc eco_pin_centre {inst} {
 }
 
 proc eco_place {cells} {
+  if {[dict size $::eco_clocks] || [dict size $::eco_ties]} {
+    error "eco: the patch has new registers or constants, which only spare cells can give"
+  }
   for {set pass 0} {$pass < 4} {incr pass} {
     foreach inst $cells {
       set centre [eco_pin_centre $inst]
@@ -315,4 +331,320 @@ proc eco_changed_clock_wires {before} {
     }
   }
   return [lsort $changed]
+}
+
+# SPARE MAPPING
+# Each new cell of a patch stands for a free spare cell of the same function, the
+# nearest to the pins that it connects. The spare's ties are cut and the new cell's
+# connections move over to it, so the layout keeps every cell where it was.
+proc eco_family {master_name} {
+  set family [regsub {_[0-9]+$} $master_name {}]
+  if {[dict exists $::eco_spare_families $family]} {
+    set family [dict get $::eco_spare_families $family]
+  }
+  return $family
+}
+
+proc eco_spare_group {inst} {
+  if {![regexp {^(spare_[0-9]+)_} [$inst getName] -> group]} {
+    error "eco: [$inst getName] is not a spare cell"
+  }
+  return $group
+}
+
+proc eco_tie_value {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set master_name [[[$iterm getInst] getMaster] getName]
+      if {$master_name eq [lindex $::tie_low 0]} {
+        return 0
+      }
+      if {$master_name eq [lindex $::tie_high 0]} {
+        return 1
+      }
+    }
+  }
+  return ""
+}
+
+proc eco_unloaded {iterm} {
+  set net [$iterm getNet]
+  return [expr {$net eq "NULL" || [eco_loads $net] == 0}]
+}
+
+# Spares with every input on a tie and, for a gate, an open output.
+proc eco_free_spares {} {
+  set free [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+      continue
+    }
+    set master_name [[$inst getMaster] getName]
+    if {$master_name in [list [lindex $::tie_low 0] [lindex $::tie_high 0]]} {
+      continue
+    }
+    set usable 1
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {$master_name eq $::spare_flop} {
+        if {$pin eq "D" && [eco_tie_value [$iterm getNet]] eq ""} {
+          set usable 0
+        }
+      } elseif {[$iterm isInputSignal] && [eco_tie_value [$iterm getNet]] eq ""} {
+        set usable 0
+      } elseif {[$iterm isOutputSignal] && ![eco_unloaded $iterm]} {
+        set usable 0
+      }
+    }
+    if {$usable} {
+      dict lappend free [eco_family $master_name] $inst
+    }
+  }
+  return $free
+}
+
+proc eco_distance {inst x y} {
+  lassign [instance_center $inst] cx cy
+  expr {abs($cx - $x) + abs($cy - $y)}
+}
+
+proc eco_spares_in_reach {family x y} {
+  set count 0
+  if {[dict exists $::eco_free $family]} {
+    foreach inst [dict get $::eco_free $family] {
+      if {[eco_distance $inst $x $y] <= [ord::microns_to_dbu $::eco_spare_reach]} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+# The nearest free spare of a family within reach of a point, taken from the pool.
+proc eco_take_nearest {family x y what} {
+  set best ""
+  if {[dict exists $::eco_free $family]} {
+    foreach inst [dict get $::eco_free $family] {
+      set distance [eco_distance $inst $x $y]
+      if {$distance <= [ord::microns_to_dbu $::eco_spare_reach] && ($best eq "" || $distance < $best_distance)} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no free spare $family within $::eco_spare_reach um of $what at\
+      ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) um, so the patch cannot be made in metal"
+  }
+  dict set ::eco_free $family [lsearch -all -inline -not -exact [dict get $::eco_free $family] $best]
+  return $best
+}
+
+proc eco_group_tie {group value} {
+  set master_name [expr {$value ? [lindex $::tie_high 0] : [lindex $::tie_low 0]}]
+  set pin [expr {$value ? [lindex $::tie_high 1] : [lindex $::tie_low 1]}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ${group}_* [$inst getName]] && [[$inst getMaster] getName] eq $master_name} {
+      return [[$inst findITerm $pin] getNet]
+    }
+  }
+  error "eco: group $group has no tie cell for $value"
+}
+
+proc eco_connect_spare_pin {spare pin net} {
+  set iterm [$spare findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: spare [$spare getName] has no pin $pin"
+  }
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    lappend ::eco_touched_nets [$old getName]
+    $iterm disconnect
+    # A tie left without loads loses its net, which would be a wire to nowhere.
+    if {[eco_tie_value $old] ne "" && ![eco_loads $old]} {
+      set ties {}
+      foreach tie_iterm [$old getITerms] {
+        set tie [$tie_iterm getInst]
+        $tie setDoNotTouch 0
+        lappend ties $tie
+      }
+      odb::dbNet_destroy $old
+      foreach tie $ties {
+        $tie setDoNotTouch 1
+      }
+    }
+  }
+  if {$net ne "NULL"} {
+    $iterm connect $net
+    lappend ::eco_touched_nets [$net getName]
+  }
+}
+
+# A pin moves to another net, also on a spare that is already dont_touch.
+proc eco_move_iterm {iterm net} {
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $held
+}
+
+# A new cell's connections move to its spare. A spare flop keeps its clock and its
+# place in the scan chain: the loads of the new register's output join the chain
+# net on the spare's Q.
+proc eco_take_spare {temp spare} {
+  set temp_name [$temp getName]
+  set group [eco_spare_group $spare]
+  set flop [expr {[[$spare getMaster] getName] eq $::spare_flop}]
+  $spare setDoNotTouch 0
+  foreach mterm [[$temp getMaster] getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [$mterm getName]
+    set net [[$temp findITerm $pin] getNet]
+    if {$flop && $pin eq "CLK"} {
+      set port [dict get $::eco_clocks $temp_name]
+      if {[clock_root $spare] ne $port} {
+        error "eco: $temp_name is clocked by $port, and spare [$spare getName] by [clock_root $spare]"
+      }
+      continue
+    }
+    if {$flop && $pin eq "Q"} {
+      set chain [[$spare findITerm Q] getNet]
+      if {$net ne "NULL"} {
+        foreach load [$net getITerms] {
+          if {[$load getInst] ne $temp} {
+            eco_move_iterm $load $chain
+          }
+        }
+        foreach bterm [$net getBTerms] {
+          $bterm disconnect
+          $bterm connect $chain
+        }
+        odb::dbNet_destroy $net
+      }
+      lappend ::eco_touched_nets [$chain getName]
+      continue
+    }
+    if {[dict exists $::eco_ties $temp_name $pin]} {
+      set net [eco_group_tie $group [dict get $::eco_ties $temp_name $pin]]
+    }
+    if {$net eq "NULL" && [$mterm getIoType] eq "INPUT"} {
+      error "eco: $temp_name leaves input $pin open"
+    }
+    [$temp findITerm $pin] disconnect
+    eco_connect_spare_pin $spare $pin $net
+  }
+  if {!$flop} {
+    $spare setDoNotTouch 1
+  }
+  lappend ::eco_used_spares [list [$spare getName] $temp_name [[$temp getMaster] getName]]
+  odb::dbInst_destroy $temp
+}
+
+# Where each new cell would sit: the centre of the pins that it connects, taken
+# again after the other new cells have their estimates.
+proc eco_map_spares {} {
+  set ::eco_free [eco_free_spares]
+  foreach temp $::eco_new_cells {
+    $temp setPlacementStatus NONE
+  }
+  for {set pass 0} {$pass < 4} {incr pass} {
+    foreach temp $::eco_new_cells {
+      set centre [eco_pin_centre $temp]
+      if {[llength $centre]} {
+        $temp setLocation {*}$centre
+        $temp setPlacementStatus PLACED
+      }
+    }
+  }
+  # The cell with the fewest free spares in reach is mapped first, so that a crowded
+  # corner of the patch does not lose its spares to cells that have others near.
+  set pending {}
+  foreach temp $::eco_new_cells {
+    if {![$temp isPlaced]} {
+      error "eco: [$temp getName] connects to no placed cell"
+    }
+    lappend pending $temp
+  }
+  set mapping {}
+  while {[llength $pending]} {
+    set scarcest ""
+    foreach temp $pending {
+      lassign [instance_center $temp] x y
+      set choices [eco_spares_in_reach [eco_family [[$temp getMaster] getName]] $x $y]
+      if {$scarcest eq "" || $choices < $fewest} {
+        set scarcest $temp
+        set fewest $choices
+      }
+    }
+    lassign [instance_center $scarcest] x y
+    set spare [eco_take_nearest [eco_family [[$scarcest getMaster] getName]] $x $y \
+      "[$scarcest getName] ([[$scarcest getMaster] getName])"]
+    lappend mapping $scarcest $spare
+    set pending [lsearch -all -inline -not -exact $pending $scarcest]
+  }
+  foreach {temp spare} $mapping {
+    eco_take_spare $temp $spare
+  }
+  set ::eco_new_cells {}
+  return [expr {[llength $mapping] / 2}]
+}
+
+# REPAIR WITH SPARES
+# A buffer or delay spare goes in ahead of some loads of a net, a diode spare onto a
+# net. The spare's tie is cut, so no cell is added.
+proc eco_spare_insert {family net loads} {
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lassign [instance_center [$load getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set spare [eco_take_nearest $family $x $y "the loads of [$net getName]"]
+  set output [odb::dbNet_create [ord::get_db_block] "eco_[$spare getName]"]
+  $spare setDoNotTouch 0
+  eco_connect_spare_pin $spare A $net
+  eco_connect_spare_pin $spare X $output
+  foreach load $loads {
+    eco_move_iterm $load $output
+  }
+  $spare setDoNotTouch 1
+  lappend ::eco_used_spares [list [$spare getName] "repair of [$net getName]" [[$spare getMaster] getName]]
+  return $spare
+}
+
+proc eco_spare_diode {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  lassign [instance_center [[lindex $loads 0] getInst]] x y
+  set spare [eco_take_nearest sg13g2_antennanp $x $y "the antenna of [$net getName]"]
+  $spare setDoNotTouch 0
+  eco_connect_spare_pin $spare A $net
+  $spare setDoNotTouch 1
+  lappend ::eco_used_spares [list [$spare getName] "antenna of [$net getName]" [[$spare getMaster] getName]]
+}
+
+# Every cell's master, place and orientation, to show that nothing moved.
+proc eco_cell_shapes {} {
+  set shapes [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set shapes [$inst getName] [eco_cell_shape $inst]
+  }
+  return $shapes
 }

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../common/scan.tcl
 source [file dirname [info script]]/../common/eco.tcl
 
 # The released top is the start, and the ECO writes its own folder.
@@ -15,33 +16,28 @@ read_sdc $constraints
 set_propagated_clock [all_clocks]
 set_parasitic_model
 set_extraction_rules_file $kit_platform/IHP_rcx_patterns.rules
-set_dont_use $dont_use
 set block [ord::get_db_block]
 set eco_diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set eco_kept_masters {^sg13g2_(s?df|dl|s?lgcp|sighold)}
 
-# START CELLS
-remove_fillers
-set start_names [dict create]
-foreach inst [$block getInsts] {
-  dict set start_names [$inst getName] 1
-}
-
+# Metal only: the fill stays, and every cell keeps its master and place.
+set start_shapes [eco_cell_shapes]
 set start_clock_wires [eco_clock_wires]
 
 # ROUTING SETTINGS OF THE ROUTE STAGE
 set_routing_layers -signal [join $signal_layers -] -clock Metal5-[lindex $signal_layers end]
 set_global_routing_layer_adjustment [join $signal_layers -] 0.3
 
-# PATCH
-# The new cones go in, their loads move over, and the gates that fed only the old
-# cones go out.
+# PATCH ONTO SPARES
+# A new register stands for the spare flop, whose data input is its only tie. The
+# reach is two grid steps, so a group's neighbours can also serve.
+set eco_spare_families {sg13g2_dfrbpq sg13g2_sdfrbpq}
+set eco_spare_reach [expr {2 * $spare_pitch}]
 global_route -start_incremental
 source $edits
-eco_sweep
-eco_place $eco_new_cells
-set moved_nets [concat $eco_touched_nets [eco_instance_nets $eco_new_cells]]
-puts "eco: [llength $eco_new_cells] cells added, [llength $eco_removed_cells] removed, [eco_destroy_wires $moved_nets] nets unrouted"
+puts "eco: [eco_map_spares] cells mapped onto spares"
+set rerouted [eco_destroy_wires [concat $eco_touched_nets $eco_released_nets]]
+puts "eco: $rerouted nets unrouted"
 global_route -end_incremental
 
 # DETAILED ROUTE
@@ -80,49 +76,62 @@ proc timing_met {} {
 
 extract_corners
 
-# REPAIR OF THE NEW PATHS
-# Only the cells that the ECO added may be sized or buffered, and no start cell
-# moves. A round routes again only the nets that it changed.
+# REPAIR WITH SPARES
+# Only free spares may be connected: a delay cell ahead of each endpoint that misses
+# hold at the fast corner, and a buffer that takes the loads beyond the fanout limit
+# on a net that the patch changed.
+set max_fanout 8
 for {set round 1} {$round <= 2 && ![timing_met]} {incr round} {
   global_route -start_incremental
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
+  set before [llength $eco_used_spares]
+  set eco_touched_nets [lsort -unique $eco_touched_nets]
+  foreach path [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+    set pin [get_full_name [get_property $path endpoint]]
+    lassign [split $pin /] inst_name pin_name
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    eco_spare_insert sg13g2_dlygate4sd3 [$iterm getNet] [list $iterm]
   }
-  set shapes [dict create]
-  foreach inst [eco_new_instances $start_names] {
-    dict set shapes [$inst getName] [eco_cell_shape $inst]
-  }
-  eco_hold_start $start_names [concat $moved_nets [eco_instance_nets [eco_new_instances $start_names]]]
-  repair_design
-  repair_timing -setup -skip_buffer_removal -skip_last_gasp -skip_cell_moves
-  repair_timing -hold -hold_margin 0.05 -skip_cell_moves
-  eco_release_start
-  set changed [eco_new_instances $before]
-  eco_legalize [eco_new_instances $start_names]
-  # Only the nets of cells that this round added, resized or moved lose their wires.
-  set touched $changed
-  foreach inst [eco_new_instances $start_names] {
-    set name [$inst getName]
-    if {[dict exists $shapes $name] && [dict get $shapes $name] ne [eco_cell_shape $inst]} {
-      lappend touched $inst
+  foreach name $eco_touched_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] > $max_fanout} {
+      eco_spare_insert sg13g2_buf $net [lrange $loads [expr {$max_fanout - 1}] end]
     }
   }
-  puts "eco: repair round $round, [llength $changed] cells added, [expr {[llength $touched] - [llength $changed]}] resized or moved, [eco_destroy_wires [eco_instance_nets $touched]] nets unrouted"
+  if {[llength $eco_used_spares] == $before} {
+    puts "eco: repair round $round finds nothing that a spare can mend"
+    global_route -end_incremental
+    break
+  }
+  puts "eco: repair round $round, [expr {[llength $eco_used_spares] - $before}] spares connected,\
+    [eco_destroy_wires $eco_touched_nets] nets unrouted"
   global_route -end_incremental
   route_changes
   extract_corners
 }
 
 # ANTENNAS
-# Judged on the routed wires only. Before detailed routing the global router's
-# estimate flagged 65 start nets that release 1.0 had routed clean, and repairing
-# them rerouted those nets for nothing.
+# Judged on the routed wires. A net that breaks the rule gets a spare diode.
 set antenna_nets [check_antennas -report_file $build/reports/eco_antennas.rpt]
 if {$antenna_nets} {
-  repair_antennas sg13g2_antennanp -ratio_margin 10
-  eco_legalize [eco_new_instances $start_names]
-  global_connect
+  global_route -start_incremental
+  set report [open $build/reports/eco_antennas.rpt]
+  foreach line [split [read $report] \n] {
+    if {[regexp {^\s*Net:\s*(\S+)} $line -> name]} {
+      eco_spare_diode [$block findNet $name]
+    }
+  }
+  close $report
+  eco_destroy_wires $eco_touched_nets
+  global_route -end_incremental
   route_changes
   extract_corners
   set antenna_nets [check_antennas -report_file $build/reports/eco_antennas.rpt]
@@ -133,17 +142,23 @@ puts "antennas: $antenna_nets nets"
 global_connect
 check_placement
 check_supplies {VDD VSS}
+set final_shapes [eco_cell_shapes]
+if {$final_shapes ne $start_shapes} {
+  error "eco: the cells differ from the start, so the change is not metal-only"
+}
 
 # REPORTS
+set used_file [open $build/reports/spares_used.txt w]
 set report [open $build/reports/eco.txt w]
-puts $report "cells added [llength [eco_new_instances $start_names]]"
-foreach inst [eco_new_instances $start_names] {
-  puts $report "  + [$inst getName] [[$inst getMaster] getName]"
+puts $report "cells added 0"
+puts $report "cells removed 0"
+puts $report "spares used [llength $eco_used_spares]"
+foreach entry [lsort -index 0 $eco_used_spares] {
+  lassign $entry spare role master_name
+  puts $report "  = $spare for $role ($master_name)"
+  puts $used_file $spare
 }
-puts $report "cells removed [llength $eco_removed_cells]"
-foreach name $eco_removed_cells {
-  puts $report "  - $name"
-}
+close $used_file
 # The detailed router may move wires of clock nets to keep their non-default
 # spacing from new wires; the flat timing comparison gives what that did to the
 # clock arrivals.
@@ -153,7 +168,7 @@ foreach name $moved_clock_nets {
   puts $report "  ~ $name"
 }
 close $report
-puts "eco: [llength $moved_clock_nets] of [dict size $start_clock_wires] clock nets have moved wires"
+puts "eco: [llength $eco_used_spares] spares used, [llength $moved_clock_nets] of [dict size $start_clock_wires] clock nets have moved wires"
 
 set endpoints {}
 foreach line [split [read [open $edits]] \n] {

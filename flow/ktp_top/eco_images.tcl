@@ -1,5 +1,5 @@
-# Pictures of the ECO'd top around the change: the new cells, and the clock nets
-# whose wires the ECO's router moved (listed in the ECO's report).
+# Pictures of the ECO'd top around the change: the spares that the ECO used, and
+# the clock nets whose wires its router moved (both listed in the ECO's reports).
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_lef $platform/lef/sg13g2_tech.lef
@@ -12,19 +12,25 @@ read_def build/ktp_top_eco/final.def
 file mkdir doc/images
 
 # AREA
-# The new cells' bounding box with 30 um around it.
+# The used spares' bounding box with 30 um around it.
 set block [ord::get_db_block]
-set xs {}
-set ys {}
-foreach inst [$block getInsts] {
-  if {[string match eco_cell_* [$inst getName]]} {
-    set box [$inst getBBox]
-    lappend xs [$box xMin] [$box xMax]
-    lappend ys [$box yMin] [$box yMax]
+set used {}
+set names [open build/ktp_top_eco/reports/spares_used.txt]
+while {[gets $names name] >= 0} {
+  if {$name ne ""} {
+    lappend used $name
   }
 }
+close $names
+set xs {}
+set ys {}
+foreach name $used {
+  set box [[$block findInst $name] getBBox]
+  lappend xs [$box xMin] [$box xMax]
+  lappend ys [$box yMin] [$box yMax]
+}
 if {![llength $xs]} {
-  puts "no ECO cell in build/ktp_top_eco/final.def"
+  puts "no used spare in build/ktp_top_eco/reports/spares_used.txt"
   exit 1
 }
 set margin [ord::microns_to_dbu 30]
@@ -34,10 +40,12 @@ set area [list [ord::dbu_to_microns [expr {[tcl::mathfunc::min {*}$xs] - $margin
   [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]]
 puts "area $area um"
 
-# NEW CELLS
-select -type Inst -name eco_cell_* -highlight 0
+# USED SPARES
+foreach name $used {
+  select -type Inst -name $name -highlight 0
+}
 save_image -area $area -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Nets/Signal false} -display_option {Instances/Physical/* false} doc/images/ktp_top_eco.png
+  -display_option {Instances/Physical/* false} [file normalize doc/images/ktp_top_eco.png]
 gui::clear_highlights -1
 gui::clear_selections
 
@@ -54,5 +62,5 @@ close $report
 puts "clock nets with moved wires highlighted: $moved"
 save_image -area $area -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} -display_option {Instances/Physical/* false} \
-  -display_option {Instances/StdCells/* false} doc/images/ktp_top_eco_clock.png
+  -display_option {Instances/StdCells/* false} [file normalize doc/images/ktp_top_eco_clock.png]
 exit
