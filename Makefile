@@ -277,6 +277,24 @@ $(ECO)/views/ktp_top_fast.lib: $(ECO_VIEW_INPUTS) $(ENGINE)/views/ktp_engine_fas
 $(ECO)/views/ktp_top_shift.sdc: $(ECO_VIEW_INPUTS) constraints/ktp_top_shift.sdc $(ENGINE)/views/ktp_engine_slow.lib
 	$(call layout,flow/ktp_top/views.tcl,$(abspath $(ECO))/logs/views_shift.log,cd $(ECO_TREE) && VIEW_CORNER=slow VIEW_MODE=shift)
 
+# RELEASE COMPARISON
+# The top's final netlist against another release's final top netlist, named by
+# RELEASE_NETLIST, in functional mode. The scan outputs are left out because the
+# chains are stitched anew, and so are the antenna diodes and the spare cells, which
+# drive no compared point. A spare flop's output to the next scan input is then
+# tied low, which scan_en at 0 hides. Every point must agree.
+RELEASE_NETLIST ?=
+COMPARE := build/compare
+.PHONY: compare-release
+compare-release: $(TOP)/final.v scripts/drop_ports.py
+	test -f "$(RELEASE_NETLIST)" || { echo "FAIL: RELEASE_NETLIST names no netlist"; exit 1; }
+	rm -rf $(COMPARE) && mkdir -p $(COMPARE)
+	python3 scripts/drop_ports.py --port scan_out --cell sg13g2_antennanp $(RELEASE_NETLIST) $(COMPARE)/release.v
+	python3 scripts/drop_ports.py --port scan_out --cell sg13g2_antennanp --instances spare_ $(TOP)/final.v $(COMPARE)/top.v
+	$(call eco_points,$(COMPARE)/release.v,$(COMPARE)/top.v,$(ECO_LIBERTY),scan_en: 0$(comma) test_mode: 0,,$(COMPARE)/proof)
+	test ! -s $(COMPARE)/proof/changed.txt || { echo "FAIL: points differ from $(RELEASE_NETLIST):"; head -n 20 $(COMPARE)/proof/changed.txt; exit 1; }
+	@echo "every compared point of $(TOP)/final.v agrees with $(RELEASE_NETLIST)"
+
 # CHECKS
 check-floorplan: $(ENGINE)/place.def
 	python3 scripts/check_floorplan.py --level ktp_engine --def $(ENGINE)/place.def

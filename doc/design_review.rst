@@ -153,9 +153,9 @@ Every case held for the plan, so each is a fault of the plan that the specificat
    * - R23
      - low
      - ``FRAME_CYCLES`` takes one frame when both buffer halves finish in the same cycle. ``ktp_regs`` then records only half 0's time as the last and worst figure. It needs frame N+1 to finish in the cycle that frame N's last report leaves, which happens when an engine reports in frame N but not in N+1 and ``obj_ready`` holds that report back. The finding also named ``FRAME_COUNT``, which does not lose the frame: it counts the distributor's frame ends, and these never fall in one cycle, because an engine takes header N+1 only after its done of frame N, so the half of N+1 stays in use after the half of N is released.
-     - Closed in release 1.1 by an ECO of ``ktp_regs`` (eco/). When both timers stop in one cycle, the last field takes the time of the frame that started later, and the larger of the two times goes into the worst field if it exceeds the worst so far. ``FRAME_COUNT`` is left as it is. Release 1.0's RTL keeps the fault.
+     - Closed in release 1.1 by an ECO of ``ktp_regs``, and in the RTL from release 2.0 on (an RTL change after the freeze, for this row and release 1.1). When both timers stop in one cycle, the last field takes the time of the frame that started later, and the larger of the two times goes into the worst field if it exceeds the worst so far. ``FRAME_COUNT`` is left as it is. Release 1.0's RTL keeps the fault.
      - no
-     - init_drop of the ECO configuration (two frame pairs ahead of the case, which fail on release 1.0's RTL), ``ktp_apb_tb`` of the patched copy; release run release-1.1
+     - init_drop (two frame pairs ahead of the case, which fail on release 1.0's RTL) and ``ktp_apb_tb``; release runs release-1.1 and release-2.0
 
 Release 1.1 change plan
 -----------------------
@@ -196,6 +196,46 @@ The plan for the ECO of release 1.1 was read against the requirements, the sign-
      - ``[frozen]`` placement allows no start cell moved or removed, yet a repair over the whole top resizes drivers and removes buffers.
      - Repair is restricted to the new cells and the nets that the patch touched, with start cells and untouched nets held, and only the gates that the sweep removes are listed under ``except``.
      - ``frozen`` check of ``ktp_top_eco`` (release-1.1)
+
+Release 2.0 change plan
+-----------------------
+
+The plan for release 2.0 (R23 in the RTL, spare cells at both levels, a metal-only ECO rehearsal) was read against the requirements, the sign-off command's notes and the released project before the work started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - high
+     - The place stage stitches the chains right after the first global placement, so spare flops made after it are never stitched, and the floorplan check fails on a flop outside every chain. A spare flop with its clock tied off fails the constraint check, and using it later adds a ninth load to a leaf built for eight.
+     - Spare flops are scan reset flops on their region's clock, created between the first placement and the stitch, fixed, with data and reset tied. The tree takes them as sinks and the chains as any flop.
+     - floorplan and scan checks of both levels and the scan shift check (release-2.0), the rehearsal's ``[frozen]`` clock tree
+   * - S2
+     - high
+     - The metal-only step may add no cell, yet release 1.1's first release attempt failed on three timer outputs at fanout 9 that only added buffers fixed. A tapped net gains a load, a fast-corner hold miss needs a delay cell and an antenna needs a diode, none of which the first mix held.
+     - The mix holds two buffers, a hold delay cell and two diodes. A repair round after the mapping connects only free spares. The spacing is derived from fast-corner hold and the fanout limit too.
+     - the rehearsal's whole sign-off (electrical, slack, antennas)
+   * - S3
+     - medium
+     - The rehearsal change had no bench or interface side. A register that drives nothing is removed by synthesis, so no spare flop is used, and one that drives an output fails the bench written from the specification.
+     - The rehearsal follows the rule for an ECO: RTL, bench and interface patches in eco/, each naming itself a rehearsal, applied by make's copy step. The new flag is read at ``IRQ[1]``, so the bench sees it.
+     - the rehearsal's bench and mutants on the patched copy, and its record
+   * - S4
+     - medium
+     - The ECO's locked limits came after release 1.0's commit, so a clone of that commit fails the lock check against today's lock.
+     - Releases 1.0 and 1.1 are both rebuilt by ``make signoff`` at 35ef1a2, whose first part reproduces release-1.0's figures. No locked file is added in 2.0.
+     - the releases table of the README
+   * - S5
+     - medium
+     - An equivalence of 2.0's top with 1.1's ECO'd netlist cannot pass with the scan outputs compared, because the chains are stitched anew, and the spares drive no compared point.
+     - Scan enable and test mode are held at 0, the scan outputs are left out, and no point may differ.
+     - the equivalence run in release-2.0
 
 Checked and sound
 -----------------

@@ -1,4 +1,6 @@
-"""Copy a flat structural netlist with some ports turned into internal wires."""
+"""Copy a flat structural netlist with some ports turned into internal wires, and
+optionally without the instances of some cells that have no function, such as
+antenna diodes or unused spare cells."""
 import argparse
 import re
 import sys
@@ -22,16 +24,45 @@ def drop_ports(text, ports):
     return text
 
 
+OUTPUT_PINS = {"Q", "Q_N", "Y", "X", "L_HI", "L_LO"}
+
+
+def drop_cells(text, masters, prefixes):
+    for master in masters:
+        pattern = re.compile(rf"^\s*{re.escape(master)}\s+\S+\s*\(.*?\);\s*\n", re.M | re.S)
+        text, count = pattern.subn("", text)
+        if not count:
+            sys.exit(f"no instance of {master}")
+    # A net that a dropped instance drove but that still has loads, such as the
+    # next scan input after a spare flop, is tied low.
+    for prefix in prefixes:
+        pattern = re.compile(rf"^\s*\S+\s+\\?{re.escape(prefix)}\S*\s*\((.*?)\);\s*\n", re.M | re.S)
+        driven = []
+        for match in pattern.finditer(text):
+            for pin, net in re.findall(r"\.(\w+)\s*\(\s*([^()\s]+)\s*\)", match.group(1)):
+                if pin in OUTPUT_PINS:
+                    driven.append(net)
+        text, count = pattern.subn("", text)
+        if not count:
+            sys.exit(f"no instance named {prefix}*")
+        ties = "".join(f" assign {net} = 1'b0;\n" for net in driven
+                       if re.search(rf"\(\s*{re.escape(net)}\s*\)", text))
+        text = re.sub(r"^endmodule", lambda match: ties + match.group(0), text, count=1, flags=re.M)
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--port", action="append", required=True, help="port to drop (repeatable)")
+    parser.add_argument("--cell", action="append", default=[], help="cell whose instances are dropped (repeatable)")
+    parser.add_argument("--instances", action="append", default=[], help="name prefix of instances to drop (repeatable)")
     parser.add_argument("netlist")
     parser.add_argument("output")
     args = parser.parse_args()
     with open(args.netlist) as handle:
         text = handle.read()
     with open(args.output, "w") as handle:
-        handle.write(drop_ports(text, args.port))
+        handle.write(drop_cells(drop_ports(text, args.port), args.cell, args.instances))
 
 
 if __name__ == "__main__":
