@@ -1,20 +1,38 @@
 """The points that differ between a routed netlist and a patched one, from the
-equivalence checker's report, as 'INSTANCE PIN' and 'port NAME' lines."""
+equivalence checker's report, as 'INSTANCE PIN' and 'port NAME' lines, and the
+patched netlist's registers that the routed one lacks, as 'new INSTANCE' lines."""
 import argparse
 import fnmatch
 import json
 import sys
+
+# Register points whose change is patched at the register's data input. A clear or
+# set point also goes to D: the gate netlists carry synchronous resets in the data
+# logic, and scripts/eco_cones.py fails if the register's other inputs differ.
+REGISTER_POINTS = ("data", "clear", "set")
+
+
+def register_of(name):
+    instance, _, kind = name.rpartition(":")
+    return instance if instance and kind in REGISTER_POINTS else None
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report")
     parser.add_argument("--ignore", action="append", default=[], help="port pattern that only the routed design drives")
+    parser.add_argument("--spare", action="append", default=[],
+                        help="pattern of the routed design's spare flops, which have no partner (default spare_*)")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
+    spares = arguments.spare or ["spare_*"]
 
     with open(arguments.report) as handle:
         report = json.load(handle)
+    roles = {design.get("role"): design.get("inputs", []) for design in report.get("designs", [])}
+    if not any(path.endswith("patched.v") for path in roles.get("golden", [])):
+        print(f"FAIL: eco points: the report's golden design is not the patched netlist ({roles.get('golden')})")
+        return 1
     diagnosis = report.get("diagnosis") or {}
     if report.get("verdict") == "EQUIVALENT":
         failing = []
@@ -27,19 +45,49 @@ def main():
         print("FAIL: eco points: the report lists fewer failing points than it found")
         return 1
 
+    # FAILING POINTS
+    # A register point that the checker paired across two registers names both.
     lines = []
+    ignored = 0
     for point in failing:
         name = point["golden"]
-        if name.endswith(":data"):
-            lines.append(f"{name[:-len(':data')]} D")
+        if register_of(name):
+            registers = [register_of(name)]
+            partner = point.get("candidate", name)
+            if partner != name:
+                if not register_of(partner):
+                    print(f"FAIL: eco points: {name} is paired with {partner}, which is no register point")
+                    return 1
+                registers.append(register_of(partner))
+            lines += [f"{register} D" for register in registers]
         elif ":" in name:
             print(f"FAIL: eco points: no rule for the point {name}")
             return 1
-        elif not any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.ignore):
+        elif any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.ignore):
+            ignored += 1
+        else:
             lines.append(f"port {name}")
+
+    # UNPAIRED REGISTERS
+    new = []
+    for entry in diagnosis.get("unmatched") or []:
+        design, register, cause = entry.get("design"), entry.get("register"), entry.get("cause")
+        if cause != "no partner" or not register:
+            print(f"FAIL: eco points: no rule for the unmatched register {register} ({cause})")
+            return 1
+        if design == "golden":
+            new.append(f"new {register}")
+        elif design != "candidate":
+            print(f"FAIL: eco points: unmatched register {register} of an unknown design {design}")
+            return 1
+        elif not any(fnmatch.fnmatchcase(register, pattern) for pattern in spares):
+            print(f"FAIL: eco points: the routed register {register} has no partner in the patched netlist")
+            return 1
+
+    lines = list(dict.fromkeys(lines + new))
     with open(arguments.out, "w") as handle:
         handle.write("".join(line + "\n" for line in lines))
-    print(f"eco points: {len(lines)} changed, {len(failing) - len(lines)} ignored")
+    print(f"eco points: {len(lines) - len(new)} changed, {len(new)} new registers, {ignored} ignored")
     return 0
 
 
