@@ -357,14 +357,16 @@ The layout, netlist, parasitics and functional constraints are copies of the fin
      - ``build/checks/insertion/insertion.rst``, both levels
      -
 
-Views of release 1.1
-~~~~~~~~~~~~~~~~~~~~
+Spare cells
+~~~~~~~~~~~
 
-Release 1.1 hands over the ECO'd top, which ``make views`` and ``make signoff`` also build, under ``build/ktp_top_eco/views/`` with the same file names as the top's views above.
-They are written by the released finish and view scripts, run unchanged on the ECO's database, so their corners, modes and estimates are those of this section.
-The engine's views are release 1.0's, since release 1.1 does not change the engine.
-The ECO kept the top's outline, pins, pin order, placement and clock tree (the frozen check of the ECO's sign-off), so the abstract has the same pins and the chip floorplan does not change.
-The insertion-delay table of the ECO'd top is ``build/checks_eco/insertion/insertion.rst``, and its difference from release 1.0's is ``build/checks_eco/insertion/difference.rst`` (the release's copy is Clock arrivals after the ECO, among the documents).
+From release 2.0 both levels carry spare cells, so that a fault found after the base layers are fixed can be mended in the metal layers alone (the specification, section Spare cells).
+They are ordinary instances named ``spare_NN_*`` in the netlists, DEFs and GDS of both levels, their gate inputs on tie cells and their outputs open.
+The spare flops are scan flops in the chains and sinks of the clock trees, so the scan chains hold 32 more flops at each level than the logic needs.
+The views treat the spares like any other cell, and they add no port.
+
+A metal-only fix of the top follows the rehearsal (``make rehearsal``, eco/), which keeps every cell, fill included, and the clock tree, pins and outline, so the abstract and the chip floorplan do not change.
+The rehearsal's own views under ``build/ktp_top_eco/views/`` are a test of the procedure and are not handed over.
 
 Timing models
 ~~~~~~~~~~~~~

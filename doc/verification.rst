@@ -106,17 +106,29 @@ Each failing script stands in the pending list with its figure until it passes.
    * - insertion-delay table
      - the arrival at every engine clock port and SRAM clock pin at both corners, for the hand-off
 
-Release 1.1 change
-------------------
+Releases 1.1 and 2.0
+--------------------
 
-Release 1.1 closes review row R23 by an ECO of ``ktp_regs``, held with its tests as patches in ``eco/`` that make applies to a copy of the sources (``build/ktp_top_eco/source``).
-The bench, the unit benches and the cases of ``main`` stay as release 1.0 has them, so ``make ci`` and ``make signoff`` test both.
+Release 1.1 closed review row R23 by an ECO of ``ktp_regs``, held with its tests as patches.
+Release 2.0 takes that change into ``main``: the RTL of ``ktp_regs``, the bench's init_drop frame pairs, the registers' unit bench and the interface text.
 
-- The bench patch gives the init_drop run two frame pairs whose timers stop in one cycle: an engine reports in frame N but not in N+1, ``obj_ready`` holds N's last report back, and N+1 finishes in the cycle that the report leaves. After each pair the run reads ``FRAME_CYCLES`` and ``FRAME_COUNT`` and checks both fields against the bench's own frame times, within 32 cycles. The run count stays at twelve.
-- The unit patch has ``ktp_apb_tb`` stop both frame timers in one cycle four times, with the later frame in either half, either frame the longer, and once neither time above the worst so far (``make unit-eco``).
-- On the RTL of release 1.0 with only the bench patch applied, init_drop fails with ``BENCH FAIL: 2 errors, first: frame pair 1: FRAME_CYCLES worst 1950 is more than 32 cycles from the bench's 5608``, and ``ktp_apb_tb`` with only the unit patch fails all four checks of the same cycle. Both pass with the RTL patch.
-- ``make ci`` runs the bench, mutants and coverage of the ECO's configuration on the patched copy (``signoff/ktp_top_eco.toml``) beside those of both release 1.0 levels, and ``make unit-eco`` beside ``make unit``. The mutants of the ECO's configuration are drawn on the patched RTL, with the same bar and rule on survivors.
+- The init_drop run has two frame pairs whose timers stop in one cycle: an engine reports in frame N but not in N+1, ``obj_ready`` holds N's last report back, and N+1 finishes in the cycle that the report leaves. After each pair the run reads ``FRAME_CYCLES`` and ``FRAME_COUNT`` and checks both fields against the bench's own frame times, within 32 cycles. The run count stays at twelve.
+- ``ktp_apb_tb`` stops both frame timers in one cycle four times, with the later frame in either half, either frame the longer, and once neither time above the worst so far.
+- On the RTL of release 1.0, init_drop fails with ``BENCH FAIL: 2 errors, first: frame pair 1: FRAME_CYCLES worst 1950 is more than 32 cycles from the bench's 5608``, and ``ktp_apb_tb`` fails all four checks of the same cycle.
 - ``FRAME_COUNT`` gets no check of its own in the new case: it counts the distributor's frame ends, and no two of these fall in one cycle, so such a check could not fail (review row R23).
+
+Metal-only ECO rehearsal
+------------------------
+
+The rehearsal of the metal-only ECO adds ``IRQ[1]`` (frame missed) to a copy of the sources, with its RTL, bench and interface text as patches in ``eco/``.
+It ships in no release, but its bench, mutants and coverage run in ``make ci`` on the patched copy (``signoff/ktp_top_eco.toml``), so the procedure is tested with a change that the bench can see.
+
+- The bench patch reads both bits of ``IRQ`` wherever the bench reads ``IRQ``: 0 after every reset, frame missed set once two frames end without a clear (apb, reset_apb, init_drop and reset_core), a write of 2 clearing only frame missed and a write of 1 only frame done, and ``apb_irq`` following frame done alone.
+- reset_core sweeps a write of 1 and a write of 3 across the end of an empty frame, one cycle a trial, until one lands in the cycle that the frame ends, where frame missed must be set.
+- On ``main``'s RTL the patched bench fails init_drop, apb, reset_core and reset_apb, for example ``BENCH FAIL: 2 errors, first: IRQ after frames: read 00000001 at 010, expected 00000003 (mask 00000003)``.
+- Seven single faults of the patched RTL were tried once in a copy (clear on the wrong bit, set without frame done, clear winning over set, no set in the finishing cycle, no reset, ``apb_irq`` from frame missed, bits swapped), and every one failed at least one run.
+- The sweep rests on an empty frame ending about 415 cycles after its trailer. If the engines' timing moved past the sweep's window, the run would fail, not pass.
+- The registers' unit bench has no check of frame missed.
 
 Results
 -------
