@@ -84,6 +84,7 @@ Hold-buffer area
 The specification limits hold buffers to 8% of the standard-cell area at each level.
 The script reads the components of each level's DEF and the LEF sizes.
 It counts as hold cells every instance that hold repair inserted (its names are ``hold`` followed by a number) and every delay cell (``sg13g2_dlygate*``), including those that the flow places on the SRAM inputs.
+The spare cells (``spare_*``), the spare delay cells included, are listed on a line of their own and not counted, since no hold repair put them there.
 The standard-cell area is that of every cell of LEF class ``CORE``, so fill, decap and antenna cells, SRAMs and hardened engines are left out of both sums.
 
 The stage is set by ``HOLDAREA_STAGE`` (by default ``route``). Both ``build/ktp_engine/STAGE.def`` and ``build/ktp_top/STAGE.def`` must exist.

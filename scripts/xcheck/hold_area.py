@@ -1,4 +1,5 @@
-"""Area of the cells that hold repair inserted, and of every delay cell, as a share of the standard-cell area of each level."""
+"""Area of the cells that hold repair inserted, and of every other delay cell but the
+spares, as a share of the standard-cell area of each level."""
 import argparse
 import os
 import re
@@ -7,6 +8,7 @@ import sys
 HOLD_LIMIT = 0.08                 # the specification's limit on hold buffers, per level
 HOLD_NAME = re.compile(r"hold\d+$")
 DELAY_CELL = re.compile(r"sg13g2_dlygate")
+SPARE_NAME = re.compile(r"spare_\d+_")
 
 
 def read_lef_macros(paths):
@@ -58,6 +60,8 @@ def judge(path, macros):
     delay_area = 0.0
     hold_count = 0
     delay_count = 0
+    spare_area = 0.0
+    spare_count = 0
     masters = {}
     for name, master in components:
         if macros[master]["class"] != "CORE":
@@ -65,7 +69,10 @@ def judge(path, macros):
         width, height = macros[master]["size"]
         area = width * height
         standard += area
-        if HOLD_NAME.match(name):
+        if SPARE_NAME.match(name):
+            spare_area += area
+            spare_count += 1
+        elif HOLD_NAME.match(name):
             hold_area += area
             hold_count += 1
             masters[master] = masters.get(master, 0) + 1
@@ -80,6 +87,7 @@ def judge(path, macros):
     print(f"  standard cells      {standard:12.1f} um2")
     print(f"  hold repair cells   {hold_area:12.1f} um2 in {hold_count} cells")
     print(f"  other delay cells   {delay_area:12.1f} um2 in {delay_count} cells")
+    print(f"  spare cells         {spare_area:12.1f} um2 in {spare_count} cells, not counted")
     print(f"  share               {100 * share:11.2f} %  (limit {100 * HOLD_LIMIT:.0f} %)")
     for master, count in sorted(masters.items(), key=lambda item: -item[1])[:6]:
         print(f"    {master:<24} {count}")
