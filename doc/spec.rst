@@ -798,6 +798,7 @@ RTL freeze and measured sizes
 -----------------------------
 
 The RTL is frozen at commit 6679c5f. From then on an RTL change needs a reason from a report, a review or a failing test.
+The one change since is the ``FRAME_CYCLES`` rule for two frames that end in one cycle, made by an ECO in release 1.1 for review row R23 and taken into the RTL in release 2.0 (commit 189984f).
 
 The sizes above that rest on the plan's estimates are replaced by these measured ones:
 
