@@ -1,8 +1,9 @@
 """Functional ECO patch: the fan-in cones of the changed register inputs and output
 ports, and of the registers that only the patched design has, taken from a newly
 synthesized netlist and written as Tcl edits of the routed database for
-flow/common/eco.tcl. A patched net that the routed design already carries, by
-simulation, is used where it is instead of being built again."""
+flow/common/eco.tcl. A patched net whose function the routed design already has
+is used where it is, and a changed point takes one gate over its routed net where
+that is cheaper than its cone."""
 import argparse
 import fnmatch
 import os
@@ -533,6 +534,23 @@ class Function:
         return self.node
 
 
+def bit_index(key):
+    name = key[-1] if key[0] == "pin" else key[1]
+    found = re.findall(r"\[(\d+)\]", name)
+    return int(found[-1]) if found else -1
+
+
+# Variable orders that are tried in turn. Datapath cones, such as a compare of two
+# counters, stay small only with the operands' bits interleaved, which the names
+# give and the depth-first order often does not.
+ORDERS = (
+    lambda leaves: leaves,
+    lambda leaves: sorted(leaves, key=lambda key: (bit_index(key), repr(key))),
+    lambda leaves: sorted(leaves, key=lambda key: (bit_index(key) % 16, bit_index(key), repr(key))),
+    lambda leaves: sorted(leaves, key=lambda key: (bit_index(key) % 8, bit_index(key), repr(key))),
+)
+
+
 class Comparison:
     """Whether a net has the function of a gate over other nets, which may lie in
     other views. The answer is True or False where it is proven, by every leaf
@@ -545,6 +563,7 @@ class Comparison:
         self.limit = limit
         self.width = width
         self.nodes = nodes
+        self.orders = {}           # leaf set: the order that worked, or None where none did
 
     def leaves(self, items):
         found = {}
@@ -557,42 +576,63 @@ class Comparison:
                     found[key] = True
         return list(found)
 
-    def diagrams(self, leaves):
-        diagrams = Diagrams(self.nodes)
-        true = Function(diagrams, 1)
-        variables = {key: Function(diagrams, diagrams.node(index, 0, 1)) for index, key in enumerate(leaves)}
+    def diagrams(self, leaves, items):
+        """Decision diagrams of the nets, in the first order that keeps them small."""
+        known = self.orders.get(frozenset(leaves), 0)
+        if known is None:
+            raise TooLarge()
+        for index in [known] + [index for index in range(len(ORDERS)) if index != known]:
+            order = ORDERS[index](leaves)
+            diagrams = Diagrams(self.nodes)
+            true = Function(diagrams, 1)
+            variables = {key: Function(diagrams, diagrams.node(level, 0, 1)) for level, key in enumerate(order)}
 
-        def leaf_value(key):
-            if key[0] == "port" and key[1] in self.held:
-                return true if self.held[key[1]] else true ^ true
-            return variables[key]
+            def leaf_value(key):
+                if key[0] == "port" and key[1] in self.held:
+                    return true if self.held[key[1]] else true ^ true
+                return variables[key]
 
-        return diagrams, true, leaf_value
+            simulators = {}
+            try:
+                values = []
+                for view, net in items:
+                    if id(view) not in simulators:
+                        simulators[id(view)] = Simulator(view, true, leaf_value)
+                    value = simulators[id(view)].value(net)
+                    values.append(None if value is None else true & value)
+            except TooLarge:
+                continue
+            self.orders[frozenset(leaves)] = index
+            return diagrams, true, order, values
+        self.orders[frozenset(leaves)] = None
+        raise TooLarge()
 
     def agree(self, first_view, first_net, second_view, second_net):
         return self.agree_with(first_view, first_net, [(second_view, second_net, False)], lambda mask, value: value)
 
     def agree_with(self, view, net, inputs, function):
-        leaves = self.leaves([(view, net)] + [(entry[0], entry[1]) for entry in inputs])
+        items = [(view, net)] + [(entry[0], entry[1]) for entry in inputs]
+        leaves = self.leaves(items)
         if leaves is None:
             return False, "an open cone"
         if len(leaves) <= self.limit:
-            rounds = [exhaustive_patterns(leaves, self.held)]
             method = f"every combination of {len(leaves)} leaves"
-        else:
-            try:
-                diagrams, true, leaf_value = self.diagrams(leaves)
-                rounds = [(true, leaf_value)]
-                method = f"decision diagrams over {len(leaves)} leaves"
-                return self.compare(rounds, view, net, inputs, function), method
-            except TooLarge:
-                rounds = []
-                for index, bias in enumerate((1, 1, 2, 3)):
-                    patterns = Patterns(self.width, f"{self.seed}/{index}", self.held, bias)
-                    rounds.append((patterns.mask, patterns))
-                method = f"random patterns over {len(leaves)} leaves, unproven"
-                return (None if self.compare(rounds, view, net, inputs, function) else False), method
-        return self.compare(rounds, view, net, inputs, function), method
+            return self.compare([exhaustive_patterns(leaves, self.held)], view, net, inputs, function), method
+        try:
+            _, true, _, values = self.diagrams(leaves, items)
+        except TooLarge:
+            rounds = []
+            for index, bias in enumerate((1, 1, 2, 3)):
+                patterns = Patterns(self.width, f"{self.seed}/{index}", self.held, bias)
+                rounds.append((patterns.mask, patterns))
+            method = f"random patterns over {len(leaves)} leaves, unproven"
+            return (None if self.compare(rounds, view, net, inputs, function) else False), method
+        method = f"decision diagrams over {len(leaves)} leaves"
+        if any(value is None for value in values):
+            return False, method
+        target, *values = values
+        values = [true ^ value if inverted else value for value, (_, _, inverted) in zip(values, inputs)]
+        return function(true, *values) == target, method
 
     def compare(self, rounds, view, net, inputs, function):
         for mask, leaf_value in rounds:
@@ -615,25 +655,24 @@ class Comparison:
     def differences(self, first_view, first_net, second_view, second_net, count):
         """Leaf assignments under which two nets differ, at most count of them, or
         None where the diagrams grow too large."""
-        leaves = self.leaves([(first_view, first_net), (second_view, second_net)])
+        items = [(first_view, first_net), (second_view, second_net)]
+        leaves = self.leaves(items)
         if leaves is None:
             return None
         try:
-            diagrams, true, leaf_value = self.diagrams(leaves)
-            first = Simulator(first_view, true, leaf_value).value(first_net)
-            second = Simulator(second_view, true, leaf_value).value(second_net)
+            diagrams, true, order, (first, second) = self.diagrams(leaves, items)
         except TooLarge:
             return None
         if first is None or second is None:
             return None
-        difference = ((true & first) ^ (true & second)).node
+        difference = (first ^ second).node
         if difference == 0:
             return []
         generator = random.Random(f"{self.seed}:{first_net}")
         found = []
         for _ in range(count):
             assignment = diagrams.path(difference, generator)
-            found.append({leaves[level]: bit for level, bit in assignment.items()})
+            found.append({order[level]: bit for level, bit in assignment.items()})
         return found
 
 
@@ -646,7 +685,7 @@ class Option:
         self.view = view
         self.net = net
         self.inverted = inverted
-        self.needed = needed       # patched gates to build, and inverters as ("inverter", net)
+        self.needed = needed       # patched gates to build, and inverters as ("inverter", view, net)
 
 
 class Patch:
@@ -662,12 +701,12 @@ class Patch:
         self.mask = patched_values.mask
         self.edits = []
         self.cells = []            # (name, master, origin)
-        self.new_cells = {}        # patched instance: new name
         self.new_registers = {}    # patched register: (new name, clock pin, clock port)
         self.new_nets = {}         # patched net: new name
         self.net_count = 0
         self.built_values = {}     # value: patched nets built
         self.references = {}
+        self.inverters = {}        # (view, net): net of the new inverter
         self.matches = {}
         self.needs = {}
         self.reused = []           # (patched net, reference, method)
@@ -731,8 +770,9 @@ class Patch:
         if net not in self.needs:
             self.needs[net] = frozenset()
             found = self.build_set(net)
-            if len(found) > 1 and self.routed_complement(net) is not None:
-                found = frozenset({("inverter", net)})
+            complement = self.routed_complement(net) if len(found) > 1 else None
+            if complement is not None:
+                found = self.inverter_cost(self.routed, complement)
             self.needs[net] = found
         return self.needs[net]
 
@@ -856,7 +896,6 @@ class Patch:
     def build(self, instance):
         master, _ = self.patched.instances[instance]
         name = self.add_cell(master, f"patched netlist {instance}")
-        self.new_cells[instance] = name
         self.add_outputs(instance, name)
         self.connect_inputs(instance, name)
 
@@ -923,7 +962,7 @@ class Patch:
                     found.append(Option(self.mask ^ value, self.routed, complement, False, frozenset()))
                 else:
                     found.append(Option(self.mask ^ value, self.patched, current, True,
-                                        needed | {("inverter", current)}))
+                                        needed | self.inverter_cost(self.patched, current)))
             source = self.patched.source(current)
             if source and source[0] == "gate" and needed:
                 master, pins = self.patched.instances[source[1]]
@@ -931,7 +970,7 @@ class Patch:
                          if variable in pins]
         return found
 
-    def rectify(self, net, current, tries=20):
+    def rectify(self, net, current, tries=8):
         """The cheapest single gate that makes the patched function from the
         routed net at the point and nets of the patched cone, where that costs
         fewer gates than building the cone."""
@@ -946,7 +985,7 @@ class Patch:
         if complement is not None:
             olds.append(Option(self.mask ^ old, self.routed, complement, False, frozenset()))
         else:
-            olds.append(Option(self.mask ^ old, self.routed, current, True, frozenset({("inverter", current)})))
+            olds.append(Option(self.mask ^ old, self.routed, current, True, self.inverter_cost(self.routed, current)))
         mask = self.mask
         found = []
         for model, master in self.gates():
@@ -1011,12 +1050,17 @@ class Patch:
         base = self.reference(option.net) if option.view is self.patched else self.routed_reference(option.net)
         if not option.inverted:
             return base
-        master = self.inverter()
-        input_pin, output_pin, _ = self.patched.models[master].follower()
-        name = self.add_cell(master, f"inverter for {point}")
-        net = self.add_net(name, output_pin)
-        self.edits.append(f"eco_connect {{{name}}} {input_pin} {words(base)}")
-        return ("net", net)
+        key = (id(option.view), option.net)
+        if key not in self.inverters:
+            master = self.inverter()
+            input_pin, output_pin, _ = self.patched.models[master].follower()
+            name = self.add_cell(master, f"inverter for {point}")
+            self.inverters[key] = self.add_net(name, output_pin)
+            self.edits.append(f"eco_connect {{{name}}} {input_pin} {words(base)}")
+        return ("net", self.inverters[key])
+
+    def inverter_cost(self, view, net):
+        return frozenset() if (id(view), net) in self.inverters else frozenset({("inverter", id(view), net)})
 
     def patch_point(self, net, current, point):
         """The reference that a changed point is moved to, and how it was made."""
@@ -1032,7 +1076,8 @@ class Patch:
                 for pin, reference in zip(pins, references):
                     self.edits.append(f"eco_connect {{{name}}} {pin} {words(reference)}")
                 return ("net", new_net), f"one {master} on the routed net ({method})"
-        return self.reference(net), "cone built"
+        reference = self.reference(net)
+        return reference, "tied" if reference[0] == "tie" else "cone built"
 
 
 def words(reference):
@@ -1121,7 +1166,8 @@ def routed_table(view, simulator, spare):
 
     def preference(net):
         driver = view.only_driver(net)
-        buffered = driver[0] != "PORT" and bool(view.models[view.instances[driver[0]][0]].follower())
+        follower = None if driver[0] == "PORT" else view.models[view.instances[driver[0]][0]].follower()
+        buffered = bool(follower) and not follower[2]
         return (buffered, len(view.loads.get(net, [])), plain(net))
 
     return {value: sorted(nets, key=preference) for value, nets in table.items()}, len(clocks)
@@ -1145,7 +1191,7 @@ def apply_edits(routed, lines, patched):
             if names[0] not in new_nets:
                 raise NetlistError(f"{where}: net {names[0]} was not added")
             return names[0]
-        if kind in ("pin",) and len(names) == 2:
+        if kind == "pin" and len(names) == 2:
             return view.net_of(*names)
         if kind in ("port", "clock") and len(names) == 1:
             if view.ports.get(names[0], ("output",))[0] != "input":
@@ -1211,6 +1257,9 @@ def check_edits(routed, patched, lines, changed, comparison):
     """Every changed point, and every register input that the edits touched, has the
     patched netlist's function in the edited routed view."""
     view, touched, registers = apply_edits(routed, lines, patched)
+    for kind, name in changed:
+        if kind == "new" and name not in registers.values():
+            raise NetlistError(f"check: the edits add no register for {name}")
     points = []
     for kind, name in changed:
         if kind == "port":
@@ -1232,10 +1281,10 @@ def check_edits(routed, patched, lines, changed, comparison):
             label = f"port {pin}"
             edited, original = view.ports[pin][1], patched.ports[pin][1]
         else:
-            label = f"{instance} {pin}"
             patched_instance = registers.get(instance, instance)
+            label = f"{instance} {pin}" if instance == patched_instance else f"{instance} ({patched_instance}) {pin}"
             if patched_instance not in patched.instances:
-                continue
+                raise NetlistError(f"check: {label} has no counterpart in the patched netlist")
             if pin not in view.instances[instance][1]:
                 raise NetlistError(f"check: {label} is left open by the edits")
             edited, original = view.net_of(instance, pin), patched.net_of(patched_instance, pin)
@@ -1284,7 +1333,7 @@ def main():
     parser.add_argument("--spare", action="append", default=[], help="pattern of spare cell names (default spare_*)")
     parser.add_argument("--patterns", type=int, default=4096, help="random patterns per simulation")
     parser.add_argument("--exhaustive", type=int, default=16, help="most leaves that are compared exhaustively")
-    parser.add_argument("--nodes", type=int, default=500000, help="most decision diagram nodes in one comparison")
+    parser.add_argument("--nodes", type=int, default=200000, help="most decision diagram nodes in one comparison")
     parser.add_argument("--directed", type=int, default=16, help="patterns taken from each changed point's difference")
     parser.add_argument("--seed", default="1")
     arguments = parser.parse_args()
