@@ -9,6 +9,7 @@ set eco_removed_cells {}
 set eco_clocks [dict create]
 set eco_ties [dict create]
 set eco_used_spares {}
+set eco_bare_ties {}
 
 proc eco_find_inst {name} {
   set inst [[ord::get_db_block] findInst $name]
@@ -466,18 +467,11 @@ proc eco_connect_spare_pin {spare pin net} {
   if {$old ne "NULL"} {
     lappend ::eco_touched_nets [$old getName]
     $iterm disconnect
-    # A tie left without loads loses its net, which would be a wire to nowhere.
+    # A tie left without loads keeps its net, which then needs neither wire nor
+    # guide. Removing the net would leave the tie cell with no connection, which
+    # the netlist comparison takes for a removed cell.
     if {[eco_tie_value $old] ne "" && ![eco_loads $old]} {
-      set ties {}
-      foreach tie_iterm [$old getITerms] {
-        set tie [$tie_iterm getInst]
-        $tie setDoNotTouch 0
-        lappend ties $tie
-      }
-      odb::dbNet_destroy $old
-      foreach tie $ties {
-        $tie setDoNotTouch 1
-      }
+      lappend ::eco_bare_ties [$old getName]
     }
   }
   if {$net ne "NULL"} {
@@ -647,4 +641,16 @@ proc eco_cell_shapes {} {
     dict set shapes [$inst getName] [eco_cell_shape $inst]
   }
   return $shapes
+}
+
+# The incremental global route ends, and the ties left without loads lose the
+# guides that it gave them, so the router and the antenna check see no open net.
+proc eco_end_global_route {} {
+  global_route -end_incremental
+  foreach name [lsort -unique $::eco_bare_ties] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL"} {
+      $net clearGuides
+    }
+  }
 }

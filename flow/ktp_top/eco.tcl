@@ -38,7 +38,7 @@ source $edits
 puts "eco: [eco_map_spares] cells mapped onto spares"
 set rerouted [eco_destroy_wires [concat $eco_touched_nets $eco_released_nets]]
 puts "eco: $rerouted nets unrouted"
-global_route -end_incremental
+eco_end_global_route
 
 # DETAILED ROUTE
 proc route_changes {} {
@@ -108,12 +108,12 @@ for {set round 1} {$round <= 2 && ![timing_met]} {incr round} {
   }
   if {[llength $eco_used_spares] == $before} {
     puts "eco: repair round $round finds nothing that a spare can mend"
-    global_route -end_incremental
+    eco_end_global_route
     break
   }
   puts "eco: repair round $round, [expr {[llength $eco_used_spares] - $before}] spares connected,\
     [eco_destroy_wires $eco_touched_nets] nets unrouted"
-  global_route -end_incremental
+  eco_end_global_route
   route_changes
   extract_corners
 }
@@ -131,7 +131,7 @@ if {$antenna_nets} {
   }
   close $report
   eco_destroy_wires $eco_touched_nets
-  global_route -end_incremental
+  eco_end_global_route
   route_changes
   extract_corners
   set antenna_nets [check_antennas -report_file $build/reports/eco_antennas.rpt]
