@@ -186,9 +186,9 @@ It was also seen to fail on a netlist with ``spare_07_nand1.B`` tied to group 8'
 The ECO'd top
 -------------
 
-Release 1.1 changes the released top by an ECO (ECO patches), so ``make final-checks-eco`` runs the same checks on the ECO'd top.
-It first runs the patched registers' unit bench (``make unit-eco``), then ``make checks`` with the ECO's final netlist in place of the top's, the patched copy's RTL for the four-state run, and ``build/checks_eco/`` as its folder.
-The engine is read as released, since no engine ECO runs in release 1.1.
+The metal-only ECO rehearsal changes the released top (ECO patches), so ``make final-checks-eco`` runs the same checks on the ECO'd top.
+It first runs the registers' unit bench on the patched copy (``make unit-eco``), then ``make checks`` with the ECO's final netlist in place of the top's, the patched copy's RTL for the four-state run, the list of spares that the ECO used for the spare check, and ``build/checks_eco/`` as its folder.
+The engine is read as released, since no engine ECO runs.
 
 ``scripts/xcheck/insertion_diff.py`` then compares the flat timing sessions of the released top (``build/checks/insertion/``) with those of the ECO'd top (``build/checks_eco/insertion/``).
 It writes one row for each engine clock port and SRAM clock pin, the flat skew, the insertion delay, the ``pclk`` figures, the mean top flop arrival, each engine's offset and the worst flat slacks of both modes, at each corner, with both values and their difference, to ``build/checks_eco/insertion/difference.rst``.

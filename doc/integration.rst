@@ -8,7 +8,7 @@ What the block does at its ports is in the interface specification, and its floo
 Budgets and clocks for integration
 ----------------------------------
 
-The figures in this section come from the release run ``release-1.0`` (see the runs table), which rebuilt both levels from a clean checkout.
+The figures in this section come from the release run ``release-2.0`` (see the runs table), which rebuilt both levels from a clean checkout, except the clock-to-output arcs of the timing models, which are release-1.0's.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -93,17 +93,17 @@ The mean arrival at the port registers, measured flat on the final layout of bot
      - fast
      - spread of the registers
    * - ``clk``, the top's flops
-     - 2.111 ns
-     - 0.840 ns
-     - 0.161 / 0.066 ns over every flop and SRAM clock pin of both levels
+     - 2.021 ns
+     - 0.801 ns
+     - 0.242 / 0.101 ns over every flop and SRAM clock pin of both levels
    * - ``clk``, each engine's flops
-     - 2.054 to 2.064 ns
-     - 0.822 to 0.826 ns
+     - 1.988 to 2.006 ns
+     - 0.794 to 0.801 ns
      - included above
    * - ``pclk``, the APB slave's flops
-     - 0.826 ns
-     - 0.319 ns
-     - 0.016 / 0.006 ns over 87 flops
+     - 0.856 ns
+     - 0.328 ns
+     - 0.021 / 0.006 ns over 89 flops, two of them spares
 
 Neighbours' clocks
 ~~~~~~~~~~~~~~~~~~
@@ -114,7 +114,7 @@ The scan tester's edge must be aligned the same way.
 
 The hand-off timing models time each port arc from the block's clock port with the block's own insertion inside, so chip timing with these models and the neighbours' real clock trees shows whether the requirement is met. A neighbour clocked earlier or later than the arrival above takes the difference out of the budget of one direction.
 We compared the top's models with the routed design by timing the same ports both ways at each corner (``make check-port-view``, in the document Port timing of the top against its view).
-The largest difference of each interface in release-1.0, view less layout, over input setup, input hold and the late and early clock-to-output:
+The largest difference of each interface in release-2.0, view less layout, over input setup, input hold and the late and early clock-to-output:
 
 .. list-table::
    :header-rows: 1
@@ -124,18 +124,18 @@ The largest difference of each interface in release-1.0, view less layout, over 
      - slow
      - fast
    * - ``asc_*``
-     - +0.004 ns (clock-to-output, late)
+     - +0.003 ns (clock-to-output, late)
      - +0.002 ns (clock-to-output, late)
    * - ``obj_*``
      - 0.002 ns or less in every figure
      - 0.001 ns or less in every figure
    * - ``apb_*``
-     - +0.026 ns (input setup), -0.020 ns (input hold)
+     - +0.028 ns (input setup), -0.021 ns (input hold)
      - +0.021 ns (input setup), -0.013 ns (input hold)
 
 The associator and object-list ports agree within 4 ps.
 The APB inputs differ most, because their port nets are long and the model gives each one as a single pin capacitance.
-There the model asks for up to 26 ps more input setup than the layout (slow corner), which is safe, and up to 20 ps less input hold, which is not, so chip timing should keep 20 ps of extra hold margin on the APB inputs.
+There the model asks for up to 28 ps more input setup than the layout (slow corner), which is safe, and up to 21 ps less input hold, which is not, so chip timing should keep 21 ps of extra hold margin on the APB inputs.
 The models carry no derate, so chip timing must apply the 5% derate of the block's constraints to them as well.
 
 Clocks
@@ -174,30 +174,30 @@ In summary:
      - fast
      - window
    * - engine clock ports
-     - 1.006 to 1.015 ns
-     - 0.389 to 0.393 ns
+     - 0.840 to 0.853 ns
+     - 0.315 to 0.321 ns
      -
    * - engine bank clock pins
-     - 1.988 to 2.008 ns
-     - 0.795 to 0.802 ns
-     - 0.056 to 0.066 ns (slow), 0.024 to 0.027 ns (fast) ahead of the engine's flops
+     - 1.893 to 1.920 ns
+     - 0.752 to 0.769 ns
+     - 0.086 to 0.095 ns (slow), 0.032 to 0.042 ns (fast) ahead of the engine's flops
    * - measurement buffer ``A_CLK``
-     - 2.090 ns
-     - 0.831 ns
-     - 0.021 / 0.009 ns ahead of the top's flops
+     - 1.963 ns
+     - 0.780 ns
+     - 0.058 / 0.021 ns ahead of the top's flops
    * - noise table ``A_CLK``
-     - 2.056 ns
-     - 0.827 ns
-     - 0.055 / 0.013 ns ahead of the top's flops
+     - 1.980 ns
+     - 0.789 ns
+     - 0.041 / 0.012 ns ahead of the top's flops
    * - latest flop or SRAM clock pin (insertion)
-     - 2.149 ns
-     - 0.861 ns
+     - 2.135 ns
+     - 0.852 ns
      - limit 5.1 ns
 
 All four engines come from one layout, so their own latencies are equal and the table differs between them only in the top's part.
-From its clock port, the engine's flops see the clock 1.05 ns (slow) and 0.43 ns (fast) later on average, and its bank clock pins 0.98 to 0.99 ns and 0.41 ns later.
-The engine's own sign-off, with its port driven by an ``sg13g2_buf_4``, reads a latency of 1.132 ns (slow) and 0.477 ns (fast), which its timing views carry.
-Each engine's mean flop arrival lies 0.046 to 0.057 ns (slow) and 0.013 to 0.018 ns (fast) before the top's, inside the 0.1 ns offset share of the skew split.
+From its clock port, the engine's flops see the clock 1.15 ns (slow) and 0.48 ns (fast) later on average, and its bank clock pins 1.05 to 1.07 ns and 0.44 to 0.45 ns later.
+The engine's own sign-off, with its port driven by an ``sg13g2_buf_4``, reads a latency of 1.119 ns (slow) and 0.493 ns (fast), which its timing views carry.
+Each engine's mean flop arrival lies 0.015 to 0.033 ns (slow) and 0.000 to 0.007 ns (fast) before the top's, inside the 0.1 ns offset share of the skew split.
 The top's clock step aims the engine pins at 0.07 ns late against its placement estimate, and the extracted result lands at these offsets at both corners.
 
 Supply and IR drop
@@ -219,10 +219,10 @@ The specification's static IR-drop limit is 3% of the supply on each rail, from 
      - measured in the release run
    * - ``ktp_top`` grid
      - 1.5%
-     - 0.126%, fed at the west and east strap ends only, with each engine at its own run's power
+     - 0.125%, fed at the west and east strap ends only, with each engine at its own run's power
    * - ``ktp_engine`` grid
      - 1.5%
-     - 0.025%, fed over its TopMetal1 straps
+     - 0.033%, fed over its TopMetal1 straps
    * - outside the block
      - not part of the budget
      - the chip's own grid and bumps

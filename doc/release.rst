@@ -1,6 +1,70 @@
 Hefeia-KTP release notes
 ========================
 
+Release 2.0
+-----------
+
+Release 2.0 hands over ``ktp_engine`` and ``ktp_top`` built from ``main``, with release 1.1's function in the RTL and spare cells at both levels.
+It was built from commit 877bd07 by one ``make signoff THREADS=4 SIGNOFF_FLAGS=--record`` from a clean checkout with an empty ``build/``, and judged again on that build at commit af71166, which changed only scripts that run after the layout and documents, by the own checks, ``signoff run --release`` of both levels and the metal-only ECO rehearsal (run ``release-2.0`` in the runs table).
+Releases 1.0 and 1.1 stay buildable: ``make signoff`` at commit 35ef1a2 rebuilds both, as the README's releases table says.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- The RTL, the bench's init_drop frame pairs, the registers' unit bench and the interface text now carry the ``FRAME_CYCLES`` rule of release 1.1 (review row R23), an RTL change after the freeze for that row. The top's final netlist proves equal to release 1.1's ECO'd netlist (``make compare-release``), with the scan outputs, antenna diodes and spares left out.
+- Both levels carry 32 groups of spare cells, so that a fault found after the base layers are fixed can be mended in metal alone. A group holds two inverters, two NAND2, two NOR2, an AND-OR and an OR-AND inverting gate, a 2:1 mux, an XNOR2, two buffers, a hold delay cell, two antenna diodes, a scan reset flop and its ties. The flow places the groups on a grid at most 220 um apart after the first placement and before the scan stitch, so the chains and the clock trees take the spare flops like any other. The specification (section Spare cells) derives the spacing, and a new own check holds both layouts to it.
+- The ECO step is now metal-only: it maps each gate of a patch onto a free spare of the same function, and a new register onto a spare flop, cuts the spares' ties and routes only the nets whose pins changed. The patch script reuses every routed net of the same function, proven by decision diagrams, so the rehearsal's patch needs 9 gates and one register.
+- The hold-cell share leaves the spare delay cells out.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - whole run in ``make signoff``
+     - ``--release``
+     - own checks
+   * - ``ktp_engine``
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 31 passed
+     - pass
+   * - ``ktp_top``
+     - SIGNOFF PASS, 31 passed
+     - SIGNOFF PASS, 32 passed
+     - pass
+   * - ``ktp_top_eco`` (rehearsal, ships nowhere)
+     - SIGNOFF PASS, 31 passed, at 91d9401
+     - not run
+     - pass
+
+Figures against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Setup slack rose at both levels (engine +1.059 ns from +0.799, top +1.178 ns from +0.785, flat +0.969 ns from +0.514), and hold stays met (flat +0.096 ns).
+The flat skew rose from 0.161 to 0.242 ns at the slow corner, with insertion at 2.135 ns, every engine offset within 0.033 ns and every SRAM clock pin 0.041 to 0.095 ns early.
+The engine's utilization is 54.8% routed with the spares and 54.2% without, inside the unchanged outline.
+Hold cells are 1.18% of the engine's and 0.82% of the top's cell area.
+The full table is in the run record.
+
+Rehearsal
+~~~~~~~~~
+
+The rehearsal adds ``IRQ[1]`` (frame missed) to a copy of the sources and makes it on the released top in metal alone.
+The patch is 9 gates and one register, mapped onto 10 spares of three groups beside ``u_regs``, with 40 nets rerouted and no cell added, removed, resized or moved.
+Its whole sign-off passed with ``[frozen]`` base layers, placement, clock tree, pins, pin order and outline, setup +0.825 ns and hold +0.104 ns.
+No clock wire moved. At the slow corner the new wires raise the extracted capacitance of the unmoved ``clk_arms`` net by 1.78 fF, so every ``clk`` sink arrives 1.0 to 2.4 ps later; at the fast corner no pin moved by more than 1 ps.
+Release 1.1's ECO on every layer had moved 111 register clock pins by up to 25.2 ps.
+The first attempt failed the goal of no removed cell, because the step left a spare tie cell unconnected, and commit 91d9401 fixed it.
+
+Open items
+~~~~~~~~~~
+
+- The top's timing model asks for up to 21 ps less input hold on the APB inputs than the layout does, so chip timing should keep that margin there.
+- The divider's rounding-overflow mutant is proved equivalent too slowly on a loaded machine and counts as a survivor, which leaves the top at 28 of 30 mutants against the bar of 26.
+- Not run: density rules and metal fill, the unit benches on netlists.
+
 Release 1.1
 -----------
 

@@ -767,13 +767,13 @@ Names begin with ``spare_`` and the group's number, such as ``spare_07_nand1``.
      - 32
      - 32
      - 0
-     - 1.8%
+     - 1.6%
    * - top
      - the strip
      - 32
      - 30
      - 2, in the APB region
-     - 1.2%
+     - 1.1%
 
 The groups stand on a grid of points at most 220 um apart in x and y, half a step inside the area.
 A point that falls on a macro takes the nearest pair of free rows beside it, so the cells along an SRAM keep their spares close.
@@ -791,7 +791,7 @@ The added wire only slows a path, so it cannot cause a hold miss by itself, and 
 A net that gains a load past the fanout limit of 8 is split with the group's buffers.
 The 104 fF stays far below the 300 fF capacitance limit of the smallest spare gate.
 An ECO maps a gate onto a spare within two grid steps (440 um) and refuses a patch that the spares there cannot implement.
-The spares take about 1 to 2% of each level's cell area, as the table shows, and the engine's outline stays as it was.
+The spares take about 1 to 2% of each level's routed cell area, as the table shows, and the engine's outline stays as it was.
 Utilization is given with and without the spares in the release records.
 
 RTL freeze and measured sizes

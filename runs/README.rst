@@ -196,6 +196,66 @@ One row per run that reached a stage. Slack is at the slow corner (1.08 V, 125 C
      - 0 router, 0 DRC, LVS clean
      - die 7,363,098 (own cells 692,364)
      - `release-1.1`_
+   * - dev-2.0 (6462c35)
+     - ``ktp_engine``
+     - development build with 26 spare groups, whole sign-off: every check but the record (release 1.0's power recorded)
+     - +0.832
+     - 0
+     - +0.063
+     - not read
+     - 0 router, 0 DRC, LVS clean
+     - die 1,442,564
+     - `release-2.0`_
+   * - dev-2.0 (6462c35)
+     - ``ktp_top``
+     - top pitch 160 um (56 groups), to the finish stage only: setup lost on the divider's paths, pitch kept at 220 um
+     - +0.062 (flow)
+     - 0
+     - +0.087 (flow)
+     - not read
+     - not checked
+     - die 7,363,098
+     - `release-2.0`_
+   * - dev-2.0 (7ef7d71)
+     - ``ktp_top_eco``
+     - rehearsal on a development build: 10 spares used, 16 nets rerouted, no clock wire moved; whole sign-off passed every check but LVS, which had no engine run to read
+     - +0.516 (ECO step)
+     - 0
+     - +0.098 (ECO step)
+     - not read
+     - 0 router, DRC passed
+     - die 7,363,098
+     - `release-2.0`_
+   * - release-2.0
+     - ``ktp_engine``
+     - clean ``make signoff`` at 877bd07 with the record written, then ``--release``: SIGNOFF PASS in both, own checks pass
+     - +1.059
+     - 0
+     - +0.105 (functional), +0.067 (scan shift)
+     - 2 tracks on 2 gcell edges, over the adjusted capacity only
+     - 0 router, 0 DRC, LVS clean
+     - die 1,442,564 (cells 458,960, 54.8% with spares)
+     - `release-2.0`_
+   * - release-2.0
+     - ``ktp_top``
+     - clean ``make signoff`` at 877bd07 with the record written, then ``--release``: SIGNOFF PASS in both, own checks pass, equal to release 1.1's netlist
+     - +1.178
+     - 0
+     - +0.104
+     - 37 tracks on 33 gcell edges, over the adjusted capacity only
+     - 0 router, 0 DRC, LVS clean
+     - die 7,363,098 (own cells 702,436)
+     - `release-2.0`_
+   * - release-2.0
+     - ``ktp_top_eco``
+     - metal-only ECO rehearsal on the release build at 91d9401: SIGNOFF PASS, frozen with base layers and 7 of 7 goals, own checks pass; the attempt at af71166 failed the goal of no removed cell
+     - +0.825
+     - 0
+     - +0.104
+     - no overflow line printed by the incremental route
+     - 0 router, 0 DRC, LVS clean
+     - die 7,363,098; 0 cells added or removed, 40 nets rerouted
+     - `release-2.0`_
 
 .. _r01-place: r01-place.rst
 .. _engine-r02-clock: engine-r02-clock.rst
@@ -207,3 +267,4 @@ One row per run that reached a stage. Slack is at the slow corner (1.08 V, 125 C
 .. _clean-b: clean-b.rst
 .. _release-1.0: release-1.0.rst
 .. _release-1.1: release-1.1.rst
+.. _release-2.0: release-2.0.rst
