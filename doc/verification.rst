@@ -133,9 +133,10 @@ It ships in no release, but its bench, mutants and coverage run in ``make ci`` o
 Results
 -------
 
-Every bench run passes in sign-off's simulator on the RTL, and signoff's bench, gate-level, coverage and mutant checks pass at both levels in the release run ``release-1.0``: ``frame_cycles`` is 6,805 and ``div_round_trip_cycles`` 13.
+Every bench run passes in sign-off's simulator on the RTL, and signoff's bench, gate-level, coverage and mutant checks pass at both levels in the release run ``release-2.0``: ``frame_cycles`` is 6,805 and ``div_round_trip_cycles`` 13.
 Line coverage is 99.7% at the top and 100% in the engine.
-29 of 30 mutants are caught at each level, with every control mutant caught, in the release run and in the whole run before it (``clean-b``), with the same survivors in both. The survivors are listed in the testbench notes with the reason that no port shows them.
-Every own script passes on the final netlists of both levels.
+29 of 30 mutants are caught at the engine and 28 of 30 at the top, with every control mutant caught, in the whole run and under ``--release``. The top's second survivor is the divider's rounding overflow, whose proof was not decided in time on the loaded machine; release 1.0's runs caught it. The survivors are listed in the testbench notes with the reason that no port shows them.
+The rehearsal's configuration scored 28 of 30 on its patched RTL, with the same survivors.
+Every own script passes on the final netlists of both levels and of the rehearsed top.
 
 Not run: the unit benches on netlists, the kit's density rules, and metal fill.
