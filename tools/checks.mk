@@ -1,11 +1,12 @@
 # PROJECT CHECKS
 # Every target fails when one of its inputs is missing.
 
-CHECKS := build/checks
+CHECKS ?= build/checks
 CHECK_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_ENGINE = $(or $(ENGINE),build/ktp_engine)
 CHECK_TOP = $(or $(TOP),build/ktp_top)
 CHECK_THREADS = $(or $(THREADS),2)
+CHECK_TOP_SDC = $(or $(TOP_SDC),constraints/ktp_top_func.sdc)
 
 .PHONY: checks check-xprop check-xprop-rtl check-xprop-netlist check-scan check-holdarea
 .PHONY: check-floorplan-top check-insertion check-port-view check-spares
@@ -77,12 +78,12 @@ INSERTION_CORNER=$(1) INSERTION_TOP_SDC=$(2) \
 	  $(5) $(CHECK_TIMER) $(3) > $(4) 2>&1
 endef
 
-check-insertion: $(INSERTION_INPUTS) constraints/ktp_top_func.sdc constraints/ktp_top_shift.sdc
+check-insertion: $(INSERTION_INPUTS) $(CHECK_TOP_SDC) constraints/ktp_top_shift.sdc
 	mkdir -p $(CHECKS)/insertion
 	failed=0; \
 	for corner in slow fast; do \
 	  rm -f $(CHECKS)/insertion/$$corner.txt $(CHECKS)/insertion/$${corner}_timing.txt $(CHECKS)/insertion/$${corner}_shift.txt $(CHECKS)/insertion/$${corner}_sinks.txt; \
-	  if $(call flat_session,$$corner,constraints/ktp_top_func.sdc,scripts/xcheck/insertion.tcl,$(CHECKS)/insertion/$$corner.log,\
+	  if $(call flat_session,$$corner,$(CHECK_TOP_SDC),scripts/xcheck/insertion.tcl,$(CHECKS)/insertion/$$corner.log,\
 	    INSERTION_MODE=func INSERTION_OUTPUT=$(CHECKS)/insertion/$$corner.txt); \
 	  then tail -n 2 $(CHECKS)/insertion/$$corner.log; \
 	  else tail -n 20 $(CHECKS)/insertion/$$corner.log; failed=$$((failed + 1)); fi; \
@@ -101,13 +102,13 @@ check-insertion: $(INSERTION_INPUTS) constraints/ktp_top_func.sdc constraints/kt
 TOP_VIEWS ?= $(CHECK_TOP)/views
 PORT_VIEWS = $(TOP_VIEWS)/ktp_top.lef $(foreach corner,slow fast,$(TOP_VIEWS)/ktp_top_$(corner).lib)
 
-check-port-view: $(INSERTION_INPUTS) $(PORT_VIEWS) constraints/ktp_top_func.sdc
+check-port-view: $(INSERTION_INPUTS) $(PORT_VIEWS) $(CHECK_TOP_SDC)
 	mkdir -p $(CHECKS)/ports
 	failed=0; \
 	for corner in slow fast; do \
 	  rm -f $(CHECKS)/ports/routed_$$corner.txt $(CHECKS)/ports/view_$$corner.txt; \
 	  for source in routed view; do \
-	    if $(call flat_session,$$corner,constraints/ktp_top_func.sdc,scripts/xcheck/port_timing.tcl,$(CHECKS)/ports/$${source}_$$corner.log,\
+	    if $(call flat_session,$$corner,$(CHECK_TOP_SDC),scripts/xcheck/port_timing.tcl,$(CHECKS)/ports/$${source}_$$corner.log,\
 	      PORT_SOURCE=$$source PORT_VIEW=$(TOP_VIEWS)/ktp_top_$$corner.lib PORT_VIEW_LEF=$(TOP_VIEWS)/ktp_top.lef PORT_OUTPUT=$(CHECKS)/ports/$${source}_$$corner.txt); \
 	    then tail -n 1 $(CHECKS)/ports/$${source}_$$corner.log; \
 	    else tail -n 20 $(CHECKS)/ports/$${source}_$$corner.log; failed=$$((failed + 1)); fi; \
