@@ -1,3 +1,20 @@
+# GRADE
+# GRADE names a speed grade of the same RTL, outline and pins: GRADE=130 builds the
+# 130 MHz levels ktp_engine_130 and ktp_top_130 in their own build folders from their
+# own functional constraints. Left empty, make builds the 115 MHz levels. The flow
+# scripts read the grade from FLOW_GRADE, and the checks write under their own folder.
+GRADE ?=
+GRADES := 130
+LEVEL_SUFFIX := $(if $(GRADE),_$(GRADE))
+ENGINE_LEVEL := ktp_engine$(LEVEL_SUFFIX)
+TOP_LEVEL := ktp_top$(LEVEL_SUFFIX)
+ENGINE := build/$(ENGINE_LEVEL)
+TOP := build/$(TOP_LEVEL)
+ENGINE_SDC := constraints/$(ENGINE_LEVEL)_func.sdc
+TOP_SDC := constraints/$(TOP_LEVEL)_func.sdc
+CHECKS := build/checks$(LEVEL_SUFFIX)
+export FLOW_GRADE := $(GRADE)
+
 include tools/tools.mk
 include tools/tests.mk
 include tools/checks.mk
@@ -17,8 +34,6 @@ ENGINE_RTL := $(shell python3 scripts/design_files.py designs/ktp_engine.json)
 TOP_RTL := $(shell python3 scripts/design_files.py design.json)
 FLOW_COMMON := $(wildcard flow/common/*.tcl)
 
-ENGINE := build/ktp_engine
-TOP := build/ktp_top
 
 .PHONY: all synth floorplan place views ci check-floorplan equivalence early clean
 .PHONY: synth-engine floorplan-engine place-engine synth-top floorplan-top place-top
@@ -36,8 +51,8 @@ synth-engine: $(ENGINE)/synth/ktp_engine.v
 floorplan-engine: $(ENGINE)/floorplan.odb
 place-engine: $(ENGINE)/place.odb
 
-$(ENGINE)/synth/ktp_engine.v: $(ENGINE_RTL) constraints/ktp_engine_func.sdc tools/synth.tcl designs/ktp_engine.json
-	$(call synthesize,ktp_engine,$(ENGINE_RTL),constraints/ktp_engine_func.sdc,$(CELL_SLOW) $(foreach macro,$(ENGINE_MACROS),$(call sram_slow,$(macro))),$(CELL_LEF) $(foreach macro,$(ENGINE_MACROS),$(call sram_lef,$(macro))),,$(ENGINE)/synth)
+$(ENGINE)/synth/ktp_engine.v: $(ENGINE_RTL) $(ENGINE_SDC) tools/synth.tcl designs/ktp_engine.json
+	$(call synthesize,ktp_engine,$(ENGINE_RTL),$(ENGINE_SDC),$(CELL_SLOW) $(foreach macro,$(ENGINE_MACROS),$(call sram_slow,$(macro))),$(CELL_LEF) $(foreach macro,$(ENGINE_MACROS),$(call sram_lef,$(macro))),,$(ENGINE)/synth)
 
 $(ENGINE)/floorplan.odb: $(ENGINE)/synth/ktp_engine.v $(FLOW_COMMON) flow/ktp_engine/setup.tcl flow/ktp_engine/floorplan.tcl flow/ktp_engine/pdn.tcl
 	$(call layout,flow/ktp_engine/floorplan.tcl,$(ENGINE)/logs/floorplan.log)
@@ -76,8 +91,8 @@ synth-top: $(TOP)/synth/ktp_top.v
 floorplan-top: $(TOP)/floorplan.odb
 place-top: $(TOP)/place.odb
 
-$(TOP)/synth/ktp_top.v: $(TOP_RTL) constraints/ktp_top_func.sdc tools/synth.tcl design.json $(ENGINE)/views/ktp_engine_slow.lib
-	$(call synthesize,ktp_top,$(TOP_RTL),constraints/ktp_top_func.sdc,$(CELL_SLOW) $(foreach macro,$(TOP_MACROS),$(call sram_slow,$(macro))) $(ENGINE)/views/ktp_engine_slow.lib,$(CELL_LEF) $(foreach macro,$(TOP_MACROS),$(call sram_lef,$(macro))) $(ENGINE)/views/ktp_engine.lef,ktp_engine,$(TOP)/synth)
+$(TOP)/synth/ktp_top.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl design.json $(ENGINE)/views/ktp_engine_slow.lib
+	$(call synthesize,ktp_top,$(TOP_RTL),$(TOP_SDC),$(CELL_SLOW) $(foreach macro,$(TOP_MACROS),$(call sram_slow,$(macro))) $(ENGINE)/views/ktp_engine_slow.lib,$(CELL_LEF) $(foreach macro,$(TOP_MACROS),$(call sram_lef,$(macro))) $(ENGINE)/views/ktp_engine.lef,ktp_engine,$(TOP)/synth)
 
 $(TOP)/floorplan.odb: $(TOP)/synth/ktp_top.v $(FLOW_COMMON) flow/ktp_top/setup.tcl flow/ktp_top/floorplan.tcl flow/ktp_top/pdn.tcl $(ENGINE)/views/ktp_engine_fast.lib
 	$(call layout,flow/ktp_top/floorplan.tcl,$(TOP)/logs/floorplan.log)
@@ -145,7 +160,7 @@ $(TOP)/views/ktp_top_func.sdc: $(TOP)/final.sdc
 # the SRAMs' view of its own corner. The slow session also writes the abstract and
 # checks it against the final DEF. The typical and fast models are compared with
 # the slow one.
-TOP_VIEW_INPUTS := $(TOP)/final.odb flow/ktp_top/views.tcl constraints/ktp_top_func.sdc $(ENGINE)/views/ktp_engine.lef
+TOP_VIEW_INPUTS := $(TOP)/final.odb flow/ktp_top/views.tcl $(TOP_SDC) $(ENGINE)/views/ktp_engine.lef
 
 $(TOP)/views/ktp_top.lef $(TOP)/views/ktp_top_slow.lib &: $(TOP_VIEW_INPUTS) $(TOP)/final.def $(ENGINE)/views/ktp_engine_slow.lib
 	$(call layout,flow/ktp_top/views.tcl,$(TOP)/logs/views_slow.log,VIEW_CORNER=slow)
@@ -315,20 +330,15 @@ equivalence: $(ENGINE)/place.odb
 
 # The engine at its placed database, the top at its synthesized netlist.
 early: $(ENGINE)/place.def $(TOP)/synth/ktp_top.v views-engine
-	signoff run signoff/ktp_engine.toml --early $(ENGINE)/place.def
-	signoff run signoff/ktp_top.toml --early $(TOP)/synth/ktp_top.v
+	signoff run signoff/$(ENGINE_LEVEL).toml --early $(ENGINE)/place.def
+	signoff run signoff/$(TOP_LEVEL).toml --early $(TOP)/synth/ktp_top.v
 
 # Each step runs even after another failed, so that one run shows every miss.
-CI_STEPS := unit unit-eco rtl-signoff place-engine check-floorplan equivalence early
+# A step written STEP@GRADE runs with GRADE set: the 130 MHz grade's engine through
+# placement and the early sign-off of both grade levels check the grade's constraints.
+CI_STEPS := unit unit-eco rtl-signoff place-engine check-floorplan equivalence early place-engine@130 early@130
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "=== make $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else echo "=== make $$step failed"; failed=$$((failed + 1)); fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@$(call run_steps,$(CI_STEPS))
 
 # UNIT BENCHES AND MODEL
 # Vectors are made by the reference model at test time and never committed.
@@ -378,10 +388,10 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-engine signoff-top final-checks signoff-eco final-checks-eco rehearsal
 
 signoff-engine: views-engine
-	signoff run signoff/ktp_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/$(ENGINE_LEVEL).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top: finish-top
-	signoff run signoff/ktp_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/$(TOP_LEVEL).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 final-checks: views finish-top
 	$(MAKE) --no-print-directory checks XCHECK_NETLISTS="$(TOP)/final.v $(ENGINE)/final.v" \
@@ -403,24 +413,36 @@ final-checks-eco: views-eco finish-eco views-engine
 	python3 scripts/xcheck/insertion_diff.py --start build/checks/insertion --eco build/checks_eco/insertion \
 	  --table build/checks_eco/insertion/difference.rst
 
+# make signoff runs the 115 MHz levels' steps and then each grade's, so that every
+# level that ships is signed off; with GRADE set it runs that grade's steps alone, as
+# make grade-130 does. GRADE_SIGNOFF_FLAGS are the grades' flags, so that a release
+# run can record the grades' rows and compare the 115 MHz levels with theirs.
+GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+SIGNOFF_RUNS := $(SIGNOFF_STEPS) $(if $(GRADE),,$(foreach grade,$(GRADES),$(addsuffix @$(grade),$(SIGNOFF_STEPS))))
 signoff:
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "=== make $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else echo "=== make $$step failed"; failed=$$((failed + 1)); fi; \
+	@$(call run_steps,$(SIGNOFF_RUNS),SIGNOFF_FLAGS='$(GRADE_SIGNOFF_FLAGS)')
+
+.PHONY: $(addprefix grade-,$(GRADES))
+$(addprefix grade-,$(GRADES)): grade-%:
+	@$(MAKE) --no-print-directory signoff GRADE=$*
+
+# $(call run_steps,STEPS[,GRADE VARIABLES])
+# Each step runs even after another failed, so that one run shows every miss. A step
+# written STEP@GRADE runs with GRADE set and the variables given.
+define run_steps
+passed=0; failed=0; \
+	for run in $(1); do \
+	  step=$${run%@*}; args=; \
+	  case $$run in *@*) args="GRADE=$${run#*@} $(2)";; esac; \
+	  echo "=== make $$step $$args"; \
+	  if eval '$(MAKE) --no-print-directory $$step '"$$args"; then passed=$$((passed + 1)); \
+	  else echo "=== make $$step $$args failed"; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+endef
 
 # The metal-only ECO rehearsal on the signed-off top, after make signoff.
 REHEARSAL_STEPS := views-eco signoff-eco final-checks-eco
 rehearsal:
-	@passed=0; failed=0; \
-	for step in $(REHEARSAL_STEPS); do \
-	  echo "=== make $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else echo "=== make $$step failed"; failed=$$((failed + 1)); fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@$(call run_steps,$(REHEARSAL_STEPS))

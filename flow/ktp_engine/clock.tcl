@@ -72,15 +72,17 @@ report_clock_arrivals clock_tree
 # BANK CLOCK PINS
 # The tree gives the banks no insertion delay of their own, and their pins come out
 # over 0.1 ns before the flop mean at the slow corner. A small buffer ahead of each
-# bank clock pin brings it back inside that bound, at both corners.
-set bank_clock_buffer sg13g2_buf_1
-foreach bank [instances_of $bank_master] {
-  foreach pin [get_pins -of_objects [get_cells [$bank getName]] -filter "name =~ *_CLK"] {
-    insert_buffer -buffer_cell $bank_clock_buffer -load_pins $pin -buffer_name bank_clock -net_name bank_clock
+# bank clock pin (bank_clock_buffer, set up front) brings it back inside that bound,
+# at both corners. A grade whose read path needs the earlier arrival names none.
+if {$bank_clock_buffer ne ""} {
+  foreach bank [instances_of $bank_master] {
+    foreach pin [get_pins -of_objects [get_cells [$bank getName]] -filter "name =~ *_CLK"] {
+      insert_buffer -buffer_cell $bank_clock_buffer -load_pins $pin -buffer_name bank_clock -net_name bank_clock
+    }
   }
+  detailed_placement
+  estimate_parasitics -placement
 }
-detailed_placement
-estimate_parasitics -placement
 report_clock_arrivals bank_clock
 
 # REPAIR

@@ -1,10 +1,14 @@
 source [file dirname [info script]]/../common/procs.tcl
 
 # BLOCK
+# A speed grade (FLOW_GRADE, empty for 115 MHz) has its own level name, build folder
+# and functional constraints, and a settings file that follows this one.
+set grade [expr {[info exists ::env(FLOW_GRADE)] ? $::env(FLOW_GRADE) : ""}]
+set level ktp_engine[expr {$grade eq "" ? "" : "_$grade"}]
 set block_name ktp_engine
-set build build/ktp_engine
+set build build/$level
 set netlist $build/synth/ktp_engine.v
-set constraints constraints/ktp_engine_func.sdc
+set constraints constraints/${level}_func.sdc
 set bank_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set macros [list $bank_master]
 
@@ -43,4 +47,14 @@ set pins_west_of_clock {
 # SCAN
 set scan_chains {clk {0 1 2 3}}
 
+# BANK CLOCK
+# The buffer ahead of each bank clock pin that holds the pin within 0.1 ns of the flop
+# mean; empty for none.
+set bank_clock_buffer sg13g2_buf_1
+
 set spare_pitch 220.0 ;# spare groups at most this far apart
+
+# GRADE SETTINGS
+if {$grade ne ""} {
+  source [file dirname [info script]]/grade_$grade.tcl
+}

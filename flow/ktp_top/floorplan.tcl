@@ -21,6 +21,10 @@ set die_width [expr {2 * $engine_width + $channel_width}]
 set strip_cells [expr {([scan_cell_area] + [macro_area] - 4 * $engine_width * $engine_height) / $strip_utilization}]
 set strip_needed [expr {$strip_cells / $die_width + 2 * $engine_keep_out}]
 set strip_height [expr {ceil(max($strip_height, $strip_needed) / $row_height) * $row_height}]
+# A grade that must fit another grade's floorplan takes its strip as given.
+if {[info exists fixed_strip_height]} {
+  set strip_height $fixed_strip_height
+}
 set die_height [expr {2 * $engine_height + $strip_height}]
 set strip_bottom $engine_height
 set strip_top [expr {$engine_height + $strip_height}]

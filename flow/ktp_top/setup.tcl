@@ -1,17 +1,22 @@
 source [file dirname [info script]]/../common/procs.tcl
 
 # BLOCK
+# A speed grade (FLOW_GRADE, empty for 115 MHz) has its own level name, build folder
+# and functional constraints, reads the engine of its own grade, and has a settings
+# file that follows this one.
+set grade [expr {[info exists ::env(FLOW_GRADE)] ? $::env(FLOW_GRADE) : ""}]
+set level ktp_top[expr {$grade eq "" ? "" : "_$grade"}]
 set block_name ktp_top
-set build build/ktp_top
+set build build/$level
 set netlist $build/synth/ktp_top.v
-set constraints constraints/ktp_top_func.sdc
+set constraints constraints/${level}_func.sdc
 set buffer_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set table_master RM_IHPSG13_1P_256x32_c2_bm_bist
 set macros [list $buffer_master $table_master]
 
 # HARDENED ENGINE
 set engine_master ktp_engine
-set engine_views build/ktp_engine/views
+set engine_views build/ktp_engine[expr {$grade eq "" ? "" : "_$grade"}]/views
 set engine_lefs [list $engine_views/ktp_engine.lef]
 set engine_liberty [dict create slow $engine_views/ktp_engine_slow.lib fast $engine_views/ktp_engine_fast.lib]
 
@@ -59,3 +64,8 @@ set clock_pin_layer TopMetal1
 set scan_chains {clk {16 17 18} pclk {19}}
 
 set spare_pitch 220.0 ;# spare groups at most this far apart
+
+# GRADE SETTINGS
+if {$grade ne ""} {
+  source [file dirname [info script]]/grade_$grade.tcl
+}

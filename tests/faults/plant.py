@@ -3,6 +3,7 @@ import argparse
 import os
 import re
 import sys
+from decimal import Decimal
 
 ENGINE = os.path.join("build", "ktp_engine")
 TOP = os.path.join("build", "ktp_top")
@@ -106,6 +107,22 @@ def moved_spare():
         lambda match: f"{match.group(1)}{int(match.group(2)) + 480}{match.group(3)}", "spare_07_nand1"))
 
 
+def moved_pin():
+    # One Metal4 track (0.48 um) west along the north edge, into the free track
+    # beside the next pin stack.
+    def shift(match):
+        left, right = (Decimal(value) - Decimal("0.48") for value in (match.group(2), match.group(4)))
+        return f"{match.group(1)}{left:f}{match.group(3)}{right:f}{match.group(5)}"
+
+    def edit(text):
+        block = re.search(r"^  PIN apb_pready\n.*?^  END apb_pready\n", text, re.M | re.S)
+        if not block:
+            raise PlantError("no pin apb_pready")
+        moved = replace_once(block.group(0), r"^(\s*RECT\s+)(\S+)( \S+ )(\S+)( \S+ ;)", shift, "apb_pready RECT")
+        return text[:block.start()] + moved + text[block.end():]
+    rewrite(os.path.join(TOP, "views", "ktp_top.lef"), edit)
+
+
 FAULTS = {
     "unreset-pslverr": unreset_pslverr,
     "cut-chain": cut_chain,
@@ -115,13 +132,19 @@ FAULTS = {
     "mirrored-bank": mirrored_bank,
     "bare-clock-net": bare_clock_net,
     "moved-spare": moved_spare,
+    "moved-pin": moved_pin,
 }
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--grade", default="", help="the speed grade whose build to damage, such as 130")
     parser.add_argument("fault", choices=sorted(FAULTS))
     args = parser.parse_args()
+    if args.grade:
+        global ENGINE, TOP
+        ENGINE = os.path.join("build", f"ktp_engine_{args.grade}")
+        TOP = os.path.join("build", f"ktp_top_{args.grade}")
     try:
         FAULTS[args.fault]()
     except (OSError, ValueError, PlantError) as error:
