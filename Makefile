@@ -293,22 +293,37 @@ $(ECO)/views/ktp_top_shift.sdc: $(ECO_VIEW_INPUTS) constraints/ktp_top_shift.sdc
 	$(call layout,flow/ktp_top/views.tcl,$(abspath $(ECO))/logs/views_shift.log,cd $(ECO_TREE) && VIEW_CORNER=slow VIEW_MODE=shift)
 
 # RELEASE COMPARISON
-# The top's final netlist against another release's final top netlist, named by
-# RELEASE_NETLIST, in functional mode. The scan outputs are left out because the
-# chains are stitched anew, and so are the antenna diodes and the spare cells, which
-# drive no compared point. A spare flop's output to the next scan input is then
-# tied low, which scan_en at 0 hides. Every point must agree.
+# The final netlists against another release's in functional mode: the top against
+# RELEASE_NETLIST, the engine against RELEASE_ENGINE_NETLIST. Both sides lose their
+# scan outputs, because the chains are stitched anew, and their antenna diodes and
+# spare cells, which drive no compared point. A spare flop's output to the next scan
+# input is then tied low, which scan_en at 0 hides. Every register must be paired
+# and every point agree.
 RELEASE_NETLIST ?=
-COMPARE := build/compare
-.PHONY: compare-release
-compare-release: $(TOP)/final.v scripts/drop_ports.py
-	test -f "$(RELEASE_NETLIST)" || { echo "FAIL: RELEASE_NETLIST names no netlist"; exit 1; }
-	rm -rf $(COMPARE) && mkdir -p $(COMPARE)
-	python3 scripts/drop_ports.py --port scan_out --cell sg13g2_antennanp $(RELEASE_NETLIST) $(COMPARE)/release.v
-	python3 scripts/drop_ports.py --port scan_out --cell sg13g2_antennanp --instances spare_ $(TOP)/final.v $(COMPARE)/top.v
-	$(call eco_points,$(COMPARE)/release.v,$(COMPARE)/top.v,$(ECO_LIBERTY),scan_en: 0$(comma) test_mode: 0,,$(COMPARE)/proof)
-	test ! -s $(COMPARE)/proof/changed.txt || { echo "FAIL: points differ from $(RELEASE_NETLIST):"; head -n 20 $(COMPARE)/proof/changed.txt; exit 1; }
-	@echo "every compared point of $(TOP)/final.v agrees with $(RELEASE_NETLIST)"
+RELEASE_ENGINE_NETLIST ?=
+COMPARE ?= build/compare$(LEVEL_SUFFIX)
+COMPARE_ENGINE ?= build/compare_engine$(LEVEL_SUFFIX)
+RELEASE_LEFT_OUT := --port scan_out --cell sg13g2_antennanp --instances spare_
+.PHONY: compare-release compare-release-engine
+
+# $(call compare_release,LEVEL,NETLIST,RELEASE NETLIST,VARIABLE,LIBERTY,CLOCKS,FOLDER)
+define compare_release
+	test -f "$(3)" || { echo "FAIL: $(4) names no netlist"; exit 1; }
+	rm -rf $(7) && mkdir -p $(7)
+	python3 scripts/drop_ports.py $(RELEASE_LEFT_OUT) $(3) $(7)/release.v
+	python3 scripts/drop_ports.py $(RELEASE_LEFT_OUT) $(2) $(7)/$(1).v
+	$(call eco_points,$(7)/release.v,$(7)/$(1).v,$(5),scan_en: 0$(comma) test_mode: 0,,$(7)/proof,$(1),$(6),--paired)
+	@echo "every register of $(2) paired and every point equal to $(3)"
+endef
+
+# The top reads the engine's timing view, so the four engines are black boxes that
+# are compared only at their pins. The engine's own comparison covers them.
+compare-release: $(TOP)/final.v $(ENGINE)/views/ktp_engine_slow.lib scripts/drop_ports.py
+	$(call compare_release,ktp_top,$(TOP)/final.v,$(RELEASE_NETLIST),RELEASE_NETLIST,$(ECO_LIBERTY),clk pclk,$(COMPARE))
+	@echo "the four engines are black boxes in this comparison: make compare-release-engine compares the engine"
+
+compare-release-engine: $(ENGINE)/final.v scripts/drop_ports.py
+	$(call compare_release,ktp_engine,$(ENGINE)/final.v,$(RELEASE_ENGINE_NETLIST),RELEASE_ENGINE_NETLIST,$(CELL_SLOW) $(call sram_slow,$(ENGINE_MACROS)),clk,$(COMPARE_ENGINE))
 
 # CHECKS
 check-floorplan: $(ENGINE)/place.def
@@ -317,6 +332,17 @@ check-floorplan: $(ENGINE)/place.def
 	  --lef $(ENGINE)/views/ktp_engine.lef)
 
 $(ENGINE)/place.def: $(ENGINE)/place.odb
+
+# The grade's abstracts against those of the 115 MHz levels, pin by pin.
+PINS_REFERENCE_ENGINE ?= build/ktp_engine/views/ktp_engine.lef
+PINS_REFERENCE_TOP ?= build/ktp_top/views/ktp_top.lef
+.PHONY: check-pins
+check-pins: $(if $(GRADE),$(ENGINE)/views/ktp_engine.lef $(TOP)/views/ktp_top.lef)
+	@test -n "$(GRADE)" || { echo "FAIL: check-pins compares a grade with the 115 MHz levels, and GRADE is empty"; exit 1; }
+	failed=0; \
+	python3 scripts/xcheck/pins.py $(ENGINE)/views/ktp_engine.lef $(PINS_REFERENCE_ENGINE) || failed=1; \
+	python3 scripts/xcheck/pins.py $(TOP)/views/ktp_top.lef $(PINS_REFERENCE_TOP) || failed=1; \
+	test $$failed -eq 0
 
 # The placed engine, scan chains included, against its RTL in functional mode.
 EQUIVALENCE := $(ENGINE)/equivalence
@@ -393,8 +419,9 @@ signoff-engine: views-engine
 signoff-top: finish-top
 	signoff run signoff/$(TOP_LEVEL).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
+# A grade's levels are also compared pin by pin with the 115 MHz levels.
 final-checks: views finish-top
-	$(MAKE) --no-print-directory checks XCHECK_NETLISTS="$(TOP)/final.v $(ENGINE)/final.v" \
+	$(MAKE) --no-print-directory checks $(if $(GRADE),check-pins) XCHECK_NETLISTS="$(TOP)/final.v $(ENGINE)/final.v" \
 	  HOLDAREA_STAGE=final FLOORPLAN_STAGE=final INSERTION_STAGE=final
 
 signoff-eco: finish-eco views-engine

@@ -28,11 +28,13 @@ OUTPUT_PINS = {"Q", "Q_N", "Y", "X", "L_HI", "L_LO"}
 
 
 def drop_cells(text, masters, prefixes):
+    dropped = []
     for master in masters:
         pattern = re.compile(rf"^\s*{re.escape(master)}\s+\S+\s*\(.*?\);\s*\n", re.M | re.S)
         text, count = pattern.subn("", text)
         if not count:
             sys.exit(f"no instance of {master}")
+        dropped.append(f"{count} {master}")
     # A net that a dropped instance drove but that still has loads, such as the
     # next scan input after a spare flop, is tied low.
     for prefix in prefixes:
@@ -42,13 +44,13 @@ def drop_cells(text, masters, prefixes):
             for pin, net in re.findall(r"\.(\w+)\s*\(\s*([^()\s]+)\s*\)", match.group(1)):
                 if pin in OUTPUT_PINS:
                     driven.append(net)
+        # A release without spares is compared as it is.
         text, count = pattern.subn("", text)
-        if not count:
-            sys.exit(f"no instance named {prefix}*")
+        dropped.append(f"{count} {prefix}*")
         ties = "".join(f" assign {net} = 1'b0;\n" for net in driven
                        if re.search(rf"\(\s*{re.escape(net)}\s*\)", text))
         text = re.sub(r"^endmodule", lambda match: ties + match.group(0), text, count=1, flags=re.M)
-    return text
+    return text, dropped
 
 
 def main():
@@ -61,8 +63,11 @@ def main():
     args = parser.parse_args()
     with open(args.netlist) as handle:
         text = handle.read()
+    text, dropped = drop_cells(drop_ports(text, args.port), args.cell, args.instances)
     with open(args.output, "w") as handle:
-        handle.write(drop_cells(drop_ports(text, args.port), args.cell, args.instances))
+        handle.write(text)
+    if dropped:
+        print(f"{args.netlist}: {', '.join(args.port)} made internal, instances dropped: {', '.join(dropped)}")
 
 
 if __name__ == "__main__":

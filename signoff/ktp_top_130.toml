@@ -219,3 +219,11 @@ command = """make check-spares GRADE=130 -o build/ktp_engine_130/final.def -o bu
 says = "1 moved (spare_07_nand1)"
 needs = ["build/ktp_engine_130/final.def", "build/ktp_engine_130/final.v", "build/ktp_engine_130/place.def",
   "build/ktp_top_130/final.def", "build/ktp_top_130/final.v", "build/ktp_top_130/place.def"]
+
+[[fault]]
+name = "pin_moved"
+build = "python3 tests/faults/plant.py --grade 130 moved-pin"
+command = "make check-pins GRADE=130 -o build/ktp_top_130/views/ktp_top.lef -o build/ktp_engine_130/views/ktp_engine.lef"
+says = "apb_pready: Metal4 0.2 x 0.72 at (1683.74 2210.58) moved by (-0.48 0) to (1683.26 2210.58)"
+needs = ["build/ktp_top_130/views/ktp_top.lef", "build/ktp_engine_130/views/ktp_engine.lef",
+  "build/ktp_top/views/ktp_top.lef", "build/ktp_engine/views/ktp_engine.lef"]

@@ -12,9 +12,14 @@ set_dont_use $dont_use
 # OUTLINE
 set cell_area [scan_cell_area]
 set bank_area [macro_area]
+# A grade that must fit another grade's floorplan is sized from that grade's cells,
+# through the same steps, so that the outline and pin places come out to the bit.
+if {[info exists outline_cell_area]} {
+  set cell_area $outline_cell_area
+}
 set core_area [expr {($cell_area + $bank_area) / $target_utilization}]
 set die_width $min_die_width
-while {![info exists fixed_outline]} {
+while {1} {
   set core_height [expr {ceil($core_area / ($die_width - 2 * $core_margin_x) / $row_height) * $row_height}]
   set die_height [expr {$core_height + 2 * $core_margin_y}]
   set top_width [expr {2 * $die_width + $top_channel}]
@@ -23,12 +28,6 @@ while {![info exists fixed_outline]} {
     break
   }
   set die_width [expr {$die_width + 10 * $site_width}]
-}
-# A grade that must fit another grade's floorplan takes its outline as given.
-if {[info exists fixed_outline]} {
-  lassign $fixed_outline die_width die_height
-  set top_width [expr {2 * $die_width + $top_channel}]
-  set top_height [expr {2 * $die_height + $top_strip}]
 }
 puts "outline: cells [format %.0f $cell_area] um2 with scan, banks [format %.0f $bank_area] um2,\
   die [format %.2f $die_width] x [format %.2f $die_height] um, top about [format %.0f $top_width] x [format %.0f $top_height] um"

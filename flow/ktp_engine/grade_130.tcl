@@ -1,9 +1,11 @@
 # OUTLINE
-# Release 2.0's engine outline, so that both grades fit one top floorplan.
-set fixed_outline {1644.96 876.96}
+# Sized from release 2.0's engine cells with scan (418,290 um2), which gives its
+# outline of 1,644.96 x 876.96 um and its pin places, so that both grades fit one
+# top floorplan.
+set outline_cell_area 418290.0
 
 # BANK CLOCK
 # The bank read path leaves too little at 7.692 ns with the banks clocked at the flop
 # mean. Without the buffer ahead of their clock pins the banks keep the tree's own
-# advance, about 0.17 ns before the flop mean at the slow corner.
+# advance, about 0.15 ns before the flop mean at the slow corner.
 set bank_clock_buffer ""
