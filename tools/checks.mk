@@ -9,9 +9,9 @@ CHECK_THREADS = $(or $(THREADS),2)
 CHECK_TOP_SDC = $(or $(TOP_SDC),constraints/ktp_top_func.sdc)
 
 .PHONY: checks check-xprop check-xprop-rtl check-xprop-netlist check-scan check-holdarea
-.PHONY: check-floorplan-top check-insertion check-port-view check-spares
+.PHONY: check-floorplan-top check-insertion check-port-view check-spares check-paths
 
-checks: check-xprop check-scan check-holdarea check-floorplan-top check-insertion check-port-view check-spares
+checks: check-xprop check-scan check-holdarea check-floorplan-top check-insertion check-port-view check-spares check-paths
 
 # SIMULATOR
 # Four states from an all-unknown start, cells and SRAM models without timing.
@@ -95,6 +95,29 @@ check-insertion: $(INSERTION_INPUTS) $(CHECK_TOP_SDC) constraints/ktp_top_shift.
 	python3 scripts/xcheck/insertion_table.py $(CHECKS)/insertion/slow.txt $(CHECKS)/insertion/fast.txt \
 	  --table $(CHECKS)/insertion/insertion.rst || failed=$$((failed + 1)); \
 	test $$failed -eq 0 || { echo "FAIL: $$failed of 5 insertion steps failed"; exit 1; }
+
+# PATH CLASSES
+# Flat setup and hold of both levels by path class, one timer session a corner and
+# mode, then the table of all four. The constraints of the grade come from
+# CHECK_TOP_SDC, and scan shift has its own class.
+check-paths: $(INSERTION_INPUTS) $(CHECK_TOP_SDC) constraints/ktp_top_shift.sdc
+	mkdir -p $(CHECKS)/paths
+	failed=0; \
+	for corner in slow fast; do \
+	  for mode in func shift; do \
+	    session=$(CHECKS)/paths/$${corner}_$$mode; \
+	    constraints=$(CHECK_TOP_SDC); \
+	    test $$mode = func || constraints=constraints/ktp_top_shift.sdc; \
+	    rm -rf $$session.txt $$session; \
+	    if $(call flat_session,$$corner,$$constraints,scripts/xcheck/path_classes.tcl,$$session.log,\
+	      PATHS_MODE=$$mode PATHS_OUTPUT=$$session.txt); \
+	    then grep -E "timed endpoints" $$session.log; \
+	    else grep -vE "^(read|wrote) " $$session.log | tail -n 20; failed=$$((failed + 1)); fi; \
+	  done; \
+	done; \
+	python3 scripts/xcheck/path_table.py $(foreach corner,slow fast,$(foreach mode,func shift,$(CHECKS)/paths/$(corner)_$(mode).txt)) \
+	  --table $(CHECKS)/paths/paths.rst || failed=$$((failed + 1)); \
+	test $$failed -eq 0 || { echo "FAIL: $$failed of 5 path class steps failed"; exit 1; }
 
 # PORT TIMING AGAINST THE TOP'S VIEW
 # The same port figures from the routed design and from the top's Liberty view of

@@ -17,12 +17,46 @@ def register_of(name):
     return instance if instance and kind in REGISTER_POINTS else None
 
 
+def judge_equal(report, out):
+    """Fail unless the checker paired every register and found every point equal."""
+    diagnosis = report.get("diagnosis") or {}
+    failing = [point.get("golden") for point in diagnosis.get("failing") or []]
+    with open(out, "w") as handle:
+        handle.write("".join(f"{name}\n" for name in failing))
+    registers = report.get("registers") or {}
+    failures = []
+    unmatched = diagnosis.get("unmatched") or []
+    for entry in unmatched[:20]:
+        failures.append(f"register {entry.get('register')} of the {entry.get('design')} netlist has no partner"
+                        f" ({entry.get('cause')})")
+    if len(unmatched) > 20:
+        failures.append(f"{len(unmatched)} registers without a partner in all")
+    found = diagnosis.get("failing_found", len(failing))
+    failures += [f"differs: {name}" for name in failing[:20]]
+    if found > 20:
+        failures.append(f"{found} points differ in all, {len(failing)} of them listed in {out}")
+    for suspect in diagnosis.get("suspects") or []:
+        failures.append(f"suspect cell {suspect.get('cell')} ({suspect.get('type')})")
+    if report.get("verdict") != "EQUIVALENT":
+        failures.append(f"verdict {report.get('verdict')}: {report.get('why')}")
+    elif registers.get("unpaired") != [0, 0] or not registers.get("paired"):
+        failures.append(f"{registers.get('paired')} registers paired, {registers.get('unpaired')} unpaired")
+    for failure in failures:
+        print(f"FAIL: eco points: {failure}")
+    if failures:
+        return 1
+    print(f"eco points: {registers['paired']} registers paired, every point equal; {report.get('claim')}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report")
     parser.add_argument("--ignore", action="append", default=[], help="port pattern that only the routed design drives")
     parser.add_argument("--spare", action="append", default=[],
                         help="pattern of the routed design's spare flops, which have no partner (default spare_*)")
+    parser.add_argument("--paired", action="store_true",
+                        help="the netlists must be equal: every register paired and no point different")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     spares = arguments.spare or ["spare_*"]
@@ -33,6 +67,8 @@ def main():
     if not any(path.endswith("patched.v") for path in roles.get("golden", [])):
         print(f"FAIL: eco points: the report's golden design is not the patched netlist ({roles.get('golden')})")
         return 1
+    if arguments.paired:
+        return judge_equal(report, arguments.out)
     diagnosis = report.get("diagnosis") or {}
     if report.get("verdict") == "EQUIVALENT":
         failing = []

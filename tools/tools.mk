@@ -74,19 +74,21 @@ endef
 SIM := poppy
 
 # ECO POINTS
-# $(call eco_points,PATCHED,ROUTED,LIBERTY,CONSTANTS,IGNORED,FOLDER)
+# $(call eco_points,PATCHED,ROUTED,LIBERTY,CONSTANTS,IGNORED,FOLDER[,TOP[,CLOCKS[,OPTIONS]]])
 # The equivalence checker compares the routed netlist with the patched one,
 # register by register in functional mode, and every point that differs is written
 # to FOLDER/changed.txt. A verdict other than equal or not equal stops the step.
+# TOP defaults to ktp_top and CLOCKS to clk and pclk. OPTIONS go to eco_points.py,
+# where --paired fails on any unpaired register and on any point that differs.
 define eco_points
 	rm -rf $(6) && mkdir -p $(6)/inputs
 	cp $(1) $(6)/inputs/patched.v && cp $(2) $(6)/inputs/routed.v && cp $(3) $(6)/inputs/
 	{ echo "input_paths: ['inputs/patched.v', 'inputs/routed.v']"; \
-	  echo "verilog_design1_top: 'ktp_top'"; \
-	  echo "verilog_design2_top: 'ktp_top'"; \
+	  echo "verilog_design1_top: '$(or $(7),ktp_top)'"; \
+	  echo "verilog_design2_top: '$(or $(7),ktp_top)'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma) ,$(addprefix inputs/,$(notdir $(3))))]"; \
 	  echo "registers: paired"; \
-	  echo "clock: [clk, pclk]"; \
+	  echo "clock: [$(subst $(space),$(comma) ,$(strip $(or $(8),clk pclk)))]"; \
 	  echo "constants: {$(4)}"; \
 	  echo "control_rule: off"; \
 	  echo "threads: $(THREADS)"; \
@@ -94,6 +96,7 @@ define eco_points
 	  echo "max_reported_differences: 100000"; \
 	  echo "report_json: report.json"; } > $(6)/job.yaml
 	cd $$(realpath $(6)) && { $(EQUIV) --config job.yaml > prove.log 2>&1; status=$$?; \
-	  test $$status -le 1 || { tail -n 30 prove.log; exit 1; }; }
-	python3 tools/eco_points.py $(6)/report.json $(addprefix --ignore ,$(5)) --out $(6)/changed.txt
+	  test $$status -le 1 || { tail -n 30 prove.log; \
+	  echo "FAIL: the checker found the netlists neither equal nor unequal (exit $$status, $(6)/prove.log)"; exit 1; }; }
+	python3 tools/eco_points.py $(6)/report.json $(addprefix --ignore ,$(5)) $(9) --out $(6)/changed.txt
 endef
