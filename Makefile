@@ -13,6 +13,15 @@ TOP := build/$(TOP_LEVEL)
 ENGINE_SDC := constraints/$(ENGINE_LEVEL)_func.sdc
 TOP_SDC := constraints/$(TOP_LEVEL)_func.sdc
 CHECKS := build/checks$(LEVEL_SUFFIX)
+
+# Shares of the flat skew limit that the flat check holds: the engine-to-top offset
+# either way, and how early an SRAM clock pin may be against its level's flops.
+OFFSET_SHARE_ := 0.1
+OFFSET_SHARE_130 := 0.08
+SRAM_EARLY_SHARE_ := 0.1
+SRAM_EARLY_SHARE_130 := 0.22
+OFFSET_SHARE := $(OFFSET_SHARE_$(GRADE))
+SRAM_EARLY_SHARE := $(SRAM_EARLY_SHARE_$(GRADE))
 export FLOW_GRADE := $(GRADE)
 
 include tools/tools.mk

@@ -221,8 +221,16 @@ foreach engine $engines {
   puts $timing "$corner $engine flops mean [format %.3f $engine_mean] offset [format %+.3f $offset]"
 }
 
-# The engine-to-top offset share of the skew split is 0.1 ns either way.
-set offset_window 0.1
+# The engine-to-top offset and SRAM shares of the skew split (0.1 ns each at
+# 115 MHz) come from the make call, because each grade splits the skew its own way.
+proc share {name} {
+  if {![info exists ::env($name)] || ![string is double -strict $::env($name)] || $::env($name) <= 0} {
+    fail "no skew share $name"
+  }
+  return $::env($name)
+}
+set offset_window [share INSERTION_OFFSET_SHARE]
+set sram_window [share INSERTION_SRAM_SHARE]
 set offset_failures {}
 set offsets [lsort -real -index 0 $offsets]
 set worst [lindex $offsets 0]
@@ -237,7 +245,7 @@ if {$verdict eq "outside"} {
   lappend offset_failures "engine-to-top offset of $engine is [format %+.3f $offset] ns at $corner, outside $offset_window ns either way"
 }
 
-# Each SRAM clock pin against its own level's flop mean. Its share is 0 to 0.1 ns
+# Each SRAM clock pin against its own level's flop mean, from the mean to its share
 # early.
 foreach pin $memories {
   set name [get_full_name $pin]
@@ -245,10 +253,10 @@ foreach pin $memories {
   set level [expr {$owner in $engines ? $owner : "top"}]
   set reference [expr {$owner in $engines ? [dict get $level_mean $owner] : $top_mean}]
   set lead [expr {[arrival $pin max] - $port_arrival - $reference}]
-  set verdict [expr {$lead <= 0.0 && $lead >= -0.1 ? "within" : "outside"}]
-  puts $timing "$corner sram $name [format %+.3f $lead] against $level flops, window -0.100 to 0.000 $verdict"
+  set verdict [expr {$lead <= 0.0 && $lead >= -$sram_window ? "within" : "outside"}]
+  puts $timing "$corner sram $name [format %+.3f $lead] against $level flops, window [format %.3f -$sram_window] to 0.000 $verdict"
   if {$verdict eq "outside"} {
-    lappend offset_failures "SRAM clock pin $name is [format %+.3f $lead] ns from the $level flop mean at $corner, outside 0 to 0.1 ns early"
+    lappend offset_failures "SRAM clock pin $name is [format %+.3f $lead] ns from the $level flop mean at $corner, outside 0 to $sram_window ns early"
   }
 }
 
