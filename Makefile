@@ -24,6 +24,11 @@ OFFSET_SHARE := $(OFFSET_SHARE_$(GRADE))
 SRAM_EARLY_SHARE := $(SRAM_EARLY_SHARE_$(GRADE))
 export FLOW_GRADE := $(GRADE)
 
+# A grade's sign-off reads design files written from the 115 MHz ones, with its core
+# period and constraints, so that the bench and the power run at its clock.
+ENGINE_DESIGN := $(if $(GRADE),build/designs/$(ENGINE_LEVEL).json,designs/ktp_engine.json)
+TOP_DESIGN := $(if $(GRADE),build/designs/$(TOP_LEVEL).json,design.json)
+
 include tools/tools.mk
 include tools/tests.mk
 include tools/checks.mk
@@ -363,8 +368,14 @@ equivalence: $(ENGINE)/place.odb
 	$(call equivalence_job,ktp_engine,clk,scan_en: 0$(comma) test_mode: 0,$(CELL_SLOW) $(call sram_slow,$(ENGINE_MACROS)),900,$(EQUIVALENCE)/job.yaml)
 	$(call prove,$(EQUIVALENCE),job.yaml)
 
+build/designs/$(ENGINE_LEVEL).json: designs/ktp_engine.json $(ENGINE_SDC) scripts/grade_design.py
+	mkdir -p $(@D) && python3 scripts/grade_design.py $< --sdc $(ENGINE_SDC) --out $@
+
+build/designs/$(TOP_LEVEL).json: design.json $(TOP_SDC) scripts/grade_design.py
+	mkdir -p $(@D) && python3 scripts/grade_design.py $< --sdc $(TOP_SDC) --out $@
+
 # The engine at its placed database, the top at its synthesized netlist.
-early: $(ENGINE)/place.def $(TOP)/synth/ktp_top.v views-engine
+early: $(ENGINE)/place.def $(TOP)/synth/ktp_top.v views-engine $(ENGINE_DESIGN) $(TOP_DESIGN)
 	signoff run signoff/$(ENGINE_LEVEL).toml --early $(ENGINE)/place.def
 	signoff run signoff/$(TOP_LEVEL).toml --early $(TOP)/synth/ktp_top.v
 
@@ -422,10 +433,10 @@ SIGNOFF_STEPS := views finish-top signoff-engine signoff-top final-checks
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-engine signoff-top final-checks signoff-eco final-checks-eco rehearsal
 
-signoff-engine: views-engine
+signoff-engine: views-engine $(ENGINE_DESIGN)
 	signoff run signoff/$(ENGINE_LEVEL).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-signoff-top: finish-top
+signoff-top: finish-top $(TOP_DESIGN)
 	signoff run signoff/$(TOP_LEVEL).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # A grade's levels are also compared pin by pin with the 115 MHz levels.

@@ -2,11 +2,11 @@ Project checks
 ==============
 
 Sign-off judges the bench, timing, layout and the decks, but it does not shift the scan chains, look for unknown outputs after reset, time the two levels flat, measure the hold buffers and the top outline against our own targets, or hold the spare cells to the specification.
-We cover these with seven checks, written as short scripts in ``scripts/xcheck/`` and one bench, ``tb/xcheck_tb.sv``.
+We cover these with nine checks, written as short scripts in ``scripts/xcheck/`` and one bench, ``tb/xcheck_tb.sv``.
 Each script ends with a line that starts with ``PASS`` or ``FAIL`` and exits non-zero on a failure.
 A missing input, an unreadable report, a crash or a simulation without a verdict is a failure.
 
-The make targets are defined in the make include of ``tools/`` and write everything under ``build/checks/``.
+The make targets are defined in the make include of ``tools/`` and in the Makefile, and write everything under ``build/checks/``, or ``build/checks_130/`` for the 130 MHz grade (``GRADE=130``).
 
 .. list-table::
    :header-rows: 1
@@ -28,15 +28,21 @@ The make targets are defined in the make include of ``tools/`` and write everyth
      - outline near 3:2, engine footprints equal to the engine layout
    * - ``check-insertion``
      - routed netlists and parasitics of both levels, top constraints of both modes
-     - skew within 0.6 ns, insertion at most 5.1 ns, engine-to-top offset within 0.1 ns, SRAM clock pins 0 to 0.1 ns early, no negative flat slack in either mode, both corners
+     - skew within 0.6 ns, insertion at most 5.1 ns, engine-to-top offset within its share (0.1 ns, 0.08 ns in the grade), SRAM clock pins from 0 to their share early (0.1 ns, 0.22 ns in the grade), no negative flat slack in either mode, both corners
    * - ``check-port-view``
      - routed netlists and parasitics of both levels, the top's abstract and timing views
      - every port figure present in both, differences tabled
    * - ``check-spares``
      - final DEF and netlist and placed DEF of each level, the specification
      - the mix, group count, clocks and distance bound of the specification, ties and open outputs, no spare moved since placement
+   * - ``check-paths``
+     - routed netlists and parasitics of both levels, top constraints of both modes
+     - every timed endpoint in exactly one path class, worst setup and hold of each class reported at both corners
+   * - ``check-pins``
+     - abstracts of a grade and of the 115 MHz levels
+     - the same macro size, pins, layers, shapes and places at both levels
 
-``make checks`` runs all seven.
+``make checks`` runs the first eight, and ``make final-checks`` adds ``check-pins`` for a grade.
 
 Unknown outputs after reset
 ---------------------------
@@ -127,7 +133,9 @@ The stage is set by ``INSERTION_STAGE`` (by default ``final``). The inputs are `
    make check-insertion INSERTION_STAGE=final
 
 The same sessions also report flat setup and hold over both levels, the worst setup and hold of the paths between each engine and the divider, distributor, noise table and collector, and each engine's offset from the top's mean flop arrival.
-The offset must stay within 0.1 ns either way, and each SRAM clock pin must arrive between 0.1 ns before its own level's mean flop arrival and that mean, at both corners (design specification, section Skew).
+The offset must stay within its share of the skew split either way, and each SRAM clock pin must arrive between its share before its own level's mean flop arrival and that mean, at both corners.
+The shares are 0.1 ns each at 115 MHz (design specification, section Skew), and 0.08 ns for the offset and 0.22 ns for the SRAM pins in the 130 MHz grade, whose banks are clocked early on purpose (section Skew split at the grade).
+The Makefile passes them for each grade, and a session without them fails.
 The ``pclk`` rows give the mean arrival at the APB slave's flops, midway between early and late, their spread and the insertion from the ``pclk`` port. They are reported, not judged.
 
 A second session at each corner times both levels flat in scan shift with the top's shift constraints.
@@ -197,6 +205,36 @@ The flat timing script also writes the late and early arrival and the clock net 
 It sets no other limit, since the limits are judged by the checks themselves, and it fails if either run names other pins, sinks or figures, has a line it cannot read, or lacks a file.
 It was seen to fail on an ECO folder with one SRAM clock pin removed from the fast arrivals, on one with the slow scan-shift timing removed, on one with a sink line removed, and on one with a sink line that has an extra word.
 
+Flat timing by path class
+-------------------------
+
+``check-paths`` times both levels flat in the same way as the insertion check, one session for each corner and mode, and sorts every timed endpoint into one path class by its worst path at that corner.
+The classes are the bank read, the measurement-buffer and noise-table read, the SRAM inputs, engine logic, engine to divider, divider to engine, the other crossings between the engines and the strip, the associator, object-list and APB ports, the top's own logic, and scan shift, which has the shift constraints.
+For each class and check the table gives the worst slack, the number of endpoints and of failing ones, and the worst path, whose report is written beside the table (``build/checks/paths/paths.rst``).
+Endpoints are also counted from every pin's own slack, apart from the path search, and the two counts and slacks must agree.
+
+The check fails on an endpoint that falls in no class or in two, on a class without a path, on a count that does not add up and on any missing or unreadable session.
+Slack itself is judged by the insertion check, so a negative slack here is counted and tabled, not failed.
+An endpoint counts in the class of its worst path, so a path of one class that is hidden behind a worse path of another at the same endpoint does not show.
+The check was seen to fail on a top netlist with the object-list valid output fed from an associator input (an endpoint in two classes), on one with an engine's divider response input fed from another engine's request (an endpoint in no class), on constraints that made the object-list ports false paths (an empty class), and on session files with a missing end line, a missing class or session, counts that do not add up and a line with an extra word.
+
+Pins of a grade
+---------------
+
+A grade must drop into the same floorplan, so ``check-pins`` compares its engine and top abstracts with those of the 115 MHz levels: the macro name, class, size and origin, and every pin's direction, use, ports, layers and rectangles.
+A difference is reported by pin, with the move of a shape that only moved, and fails the check, as does an unreadable or empty abstract or one without pins.
+Obstructions and antenna figures are not compared, since they follow each grade's own routing.
+The target compares the grade named by ``GRADE`` and fails without one. It reads the 115 MHz abstracts as they stand in ``build/``, so ``make signoff`` builds them first.
+It was seen to fail on twelve damaged abstracts (a missing or cut-off file, no pins, a missing pin, a changed direction, use, layer, size or origin, and an extra shape), and on the grade's first engine, whose ``scan_out[3]`` stood one site east of release 2.0's because its outline was given as 1644.96 um where release 2.0 computed 1644.959999999999 um.
+
+Release comparison
+------------------
+
+``make compare-release`` proves the top's final netlist equal to another release's top netlist (``RELEASE_NETLIST``), and ``make compare-release-engine`` the engine's final netlist to another release's engine (``RELEASE_ENGINE_NETLIST``), in functional mode with ``scan_en`` and ``test_mode`` at 0.
+Both sides lose their scan outputs, antenna diodes and spare cells, every register must be paired and every point must agree, and an undecided proof fails.
+The top's comparison reads the engine's timing view, so the four engines are black boxes there, compared only at their pins. The engine's own comparison covers their contents.
+Each was seen to fail on a release netlist with one gate changed, and on one whose spares were renamed so that they stayed in unpaired.
+
 Planted faults
 --------------
 
@@ -224,6 +262,8 @@ The sign-off configurations hold these as planted faults, which every whole sign
      - one bank of the engine mirrored in its DEF
    * - ``check-spares``
      - one spare gate moved by a site in the top's final DEF
+   * - ``check-pins``
+     - one pin of the grade's top abstract moved by a track (the grade's top configuration)
 
 The SRAM clock window of ``check-insertion`` was also seen to fail on the earlier top layout, whose measurement buffer clock arrived 0.010 ns after the mean at the slow corner.
 ``check-port-view`` was seen to fail on a view without a section, with a corner missing, or missing altogether, outside the planted faults.

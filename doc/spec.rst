@@ -836,3 +836,127 @@ The sizes above that rest on the plan's estimates are replaced by these measured
 
 The first placement (run r01) came before the last RTL change ahead of the freeze, which took every channel input straight into one flop. It counted 21,362 and 30,534 cells after synthesis, on an engine outline of 1,649.76 um and a die of 3,339.36 x 2,218.86 um.
 The engine stays at ``THREADS`` = 8 because it is above its planned size there, and the planned sizes are corrected to the measured ones.
+
+130 MHz grade
+-------------
+
+The 130 MHz grade is a second product built from the same RTL, in the same engine outline, die, pins and layers, so that a chip can take either grade without a change to its floorplan.
+Its levels are ``ktp_engine_130`` and ``ktp_top_130``.
+Only the core period changes, to 7.692 ns.
+The clock uncertainty, the associator, object-list and APB budgets in nanoseconds, scan shift at 20 MHz, the IR shares, the cell ceilings, the throughput goals in cycles and the die areas stay as above.
+The grade's engine is sized from release 2.0's engine cells (418,290 um2 with scan), which gives exactly its outline of 1,644.96 x 876.96 um and its pin places, and the top takes release 2.0's strip of 457.38 um, so the die is again 3,329.76 x 2,211.30 um.
+
+SRAM read at 7.692 ns
+~~~~~~~~~~~~~~~~~~~~~
+
+The read path is budgeted as in section SRAM read, with the same derated clock-to-output figures and the scan flop's 0.34 ns setup.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - macro
+     - with derate
+     - left of 7.692 - 0.25 - 0.34 ns
+   * - ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (banks)
+     - 6.93 ns
+     - 0.17 ns
+   * - ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (measurement buffer)
+     - 6.79 ns
+     - 0.31 ns
+   * - ``RM_IHPSG13_1P_256x32_c2_bm_bist`` (noise table)
+     - 5.44 ns
+     - 1.66 ns
+
+Release 2.0's layout shows what the 0.17 ns of a bank must cover: two inverters and their wire from the data pin to the capture flop (0.13 to 0.16 ns), and the derate on the clock paths below their common point (about 0.06 ns net of the pessimism credit).
+That is about 0.2 ns, so a bank clock pin that arrives with its flops leaves the path short by about 0.03 ns.
+Timed flat with the grade's constraints, release 2.0's layout keeps +0.035 ns on the bank read path with its banks 0.04 to 0.1 ns early, which agrees (run grade-130-gap).
+
+The banks are therefore clocked early on purpose.
+The engine's tree already brings the bank clock pins in about 0.15 ns before the flop mean at the slow corner and 0.05 ns at the fast corner, and the grade leaves out the small buffer that release 2.0 puts ahead of each bank clock pin to hold them within 0.1 ns.
+The advance is bounded at both ends:
+
+- At least 0.05 ns at the slow corner, so that the read path keeps 0.05 ns or more with the derate above.
+- At most 0.22 ns, the grade's SRAM share of the skew split below. The advance costs the same time on the paths into the macro inputs, which keep over 4 ns (4.39 ns at the slow corner in release 2.0's layout under the grade's constraints), and it adds to the hold margin at those inputs, so the SRAM delay cells of section SRAM hold stay as they are.
+
+The measurement buffer keeps 0.31 ns, which covers its wire and derate (release 2.0's layout keeps +0.205 ns under the grade's constraints), and the noise table keeps 1.66 ns.
+Neither needs an advance, so the top's tree places their clock pins as in release 2.0, up to 0.1 ns before the top's flop mean.
+
+Skew split at the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The flat limit stays 0.6 ns at each corner.
+The shares are re-derived from release 2.0's measured spreads, and the SRAM share grows to hold the bank advance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - share
+     - slow
+     - fast
+     - release 2.0 measured, slow / fast
+   * - engine flop spread
+     - 0.20 ns
+     - 0.20 ns
+     - 0.189 ns (the engine's sign-off clock skew) / 0.054 ns (its tree report)
+   * - top flop spread
+     - 0.10 ns
+     - 0.10 ns
+     - 0.077 ns (the top's sign-off clock skew)
+   * - engine-to-top offset
+     - 0.08 ns
+     - 0.08 ns
+     - 0.015 to 0.033 / 0 to 0.007 ns
+   * - SRAM clock pins early
+     - 0.22 ns
+     - 0.22 ns
+     - 0.041 to 0.095 ns
+   * - total
+     - 0.60 ns
+     - 0.60 ns
+     - flat skew 0.242 / 0.101 ns
+
+The flat check holds the offset and SRAM shares at the grade (``check-insertion`` with ``GRADE=130``), and the skew limit itself at 0.6 ns.
+
+Ports at the grade
+~~~~~~~~~~~~~~~~~~
+
+The engine keeps its split of 40% inside and 60% outside, which at 7.692 ns gives 3.077 ns to the engine side and 4.615 ns to the strip.
+The engine side uses about 0.7 ns and the strip side about 1.0 ns (section Engine ports), so both keep more than 2 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 16 44
+
+   * - interface
+     - outside
+     - inside
+     - note
+   * - associator
+     - 5.6 ns
+     - 1.842 ns
+     - about 0.65 ns used, so about 1.2 ns stays unused
+   * - object list
+     - 3.3 ns
+     - 4.142 ns
+     -
+   * - APB, on ``pclk``
+     - 9.0 ns
+     - 10.75 ns
+     - unchanged
+   * - scan shift, both clocks
+     - 10.0 ns
+     - 39.75 ns
+     - unchanged
+   * - scan data in functional mode, ``clk``
+     - 4.615 ns
+     - 2.827 ns
+     - the engine crossing share, as at 115 MHz
+
+Insertion and frame time
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade builds its trees with the same cells and rules, so the insertion delay stays near release 2.0's 2.135 ns at the slow corner and 0.852 ns at the fast corner, against the limit of 5.1 ns.
+The banks' earlier pins shorten the insertion to them and add nothing to it.
+A frame of 6,805 cycles (section Frame cycles) takes 59.2 us at 115 MHz and 52.3 us at 130 MHz, and the limit of 8,000 cycles is 69.6 us and 61.5 us.

@@ -1,5 +1,5 @@
 include = "signoff/ktp_engine_130.limits.toml"
-design = "designs/ktp_engine.json"
+design = "build/designs/ktp_engine_130.json"
 
 [files]
 synth = "build/ktp_engine_130/synth/ktp_engine.v"

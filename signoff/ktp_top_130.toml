@@ -1,5 +1,5 @@
 include = "signoff/ktp_top_130.limits.toml"
-design = "design.json"
+design = "build/designs/ktp_top_130.json"
 
 [files]
 synth = "build/ktp_top_130/synth/ktp_top.v"
