@@ -242,3 +242,22 @@ proc place_pin_stack {ports edge from pitch layers} {
   }
   return [expr {$from + (([llength $ports] - 1) / $depth) * $pitch}]
 }
+
+# PORT BUFFER NETS
+# Marks each net from a port to the one buffer that buffer_ports gave it, so that
+# later repair cannot rebuffer it around that buffer.
+proc keep_port_buffer_nets {} {
+  set kept 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [regexp {^(input|output)[0-9]+$} [[[lindex $iterms 0] getInst] getName]]} {
+      $net setDoNotTouch 1
+      incr kept
+    }
+  }
+  puts "port buffer nets kept: $kept"
+}

@@ -13,6 +13,9 @@ set_routing_layers -signal [join $signal_layers -]
 # Every port gets one buffer between its pin and its register, so the top sees the
 # same cell on every pin.
 buffer_ports -inputs -outputs
+if {$keep_port_nets} {
+  keep_port_buffer_nets
+}
 
 # SRAM INPUT DELAY
 # The banks' hold times are largest at the slow corner, where one flop and its wire

@@ -4,6 +4,11 @@
 # top floorplan.
 set outline_cell_area 418290.0
 
+# PORT BUFFERS
+# At 7.692 ns repair rebuffered rst_n around its port buffer, which left the port
+# meeting logic directly and cut its scan-shift hold to 4 ps. The port nets are held.
+set keep_port_nets 1
+
 # BANK CLOCK
 # The bank read path leaves too little at 7.692 ns with the banks clocked at the flop
 # mean. Without the buffer ahead of their clock pins the banks keep the tree's own

@@ -47,6 +47,10 @@ set pins_west_of_clock {
 # SCAN
 set scan_chains {clk {0 1 2 3}}
 
+# PORT BUFFERS
+# Whether repair may rebuffer the net between a port and its buffer.
+set keep_port_nets 0
+
 # BANK CLOCK
 # The buffer ahead of each bank clock pin that holds the pin within 0.1 ns of the flop
 # mean; empty for none.

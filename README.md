@@ -50,7 +50,7 @@ Slack is at the slow corner (1.08 V, 125 C) with 5% derate and 0.25 ns setup unc
 | engine size | 17,000 cells estimated | 20,981 cells at `THREADS` = 8 | sign-off |
 | top size | 11,000 cells estimated | 28,232 cells of its own after synthesis, divider included | sign-off |
 | spare cells | the specification's mix, count and spacing | 32 groups (672 cells) at each level, 2 of the top's on `pclk`; every logic cell within 223.4 um (engine) and 256.0 um (top) of a spare of each kind, against 260 um; none moved or resized since placement | `check-spares` |
-| function kept from release 1.1 | every point equal | the top's final netlist equal to release 1.1's ECO'd netlist, with scan, diodes and spares left out | `make compare-release` |
+| function kept from release 1.1 | every point equal | the top's final netlist equal to release 1.1's ECO'd netlist, with scan, diodes and spares left out; the engines were black boxes in this comparison, so it covers the top's own logic | `make compare-release` |
 | metal-only ECO rehearsal | base layers, placement, clock tree, pins and outline kept | a patch of 9 gates and one register (`IRQ[1]` frame missed) mapped onto 10 spares; no cell added, removed, resized or moved, base layers unchanged, 40 nets rerouted, no clock wire moved; SIGNOFF PASS; register clock pins within 2.4 ps of 2.0's (slow), all from the extraction of unmoved clock nets beside the new wires | `make rehearsal` (sign-off of `ktp_top_eco`, `final-checks-eco`) |
 
 The engine came out above the 17,000-cell estimate at the smallest accepted thread count, so `THREADS` stays at 8 and the planned size is corrected to the measured one.
