@@ -244,8 +244,8 @@ proc place_pin_stack {ports edge from pitch layers} {
 }
 
 # PORT BUFFER NETS
-# Marks each net from a port to the one buffer that buffer_ports gave it, so that
-# later repair cannot rebuffer it around that buffer.
+# Marks each net from a port to its one buffer, whether buffer_ports or placement
+# repair put it there, so that later repair cannot rebuffer it around that buffer.
 proc keep_port_buffer_nets {} {
   set kept 0
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -254,7 +254,7 @@ proc keep_port_buffer_nets {} {
       continue
     }
     set iterms [$net getITerms]
-    if {[llength $iterms] == 1 && [regexp {^(input|output)[0-9]+$} [[[lindex $iterms 0] getInst] getName]]} {
+    if {[llength $iterms] == 1 && [string match sg13g2_buf_* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
       $net setDoNotTouch 1
       incr kept
     }
