@@ -309,7 +309,11 @@ estimate_parasitics -placement
 
 # REPAIR
 repair_design
-repair_timing -setup
+if {$setup_margin > 0} {
+  repair_timing -setup -setup_margin $setup_margin
+} else {
+  repair_timing -setup
+}
 set hold_margin 0.1
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

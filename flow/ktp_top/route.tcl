@@ -71,7 +71,11 @@ estimate_parasitics -global_routing
 report_step global_route
 global_route -start_incremental
 repair_design
-repair_timing -setup
+if {$setup_margin > 0} {
+  repair_timing -setup -setup_margin $setup_margin
+} else {
+  repair_timing -setup
+}
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental

@@ -65,6 +65,11 @@ set scan_chains {clk {16 17 18} pclk {19}}
 
 set spare_pitch 220.0 ;# spare groups at most this far apart
 
+# REPAIR
+# Setup margin of the repair steps. The finish stage extracts the slow corner with
+# 12% more capacitance than these steps see.
+set setup_margin 0.0
+
 # GRADE SETTINGS
 if {$grade ne ""} {
   source [file dirname [info script]]/grade_$grade.tcl
