@@ -65,7 +65,9 @@ def overflow(log):
     return re.sub(r"^\[INFO GRT-\d+\] (Overflow: )?", "", lines[-1].strip())
 
 
-ROUTE_LOGS = {"ktp_engine": "route.log", "ktp_top": "route.log", "ktp_top_eco": "eco.log"}
+ROUTE_LOGS = {"ktp_engine": "route.log", "ktp_top": "route.log", "ktp_top_eco": "eco.log",
+              "ktp_engine_130": "route.log", "ktp_top_130": "route.log"}
+ENGINES = ("ktp_engine", "ktp_engine_130")
 
 
 def main():
@@ -97,7 +99,7 @@ def main():
         ("die (um)", lambda r: f"{figure(r, 'die_width_um', digits=2)} x {figure(r, 'die_height_um', digits=2)}"),
         ("die area (um2)", lambda r: figure(r, "die_area_um2", digits=0)),
         ("cell area (um2)", lambda r: figure(r, "cell_area_um2", digits=0)),
-        ("engine utilization (%)", lambda r: figure(r, "utilisation_pct", digits=1) if r["name"] == "ktp_engine" else "-"),
+        ("engine utilization (%)", lambda r: figure(r, "utilisation_pct", digits=1) if r["name"] in ENGINES else "-"),
         ("wire length (um)", lambda r: figure(r, "wire_length_um", digits=0)),
         ("router violations", lambda r: figure(r, "router_violations", digits=0)),
         ("power (mW)", lambda r: figure(r, "power_mw", digits=2)),

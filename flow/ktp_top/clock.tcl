@@ -43,6 +43,9 @@ proc delay_ahead_of {driver} {
 # PORT BUFFERS
 # Every switching port meets one buffer, so that the neighbours see a known pin.
 buffer_ports -inputs -outputs
+if {$keep_port_nets} {
+  keep_port_buffer_nets
+}
 detailed_placement
 
 # SRAM INPUT DELAY

@@ -65,6 +65,10 @@ set scan_chains {clk {16 17 18} pclk {19}}
 
 set spare_pitch 220.0 ;# spare groups at most this far apart
 
+# PORT BUFFERS
+# Whether repair may rebuffer the net between a port and its buffer.
+set keep_port_nets 0
+
 # REPAIR
 # Setup margin of the repair steps. The finish stage extracts the slow corner with
 # 12% more capacitance than these steps see.
