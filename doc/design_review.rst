@@ -237,6 +237,47 @@ The plan for release 2.0 (R23 in the RTL, spare cells at both levels, a metal-on
      - Scan enable and test mode are held at 0, the scan outputs are left out, and no point may differ.
      - the equivalence run in release-2.0
 
+Release 2.1 change plan
+-----------------------
+
+The plan for release 2.1 (a 130 MHz grade from the same RTL, in the same outline and pins) was read against the requirements, the sign-off command's notes, the kit's Liberty files and the released project before the work started.
+The reading recomputed the grade's budgets: the bank read path keeps 0.17 ns at 7.692 ns after derate, uncertainty and setup, the measurement buffer 0.31 ns and the noise table 1.66 ns, and the associator keeps 1.842 ns inside against about 0.65 ns used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - high
+     - The lock check needs a copy of every locked file. A checkout of 8da5b9a lacks the grade's two limits files, and 35ef1a2 also has an older bench, so rebuilding 2.0 at 8da5b9a, or 1.0 and 1.1 at 35ef1a2, ends SIGNOFF FAIL on the lock.
+     - Release 2.0 is rebuilt by ``make signoff`` at the 2.1 commit, whose 115 MHz levels keep release-2.0's figures. The releases table names the files on which each older commit fails the lock check.
+     - ``signoff run --only lock`` at 35ef1a2 and 8da5b9a, and the releases table (release-2.1)
+   * - G2
+     - high
+     - A release run with ``--record`` on every level rewrites the 115 MHz rows of the runs table, so the record check never compares them with release 2.0, and a grade change in the flow that moved a 115 MHz slack by up to 2% of the period would pass unseen.
+     - A recording run writes only the grade's rows (``GRADE_SIGNOFF_FLAGS=--record``), and the 115 MHz levels run without it, so their record check compares with release-2.0's rows.
+     - the record check of ``ktp_engine`` and ``ktp_top`` in release-2.1
+   * - G3
+     - high
+     - ``make compare-release`` reads the engine's Liberty, so every engine is a black box and the grade's engine is never compared. It also drops the spares from the new netlist only, so a netlist with spares on both sides leaves unpaired spare flops.
+     - The top's comparison leaves scan outputs, diodes and spares out of both sides and says that the engines are black boxes; ``make compare-release-engine`` compares the engines. Each is seen failing once, and each level's equivalence check proves its netlist against the unchanged RTL.
+     - both comparisons and their failing runs in release-2.1
+   * - G4
+     - medium
+     - A miss had no release path. A pending row makes the level SIGNOFF OPEN and ``--release`` fails, and with ``rtl/`` unchanged and 0.17 ns of bank read budget a miss was possible.
+     - A target of the grade that three well-founded attempts leave open goes to pending with its figure and cause, and the README and the release notes mark only the grade as not signed off.
+     - release-2.1's record and README
+   * - G5
+     - low
+     - The draft cited its review section and the starting rebuild of 2.0 before either was written.
+     - Both were written before the work.
+     - this section, and the rebuild of release 2.0 at the start of the work (runs/grade-130-gap.rst)
+
 Checked and sound
 -----------------
 

@@ -5,6 +5,42 @@ Hefeia-KTP is delivered as one hard block, ``ktp_top``, that contains four place
 The block is 3,329.76 x 2,211.30 um, with the associator on its west edge, the object-list buffer on its east edge, the APB and clocks at the middle of its north edge, and the test ports at the middle of its south edge.
 What the block does at its ports is in the interface specification, and its floorplan and clock plan are in the design specification.
 
+Speed grades
+------------
+
+The block comes in two grades built from the same RTL.
+Both have the same die, pin names, layers, pin shapes and places, and the same function, so the chip floorplan takes either without a change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - 115 MHz grade (release 2.0)
+     - 130 MHz grade (release 2.1)
+   * - levels, as signed off
+     - ``ktp_top`` with four ``ktp_engine``
+     - ``ktp_top_130`` with four ``ktp_engine_130``
+   * - views
+     - ``build/ktp_top/views/``, ``build/ktp_engine/views/``
+     - ``build/ktp_top_130/views/``, ``build/ktp_engine_130/views/``
+   * - ``clk`` period
+     - 8.695 ns
+     - 7.692 ns
+   * - frame of 6,805 cycles (128 tracks)
+     - 59.2 us
+     - 52.3 us
+   * - the specification's 8,000 cycles
+     - 69.6 us
+     - 61.5 us
+   * - divider round trip, 13 cycles
+     - 113 ns
+     - 100 ns
+
+The cells keep the names ``ktp_top`` and ``ktp_engine`` in both grades, so a chip takes every view of one grade and never mixes them. The 130 MHz top's GDS holds the 130 MHz engine.
+The associator's 5.6 ns, the object list's 3.3 ns and the APB's 9 ns are the same in both grades, and ``pclk`` and scan shift run at the same rates.
+The figures below are the 115 MHz grade's, and the 130 MHz grade's are in the record of run ``release-2.1`` (see the runs table).
+
 Budgets and clocks for integration
 ----------------------------------
 
@@ -301,6 +337,7 @@ Hand-off views
 --------------
 
 ``make views`` builds the views of both levels from the committed sources, and ``make signoff`` builds them as its first step.
+``make views GRADE=130`` builds those of the 130 MHz grade, under ``build/ktp_top_130/views/`` and ``build/ktp_engine_130/views/`` with the same file names, and ``make signoff`` builds both grades.
 Each level's views are in one folder under ``build/``.
 The layout, netlist, parasitics and functional constraints are copies of the finish stage's files, and the abstracts and timing models are written from the final database.
 
