@@ -407,6 +407,7 @@ unit: $(UNIT)/fma_vectors $(UNIT)/divsqrt_vectors
 	$(call unit_sim,tests/unit/ktp_divsqrt_tb.f,ktp_divsqrt_tb,+vectors=$(UNIT)/divsqrt_vectors.txt,$(UNIT)/divsqrt.log)
 	$(call unit_sim,tests/unit/ktp_dist_tb.f,ktp_dist_tb,,$(UNIT)/dist.log)
 	$(call unit_sim,tests/unit/ktp_apb_tb.f,ktp_apb_tb,,$(UNIT)/apb.log)
+	$(call unit_sim,tests/unit/ktp_bridge_tb.f,ktp_bridge_tb,,$(UNIT)/bridge.log)
 	$(call unit_sim,tests/unit/ktp_collect_tb.f,ktp_collect_tb,,$(UNIT)/collect.log)
 	$(call unit_sim,tests/unit/ktp_engine_tb.f,ktp_engine_tb,+case=tests/cases/workload +stall=3,$(UNIT)/engine_workload.log,model/ktp_fp.c)
 	$(call unit_sim,tests/unit/ktp_engine_tb.f,ktp_engine_tb,+case=tests/cases/init_drop +not_yet=2,$(UNIT)/engine_init_drop.log,model/ktp_fp.c)
