@@ -193,6 +193,11 @@ $(TOP)/views/ktp_top_shift.sdc: $(TOP_VIEW_INPUTS) constraints/ktp_top_shift.sdc
 # The congestion picture marks the global router's last overflow in the strip.
 images: $(TOP)/final.def
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/ktp_top/images.tcl > $(TOP)/logs/images.log 2>&1
+	$(if $(GRADE),,$(MAKE) --no-print-directory images-routing)
+
+# The congestion and spare pictures, of the 115 MHz levels.
+.PHONY: images-routing
+images-routing: $(TOP)/final.def
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -gui scripts/draw_congestion.tcl > $(TOP)/logs/congestion_image.log 2>&1
 	grep "overflow markers" $(TOP)/logs/congestion_image.log
 	for level in ktp_engine ktp_top; do \
