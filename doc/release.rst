@@ -1,6 +1,67 @@
 Hefeia-KTP release notes
 ========================
 
+Release 2.1
+-----------
+
+Release 2.1 adds a 130 MHz grade of the block, ``ktp_engine_130`` and ``ktp_top_130``, built from the same RTL into the same die, pins and function as release 2.0, which keeps shipping beside it.
+Both grades were built from commit 3926853 by one ``make signoff THREADS=4 GRADE_SIGNOFF_FLAGS=--record`` from a clean checkout with an empty ``build/``, and judged again on that build by ``signoff run --release`` of all four levels (run ``release-2.1`` in the runs table).
+The 115 MHz levels of that run are release 2.0's layouts to the bit, and their record check compared them with release-2.0's rows.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- ``rtl/`` did not change. The grade's constraints differ from the 115 MHz ones in the core period alone (7.692 ns), so the associator's 5.6 ns, the object list's 3.3 ns and the APB's 9 ns stand, and the engine keeps 40% of the period inside.
+- Timed flat at 130 MHz, release 2.0's layouts missed by 0.034 ns in the divider's square-root remainder and by 0.025 ns in the multiply-add's normalization, and kept +0.035 ns on the bank read path. The grade synthesizes and repairs both levels to 7.692 ns, and its engine drops the buffer ahead of each bank clock pin, so the banks are clocked about 0.15 ns early and the bank read path keeps 0.12 ns.
+- The grade's engine is sized from release 2.0's cells through the same outline steps, and its top takes release 2.0's strip, so both abstracts equal release 2.0's pin for pin.
+- The grade's repair holds every net between a port and its one buffer, because at 7.692 ns repair moved the reset synchronizers' inputs back onto ``rst_n`` and ``presetn``. The top's repair aims 0.2 ns above zero, because its finish extracts the slow corner with 12% more capacitance than the route step sees.
+- The flat check holds the grade's skew shares (0.08 ns engine-to-top offset, 0 to 0.22 ns early SRAM clock pins), and two own checks are new: the flat timing of every path class, and the pin comparison of the grades.
+- ``make compare-release`` now leaves the spares, diodes and scan outputs out of both netlists and says that the engines are black boxes in it, and ``make compare-release-engine`` compares the engines.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - whole run in ``make signoff``
+     - ``--release``
+     - own checks
+   * - ``ktp_engine``
+     - SIGNOFF PASS, 31 passed, record compared with release 2.0
+     - SIGNOFF PASS, 31 passed
+     - pass
+   * - ``ktp_top``
+     - SIGNOFF PASS, 32 passed, record compared with release 2.0
+     - SIGNOFF PASS, 32 passed
+     - pass
+   * - ``ktp_engine_130``
+     - SIGNOFF PASS, 30 passed, its rows recorded
+     - SIGNOFF PASS, 31 passed
+     - pass
+   * - ``ktp_top_130``
+     - SIGNOFF PASS, 31 passed, its rows recorded
+     - SIGNOFF PASS, 32 passed
+     - pass
+
+The 130 MHz grade against release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Setup slack is +0.135 ns in the grade's engine, +0.317 ns in its top and +0.117 ns flat, against +1.059, +1.178 and +0.969 ns at 115 MHz, and hold is +0.062 ns in the engine (scan shift), +0.088 ns in the top and +0.059 ns flat.
+The flat skew is 0.249 ns at the slow corner, with the bank clock pins 0.140 to 0.156 ns before their engines' flop mean and every engine offset within 0.006 ns, and the insertion is 2.036 ns.
+The grade's engine uses 55.3% of its outline routed with the spares (54.8% without), and its hold cells are 1.15% of the engine's and 0.67% of the top's cell area.
+A frame of 6,805 cycles takes 52.3 us, against 59.2 us at 115 MHz, and an engine takes 34.21 mW on the bench's workload against 27.23 mW.
+The full table is in the README and the run record.
+
+Open items
+~~~~~~~~~~
+
+- One top mutant survives at 130 MHz that the 115 MHz run catches, the bridge's early acknowledge of a noise-table access, because the locked bench's table answers before the acknowledge reaches ``pclk``. A unit bench of the bridge tests it.
+- The grade's shift constraints are the 115 MHz ones, and no ECO was rehearsed on the grade.
+- The grade's timing model asks for up to 17 ps less input hold on the APB inputs than its layout does, so chip timing should keep that margin there.
+- Not run: density rules and metal fill, the stricter antenna deck on the grade's top, the unit benches on netlists.
+
 Release 2.0
 -----------
 

@@ -130,6 +130,13 @@ It ships in no release, but its bench, mutants and coverage run in ``make ci`` o
 - The sweep rests on an empty frame ending about 415 cycles after its trailer. If the engines' timing moved past the sweep's window, the run would fail, not pass.
 - The registers' unit bench has no check of frame missed.
 
+The 130 MHz grade
+-----------------
+
+The grade runs the same locked bench, cases and unit benches on the same RTL, with ``clk`` at 7.692 ns in the bench (the grade's design file gives the period).
+At that period one top mutant survives that the 115 MHz run catches: with ``!table_target`` stuck at 1 in the bridge's acknowledge, a noise-table access through the APB is acknowledged at its start, and the bench's table answers before the acknowledge reaches ``pclk``.
+Because the bench is locked, the better test is a unit bench of the bridge (``ktp_bridge_tb``, section APB bridge of the unit bench notes), which holds the table's answer back for 0 to 60 cycles at both periods and fails on that mutant at every delay and both periods.
+
 Results
 -------
 
@@ -137,6 +144,7 @@ Every bench run passes in sign-off's simulator on the RTL, and signoff's bench, 
 Line coverage is 99.7% at the top and 100% in the engine.
 29 of 30 mutants are caught at the engine and 28 of 30 at the top, with every control mutant caught, in the whole run and under ``--release``. The top's second survivor is the divider's rounding overflow, whose proof was not decided in time on the loaded machine; release 1.0's runs caught it. The survivors are listed in the testbench notes with the reason that no port shows them.
 The rehearsal's configuration scored 28 of 30 on its patched RTL, with the same survivors.
+In release-2.1 the 115 MHz levels gave the same results, and the 130 MHz grade 29 of 30 at the engine and 27 of 30 at the top (bar 26), with the bridge's early acknowledge as the third survivor.
 Every own script passes on the final netlists of both levels and of the rehearsed top.
 
 Not run: the unit benches on netlists, the kit's density rules, and metal fill.

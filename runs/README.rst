@@ -257,6 +257,57 @@ One row per run that reached a stage. Slack is at the slow corner (1.08 V, 125 C
      - die 7,363,098; 0 cells added or removed, 40 nets rerouted
      - `release-2.0`_
 
+   * - grade-130-gap
+     - ``ktp_top`` (release 2.0) at 130 MHz
+     - release 2.0's routed layouts timed flat under the grade's constraints, by path class: two classes fail (top logic 10 endpoints, engine logic 4)
+     - -0.034 (flat)
+     - not summed, 14 endpoints failing
+     - +0.096 (flat)
+     - release 2.0's
+     - release 2.0's
+     - die 7,363,098
+     - `grade-130-gap`_
+   * - grade-130-dev 1 to 5
+     - ``ktp_engine_130``, ``ktp_top_130``
+     - five development builds at 130 MHz: an outline rounding that moved one pin, the bench's period, reset ports rebuffered around their buffers, the top's repair margin; the last passed both whole sign-offs
+     - +0.135 engine, +0.317 top (sign-off, attempt 5)
+     - 0
+     - +0.062 engine, +0.088 top (sign-off, attempt 5)
+     - 59 tracks on 49 gcell edges at the top, over the adjusted capacity only
+     - 0 router
+     - die 7,363,098
+     - `grade-130-dev`_
+   * - release-2.1
+     - ``ktp_engine``, ``ktp_top``
+     - clean ``make signoff`` at 3926853 without ``--record``, so the record check compared with release-2.0's rows, then ``--release``: SIGNOFF PASS in both, layouts equal to release 2.0's to the bit
+     - +1.059 engine, +1.178 top
+     - 0
+     - +0.067 engine (scan shift), +0.104 top
+     - release 2.0's
+     - 0 router, 0 DRC, LVS clean
+     - release 2.0's
+     - `release-2.1`_
+   * - release-2.1
+     - ``ktp_engine_130``
+     - the same run with the grade's rows recorded, then ``--release``
+     - +0.135
+     - 0
+     - +0.091 (functional), +0.062 (scan shift)
+     - 1 track on 1 gcell edge, over the adjusted capacity only
+     - 0 router, 0 DRC, LVS clean
+     - die 1,442,564 (cells 466,268, 55.3% with spares)
+     - `release-2.1`_
+   * - release-2.1
+     - ``ktp_top_130``
+     - the same run with the grade's rows recorded, then ``--release``; equal to release 2.0's top and engine in function and pins
+     - +0.317
+     - 0
+     - +0.088
+     - 59 tracks on 49 gcell edges, over the adjusted capacity only
+     - 0 router, 0 DRC, LVS clean
+     - die 7,363,098 (own cells 705,237)
+     - `release-2.1`_
+
 .. _r01-place: r01-place.rst
 .. _engine-r02-clock: engine-r02-clock.rst
 .. _engine-r03-route: engine-r03-route.rst
@@ -268,3 +319,6 @@ One row per run that reached a stage. Slack is at the slow corner (1.08 V, 125 C
 .. _release-1.0: release-1.0.rst
 .. _release-1.1: release-1.1.rst
 .. _release-2.0: release-2.0.rst
+.. _grade-130-gap: grade-130-gap.rst
+.. _grade-130-dev: grade-130-dev.rst
+.. _release-2.1: release-2.1.rst
