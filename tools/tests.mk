@@ -9,3 +9,15 @@ define unit_sim
 	! grep -q 'FAIL' $(4)
 	grep -E 'PASS|passed' $(4) | tail -n 1
 endef
+
+# $(call unit_verilate,FILE_LIST,TOP,FOLDER[,EXTRA_SOURCES])
+# The second simulator builds the same bench with the kit's cell models.
+UNIT_VERILATOR := verilator
+define unit_verilate
+	rm -rf $(3) && mkdir -p $(3)
+	$(UNIT_VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --Mdir $(3) \
+	  -f $(1) $(4) --top-module $(2) -o bench > $(3)/build.log 2>&1 || { tail -n 20 $(3)/build.log; exit 1; }
+	$(3)/bench > $(3)/run.log 2>&1 || { tail -n 20 $(3)/run.log; exit 1; }
+	! grep -q 'FAIL' $(3)/run.log
+	grep -E 'PASS|passed' $(3)/run.log | tail -n 1
+endef
