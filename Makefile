@@ -240,7 +240,7 @@ unit-eco: $(ECO)/design.json
 	mkdir -p $(UNIT_ECO)
 	sed -e 's#^rtl/#$(ECO_SOURCE)/rtl/#' -e 's#^tests/#$(ECO_SOURCE)/tests/#' $(ECO_SOURCE)/tests/unit/ktp_apb_tb.f \
 	  > $(UNIT_ECO)/ktp_apb_tb.f
-	$(call unit_sim,$(UNIT_ECO)/ktp_apb_tb.f,ktp_apb_tb,,$(UNIT_ECO)/apb.log)
+	$(call unit_sim,$(UNIT_ECO)/ktp_apb_tb.f,ktp_apb_tb,,$(UNIT_ECO)/apb.log,$(UNIT_GATE_SOURCES))
 
 # The spare groups' functions, and the flop that a spare flop can stand for.
 ECO_CELLS := sg13g2_inv_* sg13g2_nand2_* sg13g2_nor2_* sg13g2_a21oi_* sg13g2_o21ai_* sg13g2_mux2_* \
@@ -396,6 +396,11 @@ ci:
 UNIT := build/unit
 .PHONY: unit rtl-signoff
 
+# Units with clock gates need the gate wrapper and the kit's model of its cell,
+# which only the engine's file list names.
+UNIT_GATE_SOURCES := rtl/ktp_clock_gate.sv $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
 $(UNIT)/fma_vectors: tests/unit/fma_vectors.c model/ktp_fp.c model/ktp_fp.h
 	mkdir -p $(UNIT)
 	cc -std=c99 -O2 -ffp-contract=off -Imodel -o $@ tests/unit/fma_vectors.c model/ktp_fp.c -lm
@@ -408,15 +413,34 @@ unit: $(UNIT)/fma_vectors $(UNIT)/divsqrt_vectors
 	$(MAKE) -C model test
 	$(UNIT)/fma_vectors $(UNIT)/fma_vectors.txt 250000 1
 	$(UNIT)/divsqrt_vectors $(UNIT)/divsqrt_vectors.txt
-	$(call unit_sim,tests/unit/ktp_fma_tb.f,ktp_fma_tb,+vectors=$(UNIT)/fma_vectors.txt,$(UNIT)/fma.log)
-	$(call unit_sim,tests/unit/ktp_divsqrt_tb.f,ktp_divsqrt_tb,+vectors=$(UNIT)/divsqrt_vectors.txt,$(UNIT)/divsqrt.log)
-	$(call unit_sim,tests/unit/ktp_dist_tb.f,ktp_dist_tb,,$(UNIT)/dist.log)
-	$(call unit_sim,tests/unit/ktp_apb_tb.f,ktp_apb_tb,,$(UNIT)/apb.log)
-	$(call unit_sim,tests/unit/ktp_bridge_tb.f,ktp_bridge_tb,,$(UNIT)/bridge.log)
-	$(call unit_sim,tests/unit/ktp_collect_tb.f,ktp_collect_tb,,$(UNIT)/collect.log)
+	$(call unit_sim,tests/unit/ktp_fma_tb.f,ktp_fma_tb,+vectors=$(UNIT)/fma_vectors.txt,$(UNIT)/fma.log,$(UNIT_GATE_SOURCES))
+	$(call unit_sim,tests/unit/ktp_divsqrt_tb.f,ktp_divsqrt_tb,+vectors=$(UNIT)/divsqrt_vectors.txt,$(UNIT)/divsqrt.log,$(UNIT_GATE_SOURCES))
+	$(call unit_sim,tests/unit/ktp_dist_tb.f,ktp_dist_tb,,$(UNIT)/dist.log,$(UNIT_GATE_SOURCES))
+	$(call unit_sim,tests/unit/ktp_apb_tb.f,ktp_apb_tb,,$(UNIT)/apb.log,$(UNIT_GATE_SOURCES))
+	$(call unit_sim,tests/unit/ktp_bridge_tb.f,ktp_bridge_tb,,$(UNIT)/bridge.log,$(UNIT_GATE_SOURCES))
+	$(call unit_sim,tests/unit/ktp_collect_tb.f,ktp_collect_tb,,$(UNIT)/collect.log,$(UNIT_GATE_SOURCES))
 	$(call unit_sim,tests/unit/ktp_engine_tb.f,ktp_engine_tb,+case=tests/cases/workload +stall=3,$(UNIT)/engine_workload.log,model/ktp_fp.c)
 	$(call unit_sim,tests/unit/ktp_engine_tb.f,ktp_engine_tb,+case=tests/cases/init_drop +not_yet=2,$(UNIT)/engine_init_drop.log,model/ktp_fp.c)
 	$(call unit_sim,tests/unit/ktp_engine_tb.f,ktp_engine_tb,+case=tests/cases/gate_zero_class,$(UNIT)/engine_gate_zero_class.log,model/ktp_fp.c)
+
+# FIRST GATED UNIT
+# The collector, the first unit whose registers sit behind clock gates, in both
+# simulators, synthesized alone and proved equal to its RTL.
+UNIT_GATED := $(UNIT)/gated_collect
+COLLECT_RTL := rtl/ktp_clock_gate.sv rtl/ktp_chan_recv.sv rtl/ktp_chan_send.sv rtl/ktp_round_robin.sv rtl/ktp_collect.sv
+.PHONY: unit-gated
+unit-gated:
+	$(call unit_sim,tests/unit/ktp_collect_tb.f,ktp_collect_tb,,$(UNIT_GATED)/simulator.log,$(UNIT_GATE_SOURCES))
+	$(call unit_verilate,tests/unit/ktp_collect_tb.f,ktp_collect_tb,$(UNIT_GATED)/verilator,$(UNIT_GATE_SOURCES))
+	$(call synthesize,ktp_collect,$(COLLECT_RTL),constraints/ktp_unit.sdc,$(CELL_SLOW),$(CELL_LEF),,$(UNIT_GATED)/synth)
+	grep -c sg13g2_slgcp_1 $(UNIT_GATED)/synth/ktp_collect.v
+	rm -rf $(UNIT_GATED)/equivalence && mkdir -p $(UNIT_GATED)/equivalence/inputs
+	$(call reference,ktp_collect,$(COLLECT_RTL),$(CELL_SLOW),,,$(UNIT_GATED)/equivalence/inputs/ref.v)
+	cp $(UNIT_GATED)/synth/ktp_collect.v $(UNIT_GATED)/equivalence/inputs/netlist.v
+	cp -r $(UNIT_GATED)/synth/stages $(UNIT_GATED)/equivalence/inputs/stages
+	$(call equivalence_job,ktp_collect,clk,test_enable: 0,$(CELL_SLOW),600,$(UNIT_GATED)/equivalence/job.yaml)
+	$(call prove,$(UNIT_GATED)/equivalence,job.yaml)
+	grep -iE "equivalent|verdict" $(UNIT_GATED)/equivalence/prove.log | tail -n 2
 
 # Testbench, mutants and coverage of each level on its RTL. Each run has its own
 # output folder, because a run empties the folder it writes.

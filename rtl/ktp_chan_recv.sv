@@ -4,6 +4,7 @@ module ktp_chan_recv #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable = 1'b0,
 
   // port side
   input  logic             in_valid,
@@ -37,7 +38,18 @@ module ktp_chan_recv #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The input word is clocked only with a beat on the port. Nothing reads it in
+  // other cycles, because the buffer takes it only on the valid that follows.
+  logic capture_clk;
+
+  ktp_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (test_enable),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     capture_data <= in_data;
   end
 
@@ -62,9 +74,18 @@ module ktp_chan_recv #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_pointer] <= capture_data;
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic entry_clk;
+
+    ktp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && write_pointer == 2'(index)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[index] <= capture_data;
     end
   end
 

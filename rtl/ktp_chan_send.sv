@@ -4,6 +4,7 @@ module ktp_chan_send #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable = 1'b0,
 
   // internal side
   input  logic             send_valid,
@@ -38,10 +39,17 @@ module ktp_chan_send #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send_valid && ready_seen) begin
-      out_data <= send_data;
-    end
+  logic data_clk;
+
+  ktp_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (send_valid && ready_seen),
+    .test_enable (test_enable),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    out_data <= send_data;
   end
 
 endmodule

@@ -2,6 +2,7 @@
 module ktp_collect (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable = 1'b0,
 
   // engines
   input  logic [3:0]       rpt_valid,
@@ -31,14 +32,15 @@ module ktp_collect (
     ktp_chan_recv #(
       .WIDTH (65)
     ) u_recv (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .in_valid   (rpt_valid[engine]),
-      .in_data    ({rpt_last[engine], rpt_data[engine]}),
-      .in_ready   (rpt_ready[engine]),
-      .recv_valid (beat_valid[engine]),
-      .recv_data  (beat_word[engine]),
-      .recv_ready (beat_pop[engine])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .test_enable (test_enable),
+      .in_valid    (rpt_valid[engine]),
+      .in_data     ({rpt_last[engine], rpt_data[engine]}),
+      .in_ready    (rpt_ready[engine]),
+      .recv_valid  (beat_valid[engine]),
+      .recv_data   (beat_word[engine]),
+      .recv_ready  (beat_pop[engine])
     );
   end
 
