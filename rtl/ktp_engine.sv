@@ -150,53 +150,57 @@ module ktp_engine #(
   ktp_chan_recv #(
     .WIDTH (48)
   ) u_frm_recv (
-    .clk        (clk),
-    .rst_n      (reset_n),
-    .in_valid   (frm_valid),
-    .in_data    ({frm_tag, frm_dt}),
-    .in_ready   (frm_ready),
-    .recv_valid (frame_valid),
-    .recv_data  ({frame_tag_in, frame_dt_in}),
-    .recv_ready (frame_take)
+    .clk         (clk),
+    .rst_n       (reset_n),
+    .test_enable (test_enable),
+    .in_valid    (frm_valid),
+    .in_data     ({frm_tag, frm_dt}),
+    .in_ready    (frm_ready),
+    .recv_valid  (frame_valid),
+    .recv_data   ({frame_tag_in, frame_dt_in}),
+    .recv_ready  (frame_take)
   );
 
   ktp_chan_recv #(
     .WIDTH (76)
   ) u_mrsp_recv (
-    .clk        (clk),
-    .rst_n      (reset_n),
-    .in_valid   (mrsp_valid),
-    .in_data    ({mrsp_thread, mrsp_data}),
-    .in_ready   (mrsp_ready),
-    .recv_valid (fetch_valid),
-    .recv_data  ({fetch_thread, fetch_data}),
-    .recv_ready (fetch_take)
+    .clk         (clk),
+    .rst_n       (reset_n),
+    .test_enable (test_enable),
+    .in_valid    (mrsp_valid),
+    .in_data     ({mrsp_thread, mrsp_data}),
+    .in_ready    (mrsp_ready),
+    .recv_valid  (fetch_valid),
+    .recv_data   ({fetch_thread, fetch_data}),
+    .recv_ready  (fetch_take)
   );
 
   ktp_chan_recv #(
     .WIDTH (36)
   ) u_prsp_recv (
-    .clk        (clk),
-    .rst_n      (reset_n),
-    .in_valid   (prsp_valid),
-    .in_data    ({prsp_thread, prsp_data}),
-    .in_ready   (prsp_ready),
-    .recv_valid (parameter_valid),
-    .recv_data  ({parameter_thread, parameter_data}),
-    .recv_ready (parameter_take)
+    .clk         (clk),
+    .rst_n       (reset_n),
+    .test_enable (test_enable),
+    .in_valid    (prsp_valid),
+    .in_data     ({prsp_thread, prsp_data}),
+    .in_ready    (prsp_ready),
+    .recv_valid  (parameter_valid),
+    .recv_data   ({parameter_thread, parameter_data}),
+    .recv_ready  (parameter_take)
   );
 
   ktp_chan_recv #(
     .WIDTH (36)
   ) u_drsp_recv (
-    .clk        (clk),
-    .rst_n      (reset_n),
-    .in_valid   (drsp_valid),
-    .in_data    ({drsp_thread, drsp_data}),
-    .in_ready   (drsp_ready),
-    .recv_valid (divider_valid),
-    .recv_data  ({divider_thread, divider_data}),
-    .recv_ready (divider_take)
+    .clk         (clk),
+    .rst_n       (reset_n),
+    .test_enable (test_enable),
+    .in_valid    (drsp_valid),
+    .in_data     ({drsp_thread, drsp_data}),
+    .in_ready    (drsp_ready),
+    .recv_valid  (divider_valid),
+    .recv_data   ({divider_thread, divider_data}),
+    .recv_ready  (divider_take)
   );
 
   // FRAME CONTROL
@@ -223,10 +227,17 @@ module ktp_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (frame_start) begin
-      frame_tag <= frame_tag_in;
-    end
+  logic frame_clk;
+
+  ktp_clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (frame_start),
+    .test_enable (test_enable),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
+    frame_tag <= frame_tag_in;
   end
 
   assign sts_busy = busy;
@@ -290,6 +301,7 @@ module ktp_engine #(
   ) u_threads (
     .clk               (clk),
     .rst_n             (reset_n),
+    .test_enable       (test_enable),
     .frame_start       (frame_start),
     .accept_valid      (accept),
     .accept_thread     (issue_thread),
@@ -364,7 +376,16 @@ module ktp_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic pick_clk;
+
+  ktp_clock_gate u_pick_gate (
+    .clk         (clk),
+    .enable      (grant_valid),
+    .test_enable (test_enable),
+    .gated_clk   (pick_clk)
+  );
+
+  always_ff @(posedge pick_clk) begin
     pick_thread <= grant_thread;
     pick_pc <= thread_pc[grant_thread];
     pick_track <= thread_track[grant_thread];
@@ -398,7 +419,16 @@ module ktp_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic issue_clk;
+
+  ktp_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (pick_valid),
+    .test_enable (test_enable),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
     issue_thread <= pick_thread;
     issue_pc <= pick_pc;
     issue_track <= pick_track;
@@ -495,16 +525,49 @@ module ktp_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Each stage's word is clocked only when the stage before it holds an operation.
+  // Every reader of a stage is qualified by that stage's valid.
+  logic [7:0] stage_load;
+  logic [7:0] stage_clk;
+
+  assign stage_load = {late_valid[6:3], s2_valid, s1_valid, s0_valid, accept};
+
+  for (genvar stage = 0; stage < 8; stage++) begin : g_stage_gate
+    ktp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_load[stage]),
+      .test_enable (test_enable),
+      .gated_clk   (stage_clk[stage])
+    );
+  end
+
+  always_ff @(posedge stage_clk[0]) begin
     s0 <= decoded;
+  end
+
+  always_ff @(posedge stage_clk[1]) begin
     s1 <= s0;
+  end
+
+  always_ff @(posedge stage_clk[2]) begin
     s2 <= s1;
+  end
+
+  always_ff @(posedge stage_clk[3]) begin
     late[3].thread <= s2.thread;
     late[3].retire <= !(s2.op == OP_MFETCH || s2.op == OP_PREAD || s2.op == OP_DIV || s2.op == OP_SQRT);
     late[3].last <= s2.op == OP_END;
     late[3].dst <= s2.dst;
     late[3].dst_address <= s2.dst_address;
-    late[6:4] <= late[5:3];
+  end
+
+  for (genvar stage = 4; stage < 7; stage++) begin : g_late
+    always_ff @(posedge stage_clk[stage]) begin
+      late[stage] <= late[stage - 1];
+    end
+  end
+
+  always_ff @(posedge stage_clk[7]) begin
     s7 <= late[6];
   end
 
@@ -519,6 +582,7 @@ module ktp_engine #(
 
   ktp_sram_2p512x32 u_bank0 (
     .clk           (clk),
+    .test_enable   (test_enable),
     .memory_enable (memory_enable),
     .read_enable   (accept && read_bank0),
     .read_address  (read_address0),
@@ -530,6 +594,7 @@ module ktp_engine #(
 
   ktp_sram_2p512x32 u_bank1 (
     .clk           (clk),
+    .test_enable   (test_enable),
     .memory_enable (memory_enable),
     .read_enable   (accept && read_bank1),
     .read_address  (read_address1),
@@ -552,6 +617,7 @@ module ktp_engine #(
   ktp_engine_constants u_constants (
     .clk          (clk),
     .rst_n        (reset_n),
+    .test_enable  (test_enable),
     .frame_start  (frame_start),
     .frame_dt     (frame_dt_in),
     .write_enable (s7_valid && s7.dst == DST_FC),
@@ -567,6 +633,9 @@ module ktp_engine #(
     .THREADS (THREADS)
   ) u_operands (
     .clk            (clk),
+    .test_enable    (test_enable),
+    .select_valid   (s1_valid),
+    .compare_valid  (s2_valid),
     .source_a       (s1.source_a),
     .source_b       (s1.source_b),
     .source_c       (s1.source_c),
@@ -589,6 +658,7 @@ module ktp_engine #(
   ktp_fma u_fma (
     .clk            (clk),
     .rst_n          (reset_n),
+    .test_enable    (test_enable),
     .in_valid       (s2_valid && s2.op == OP_FMA),
     .a              (operand_a),
     .b              (operand_b),
@@ -611,7 +681,7 @@ module ktp_engine #(
     .result_data     (result),
     .load_write      (load_write),
     .load_thread     (load_thread),
-    .load_data       (load_data),
+    .load_data   (load_data),
     .register_value  (register_value)
   );
 
@@ -638,7 +708,16 @@ module ktp_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic branch_clk;
+
+  ktp_clock_gate u_branch_gate (
+    .clk         (clk),
+    .enable      (s2_valid && s2.op == OP_BRANCH),
+    .test_enable (test_enable),
+    .gated_clk   (branch_clk)
+  );
+
+  always_ff @(posedge branch_clk) begin
     branch_cond <= s2.cond;
     branch_track <= s2.track;
     branch_outcome <= s2.outcome;
@@ -661,71 +740,76 @@ module ktp_engine #(
   ktp_engine_outbox #(
     .WIDTH (9)
   ) u_mreq (
-    .clk       (clk),
-    .rst_n     (reset_n),
-    .reserve   (accept && decoded.op == OP_MFETCH),
-    .load      (s2_valid && s2.op == OP_MFETCH),
-    .load_data ({s2.thread, s2.track}),
-    .room      (mreq_room),
-    .out_valid (mreq_valid),
-    .out_data  ({mreq_thread, mreq_track}),
-    .out_ready (mreq_ready)
+    .clk         (clk),
+    .rst_n       (reset_n),
+    .test_enable (test_enable),
+    .reserve     (accept && decoded.op == OP_MFETCH),
+    .load        (s2_valid && s2.op == OP_MFETCH),
+    .load_data   ({s2.thread, s2.track}),
+    .room        (mreq_room),
+    .out_valid   (mreq_valid),
+    .out_data    ({mreq_thread, mreq_track}),
+    .out_ready   (mreq_ready)
   );
 
   ktp_engine_outbox #(
     .WIDTH (12)
   ) u_preq (
-    .clk       (clk),
-    .rst_n     (reset_n),
-    .reserve   (accept && decoded.op == OP_PREAD),
-    .load      (s2_valid && s2.op == OP_PREAD),
-    .load_data ({s2.thread, track_class[s2.track], s2.aux}),
-    .room      (preq_room),
-    .out_valid (preq_valid),
-    .out_data  ({preq_thread, preq_addr}),
-    .out_ready (preq_ready)
+    .clk         (clk),
+    .rst_n       (reset_n),
+    .test_enable (test_enable),
+    .reserve     (accept && decoded.op == OP_PREAD),
+    .load        (s2_valid && s2.op == OP_PREAD),
+    .load_data   ({s2.thread, track_class[s2.track], s2.aux}),
+    .room        (preq_room),
+    .out_valid   (preq_valid),
+    .out_data    ({preq_thread, preq_addr}),
+    .out_ready   (preq_ready)
   );
 
   ktp_engine_outbox #(
     .WIDTH (69)
   ) u_dreq (
-    .clk       (clk),
-    .rst_n     (reset_n),
-    .reserve   (accept && (decoded.op == OP_DIV || decoded.op == OP_SQRT)),
-    .load      (s2_valid && (s2.op == OP_DIV || s2.op == OP_SQRT)),
-    .load_data ({s2.thread, s2.op == OP_SQRT, operand_b, operand_a}),
-    .room      (dreq_room),
-    .out_valid (dreq_valid),
-    .out_data  ({dreq_thread, dreq_data}),
-    .out_ready (dreq_ready)
+    .clk         (clk),
+    .rst_n       (reset_n),
+    .test_enable (test_enable),
+    .reserve     (accept && (decoded.op == OP_DIV || decoded.op == OP_SQRT)),
+    .load        (s2_valid && (s2.op == OP_DIV || s2.op == OP_SQRT)),
+    .load_data   ({s2.thread, s2.op == OP_SQRT, operand_b, operand_a}),
+    .room        (dreq_room),
+    .out_valid   (dreq_valid),
+    .out_data    ({dreq_thread, dreq_data}),
+    .out_ready   (dreq_ready)
   );
 
   ktp_engine_outbox #(
     .WIDTH (46)
   ) u_inov (
-    .clk       (clk),
-    .rst_n     (reset_n),
-    .reserve   (accept && decoded.op == OP_INNOV),
-    .load      (s2_valid && s2.op == OP_INNOV),
-    .load_data ({frame_tag[7:0], s2.aux[0], s2.track, operand_a}),
-    .room      (inov_room),
-    .out_valid (inov_valid),
-    .out_data  (inov_data),
-    .out_ready (inov_ready)
+    .clk         (clk),
+    .rst_n       (reset_n),
+    .test_enable (test_enable),
+    .reserve     (accept && decoded.op == OP_INNOV),
+    .load        (s2_valid && s2.op == OP_INNOV),
+    .load_data   ({frame_tag[7:0], s2.aux[0], s2.track, operand_a}),
+    .room        (inov_room),
+    .out_valid   (inov_valid),
+    .out_data    (inov_data),
+    .out_ready   (inov_ready)
   );
 
   ktp_engine_outbox #(
     .WIDTH (65)
   ) u_rpt (
-    .clk       (clk),
-    .rst_n     (reset_n),
-    .reserve   (accept && decoded.op == OP_REPORT),
-    .load      (s2_valid && s2.op == OP_REPORT),
-    .load_data ({s2.aux[1:0] == 2'd3, operand_b, operand_a}),
-    .room      (rpt_room),
-    .out_valid (rpt_valid),
-    .out_data  ({rpt_last, rpt_data}),
-    .out_ready (rpt_ready)
+    .clk         (clk),
+    .rst_n       (reset_n),
+    .test_enable (test_enable),
+    .reserve     (accept && decoded.op == OP_REPORT),
+    .load        (s2_valid && s2.op == OP_REPORT),
+    .load_data   ({s2.aux[1:0] == 2'd3, operand_b, operand_a}),
+    .room        (rpt_room),
+    .out_valid   (rpt_valid),
+    .out_data    ({rpt_last, rpt_data}),
+    .out_ready   (rpt_ready)
   );
 
   // LOADS

@@ -2,6 +2,7 @@
 module ktp_engine_constants (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // frame header
   input  logic        frame_start,
@@ -19,14 +20,25 @@ module ktp_engine_constants (
   logic [5:0][31:0] value;
 
   // WRITTEN VALUES
-  always_ff @(posedge clk) begin
-    if (frame_start) begin
-      value[0] <= frame_dt;
+  for (genvar index = 0; index < 6; index++) begin : g_value
+    logic load;
+    logic value_clk;
+
+    if (index == 0) begin : g_dt
+      assign load = frame_start;
+    end else begin : g_written
+      assign load = write_enable && write_index == 4'(index);
     end
-    for (int index = 1; index < 6; index++) begin
-      if (write_enable && write_index == 4'(index)) begin
-        value[index] <= write_data;
-      end
+
+    ktp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (test_enable),
+      .gated_clk   (value_clk)
+    );
+
+    always_ff @(posedge value_clk) begin
+      value[index] <= index == 0 ? frame_dt : write_data;
     end
   end
 

@@ -3,6 +3,9 @@ module ktp_engine_operands #(
   parameter int THREADS = 8
 ) (
   input  logic                          clk,
+  input  logic                          test_enable,
+  input  logic                          select_valid,    // an operation in the selection stage
+  input  logic                          compare_valid,   // its operands in the compare stage
 
   // operation one edge after the bank read address is sampled
   input  logic [3:0]                    source_a,
@@ -58,7 +61,16 @@ module ktp_engine_operands #(
   // of the multiply-add's first stage.
   assign working = register_value[thread];
 
-  always_ff @(posedge clk) begin
+  logic select_clk;
+
+  ktp_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (select_valid),
+    .test_enable (test_enable),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
     other_a <= pick(source_a, working, constant, metadata);
     other_b <= pick(source_b, working, constant, metadata);
     other_c <= pick(source_c, working, constant, metadata);
@@ -98,7 +110,16 @@ module ktp_engine_operands #(
   assign a_magnitude = a_zero ? 31'd0 : operand_a[30:0];
   assign b_magnitude = b_zero ? 31'd0 : operand_b[30:0];
 
-  always_ff @(posedge clk) begin
+  logic compare_clk;
+
+  ktp_clock_gate u_compare_gate (
+    .clk         (clk),
+    .enable      (compare_valid),
+    .test_enable (test_enable),
+    .gated_clk   (compare_clk)
+  );
+
+  always_ff @(posedge compare_clk) begin
     a_positive <= !operand_a[31] && !a_zero && !a_nan;
     either_nan <= a_nan || b_nan;
     a_sign <= operand_a[31] && !a_zero;

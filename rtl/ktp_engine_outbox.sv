@@ -4,6 +4,7 @@ module ktp_engine_outbox #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
 
   // sequencer side
   input  logic             reserve,        // operation accepted, its beat follows within a few cycles
@@ -45,24 +46,32 @@ module ktp_engine_outbox #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      hold_data <= load_data;
-    end
+  logic hold_clk;
+
+  ktp_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (test_enable),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_data <= load_data;
   end
 
   // CHANNEL SENDER
   ktp_chan_send #(
     .WIDTH (WIDTH)
   ) u_send (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .send_valid (hold_valid),
-    .send_data  (hold_data),
-    .send_ready (send_ready),
-    .out_valid  (out_valid),
-    .out_data   (out_data),
-    .out_ready  (out_ready)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .send_valid  (hold_valid),
+    .send_data   (hold_data),
+    .send_ready  (send_ready),
+    .out_valid   (out_valid),
+    .out_data    (out_data),
+    .out_ready   (out_ready)
   );
 
   // RESERVATION CHECKS

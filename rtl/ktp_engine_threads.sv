@@ -4,6 +4,7 @@ module ktp_engine_threads #(
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         test_enable,
 
   // frame start
   input  logic                         frame_start,
@@ -107,7 +108,18 @@ module ktp_engine_threads #(
     assign take_first = startup_end && thread < LOCAL_TRACKS;
     assign take_next = track_end && retire_thread == 4'(thread) && track_left;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The thread's registers are clocked on any event that names the thread.
+    logic thread_clk;
+
+    ktp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((frame_start && thread == 0) || take_first || take_next || retire_hit || load_hit
+                    || accept_hit || branch_hit || effect_hit),
+      .test_enable (test_enable),
+      .gated_clk   (thread_clk)
+    );
+
+    always_ff @(posedge thread_clk or negedge rst_n) begin
       if (!rst_n) begin
         thread_job[thread] <= 1'b0;
         thread_ready[thread] <= 1'b0;
@@ -178,6 +190,25 @@ module ktp_engine_threads #(
   assign activate_class = ({4{effect_activate}} & fetch_class[effect_thread])
                           | ({4{branch_activate}} & fetch_class[branch_thread]);
 
+  // Track flags change only on a side effect or a branch, and classes only on an
+  // activation.
+  logic active_clk;
+  logic class_clk;
+
+  ktp_clock_gate u_active_gate (
+    .clk         (clk),
+    .enable      (effect_valid || branch_valid),
+    .test_enable (test_enable),
+    .gated_clk   (active_clk)
+  );
+
+  ktp_clock_gate u_class_gate (
+    .clk         (clk),
+    .enable      (effect_activate || branch_activate),
+    .test_enable (test_enable),
+    .gated_clk   (class_clk)
+  );
+
   for (genvar track = 0; track < LOCAL_TRACKS; track++) begin : g_track
     logic activate;
     logic deactivate;
@@ -187,7 +218,7 @@ module ktp_engine_threads #(
     assign deactivate = (effect_deactivate && effect_track == 5'(track))
                         || (branch_deactivate && branch_track == 5'(track));
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge active_clk or negedge rst_n) begin
       if (!rst_n) begin
         track_active[track] <= 1'b0;
       end else begin
@@ -195,7 +226,7 @@ module ktp_engine_threads #(
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge class_clk or negedge rst_n) begin
       if (!rst_n) begin
         track_class[track] <= '0;
       end else if (activate) begin

@@ -2,6 +2,7 @@
 module ktp_fma (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable = 1'b0,
   input  logic        in_valid,
   input  logic [31:0] a,
   input  logic [31:0] b,
@@ -122,7 +123,16 @@ module ktp_fma (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic stage_1_clk;
+
+  ktp_clock_gate u_stage_1_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (test_enable),
+    .gated_clk   (stage_1_clk)
+  );
+
+  always_ff @(posedge stage_1_clk) begin
     product_sum_1 <= level_7[0];
     product_carry_1 <= level_7[1];
     addend_1 <= addend_shifted[97:24];
@@ -178,7 +188,16 @@ module ktp_fma (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic stage_2_clk;
+
+  ktp_clock_gate u_stage_2_gate (
+    .clk         (clk),
+    .enable      (valid_1),
+    .test_enable (test_enable),
+    .gated_clk   (stage_2_clk)
+  );
+
+  always_ff @(posedge stage_2_clk) begin
     total_2 <= total;
     sticky_2 <= sticky_1;
     product_sign_2 <= product_sign_1;
@@ -240,7 +259,16 @@ module ktp_fma (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic stage_3_clk;
+
+  ktp_clock_gate u_stage_3_gate (
+    .clk         (clk),
+    .enable      (valid_2),
+    .test_enable (test_enable),
+    .gated_clk   (stage_3_clk)
+  );
+
+  always_ff @(posedge stage_3_clk) begin
     magnitude_3 <= magnitude;
     leading_zeros_3 <= leading_zeros;
     sticky_3 <= sticky_2;
@@ -279,7 +307,16 @@ module ktp_fma (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic stage_4_clk;
+
+  ktp_clock_gate u_stage_4_gate (
+    .clk         (clk),
+    .enable      (valid_3),
+    .test_enable (test_enable),
+    .gated_clk   (stage_4_clk)
+  );
+
+  always_ff @(posedge stage_4_clk) begin
     mantissa_4 <= normalized[WINDOW - 1:WINDOW - 24];
     round_4 <= normalized[WINDOW - 25];
     sticky_4 <= normalized[WINDOW - 26:0] != '0 || sticky_3;
@@ -331,7 +368,16 @@ module ktp_fma (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic result_clk;
+
+  ktp_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (valid_4),
+    .test_enable (test_enable),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     result <= packed_result;
   end
 

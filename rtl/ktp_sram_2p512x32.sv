@@ -1,6 +1,7 @@
 // Operand bank: one 512x32 two-port macro with port A for reads and port B for writes.
 module ktp_sram_2p512x32 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        memory_enable,   // synchronous, from the reset sequence
 
   // port A read
@@ -15,6 +16,7 @@ module ktp_sram_2p512x32 (
 );
 
   logic       read_strobe;
+  logic       read_capture;
   logic [8:0] read_address_q;
   logic       write_strobe;
   logic [8:0] write_address_q;
@@ -22,16 +24,33 @@ module ktp_sram_2p512x32 (
   // MACRO INPUT REGISTERS
   always_ff @(posedge clk) begin
     read_strobe <= memory_enable && read_enable;
+    read_capture <= read_strobe;
     write_strobe <= memory_enable && write_enable;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_enable) begin
-      read_address_q <= read_address;
-    end
-    if (write_enable) begin
-      write_address_q <= write_address;
-    end
+  logic read_address_clk;
+  logic write_address_clk;
+
+  ktp_clock_gate u_read_address_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (test_enable),
+    .gated_clk   (read_address_clk)
+  );
+
+  ktp_clock_gate u_write_address_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (test_enable),
+    .gated_clk   (write_address_clk)
+  );
+
+  always_ff @(posedge read_address_clk) begin
+    read_address_q <= read_address;
+  end
+
+  always_ff @(posedge write_address_clk) begin
+    write_address_q <= write_address;
   end
 
   // MACRO
@@ -79,8 +98,18 @@ module ktp_sram_2p512x32 (
 
   // READ CAPTURE
   // Clock-to-output leaves about 1.2 ns of the cycle, so nothing sits between the
-  // macro pins and these flops.
-  always_ff @(posedge clk) begin
+  // macro pins and these flops. They are clocked only at the edge that takes a
+  // read's word, which is the only word the operand stage uses.
+  logic read_data_clk;
+
+  ktp_clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (read_capture),
+    .test_enable (test_enable),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
     read_data <= macro_read_data;
   end
 
