@@ -3,6 +3,7 @@ module ktp_apb (
   input  logic        pclk,
   input  logic        prst_n,            // synchronized presetn
   input  logic        core_rst_n,        // raw core reset, asynchronous here
+  input  logic        test_enable = 1'b0,
 
   // APB
   input  logic [11:0] apb_paddr,
@@ -73,8 +74,12 @@ module ktp_apb (
   // closed, and end with an error while the core is in reset.
   logic pending;
   logic decode;
+  logic read_side;
+  logic read_core;
 
   assign decode = apb_psel && apb_penable && !apb_pready && !pending;
+  assign read_side = decode && apb_side;
+  assign read_core = pending && core_running && acknowledge_sync;
 
   always_ff @(posedge pclk or negedge prst_n) begin
     if (!prst_n) begin
@@ -82,7 +87,6 @@ module ktp_apb (
       request <= 1'b0;
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
-      apb_prdata <= '0;
       apb_irq <= 1'b0;
     end else begin
       apb_pready <= 1'b0;
@@ -90,7 +94,6 @@ module ktp_apb (
       if (decode && apb_side) begin
         apb_pready <= 1'b1;
         apb_pslverr <= 1'b0;
-        apb_prdata <= apb_side_data;
       end else if (decode && !core_register && !table_word) begin
         apb_pready <= 1'b1;
         apb_pslverr <= 1'b1;
@@ -112,19 +115,45 @@ module ktp_apb (
         request <= 1'b0;
         apb_pready <= 1'b1;
         apb_pslverr <= 1'b0;
-        apb_prdata <= read_data;
       end
+    end
+  end
+
+  // READ DATA
+  logic prdata_clk;
+
+  ktp_clock_gate u_prdata_gate (
+    .clk         (pclk),
+    .enable      (read_side || read_core),
+    .test_enable (test_enable),
+    .gated_clk   (prdata_clk)
+  );
+
+  always_ff @(posedge prdata_clk or negedge prst_n) begin
+    if (!prst_n) begin
+      apb_prdata <= '0;
+    end else if (read_side) begin
+      apb_prdata <= apb_side_data;
+    end else begin
+      apb_prdata <= read_data;
     end
   end
 
   // Held for the core while the handshake is open, and kept through presetn so
   // that a write already taken by the core completes with its own data.
-  always_ff @(posedge pclk) begin
-    if (decode && (core_register || table_word) && core_running && !acknowledge_sync) begin
-      request_address <= apb_paddr[10:2];
-      request_write <= apb_pwrite;
-      request_write_data <= apb_pwdata;
-    end
+  logic request_clk;
+
+  ktp_clock_gate u_request_gate (
+    .clk         (pclk),
+    .enable      (decode && (core_register || table_word) && core_running && !acknowledge_sync),
+    .test_enable (test_enable),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_address <= apb_paddr[10:2];
+    request_write <= apb_pwrite;
+    request_write_data <= apb_pwdata;
   end
 
 endmodule

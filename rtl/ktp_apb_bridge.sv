@@ -2,6 +2,7 @@
 module ktp_apb_bridge (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable = 1'b0,
 
   // from the pclk domain
   input  logic        apb_rst_n,         // the APB slave's reset, asynchronous here
@@ -93,10 +94,20 @@ module ktp_apb_bridge (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // READ DATA
+  logic read_data_clk;
+
+  ktp_clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      ((start && !table_target) || (table_request && table_done)),
+    .test_enable (test_enable),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
     if (start && !table_target) begin
       read_data <= register_read_data;
-    end else if (table_request && table_done) begin
+    end else begin
       read_data <= table_read_data;
     end
   end

@@ -68,8 +68,8 @@ module ktp_collect (
 
   // ASSEMBLY
   // The assembly register is also the skid entry in front of the output
-  // register, so obj_ready reaches flop enables only.
-  logic [3:0][63:0] slot;
+  // register, so obj_ready reaches only the output valid and gate enable.
+  logic [63:0]      slot [4];
   logic [1:0]       slot_index;
   logic             assembled;
   logic [1:0]       assembled_engine;
@@ -111,12 +111,24 @@ module ktp_collect (
   end
 
   // The engine number goes into track id [6:5], report bits [230:229].
-  always_ff @(posedge clk) begin
-    if (take_beat) begin
-      slot[slot_index] <= owner_beat[63:0];
-    end
-    if (take_beat && (slot_index == 2'd3)) begin
-      slot[3][38:37] <= owner;
+  for (genvar index = 0; index < 4; index++) begin : g_slot
+    logic slot_clk;
+
+    ktp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (take_beat && (slot_index == 2'(index))),
+      .test_enable (test_enable),
+      .gated_clk   (slot_clk)
+    );
+
+    if (index == 3) begin : g_engine_field
+      always_ff @(posedge slot_clk) begin
+        slot[index] <= {owner_beat[63:39], owner, owner_beat[36:0]};
+      end
+    end else begin : g_plain
+      always_ff @(posedge slot_clk) begin
+        slot[index] <= owner_beat[63:0];
+      end
     end
   end
 
@@ -133,10 +145,17 @@ module ktp_collect (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (obj_load) begin
-      obj_data <= slot;
-    end
+  logic obj_data_clk;
+
+  ktp_clock_gate u_obj_data_gate (
+    .clk         (clk),
+    .enable      (obj_load),
+    .test_enable (test_enable),
+    .gated_clk   (obj_data_clk)
+  );
+
+  always_ff @(posedge obj_data_clk) begin
+    obj_data <= {slot[3], slot[2], slot[1], slot[0]};
   end
 
   // FRAME END TRACKING
@@ -150,10 +169,17 @@ module ktp_collect (
   logic [3:0][1:0]      end_wait;
   logic [3:0][1:0][2:0] end_index;
 
-  always_ff @(posedge clk) begin
-    if (obj_valid && obj_ready) begin
-      report_left_tag <= obj_data[255:240];
-    end
+  logic tag_clk;
+
+  ktp_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (obj_valid && obj_ready),
+    .test_enable (test_enable),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
+    report_left_tag <= obj_data[255:240];
   end
 
   assign report_left = obj_taken;

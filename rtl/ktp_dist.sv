@@ -2,6 +2,7 @@
 module ktp_dist (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable = 1'b0,
   input  logic             memory_enable,
 
   // associator
@@ -53,9 +54,7 @@ module ktp_dist (
   localparam logic [1:0] STATUS_PRESENT = 2'd2;
 
   // ASSOCIATOR INPUT BUFFER
-  // Two entries: the capture flop at the port and a skid entry behind it. The
-  // capture flop loads whenever ready is high, so asc_meas_valid reaches only
-  // the valid and ready flops.
+  // Two entries: the capture flop at the port and a skid entry behind it.
   logic         meas_ready_q;
   logic         capture_valid;
   logic [127:0] capture_word;
@@ -92,16 +91,34 @@ module ktp_dist (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (meas_ready_q) begin
-      capture_word <= asc_meas_data;
-    end
+  // The capture flop is clocked only for a beat on the port, and the skid entry
+  // only when it takes a valid capture word. A word is read only with its valid
+  // flag, so an entry that keeps an older word in between is never looked at.
+  // The capture gate's enable is the only load of asc_meas_valid besides the
+  // valid and ready flops.
+  logic capture_clk;
+  logic skid_clk;
+
+  ktp_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (meas_ready_q && asc_meas_valid),
+    .test_enable (test_enable),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    capture_word <= asc_meas_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (meas_ready_q && !skid_valid) begin
-      skid_word <= capture_word;
-    end
+  ktp_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (meas_ready_q && !skid_valid && capture_valid),
+    .test_enable (test_enable),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_word <= capture_word;
   end
 
   assign asc_meas_ready = meas_ready_q;
@@ -113,7 +130,7 @@ module ktp_dist (
   logic              open_parity;
   logic              next_parity;
   logic [1:0]        closed;
-  logic [1:0][127:0] present;
+  logic [127:0]      present [2];
   logic              pending_valid;
   logic              pending_parity;
   logic [15:0]       pending_tag;
@@ -223,14 +240,10 @@ module ktp_dist (
       open_parity <= 1'b0;
       next_parity <= 1'b0;
       closed <= '0;
-      present <= '0;
       write_phase <= 1'b0;
     end else begin
       if (write_request) begin
         write_phase <= !write_phase;
-      end
-      if (set_present) begin
-        present[open_parity][head_track] <= 1'b1;
       end
       if (close_frame) begin
         frame_open <= 1'b0;
@@ -241,7 +254,29 @@ module ktp_dist (
         open_parity <= next_parity;
         next_parity <= !next_parity;
         closed[next_parity] <= 1'b0;
-        present[next_parity] <= '0;
+      end
+    end
+  end
+
+  // Each half's present bits are clocked when a measurement is stored in that
+  // half or a header clears it.
+  for (genvar half = 0; half < 2; half++) begin : g_present
+    logic present_clk;
+
+    ktp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((set_present && (open_parity == 1'(half))) || (accept_header && (next_parity == 1'(half)))),
+      .test_enable (test_enable),
+      .gated_clk   (present_clk)
+    );
+
+    always_ff @(posedge present_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        present[half] <= '0;
+      end else if (accept_header && (next_parity == 1'(half))) begin
+        present[half] <= '0;
+      end else if (set_present && (open_parity == 1'(half))) begin
+        present[half][head_track] <= 1'b1;
       end
     end
   end
@@ -282,11 +317,18 @@ module ktp_dist (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept_header) begin
-      pending_tag <= head_word[111:96];
-      pending_dt <= head_word[31:0];
-    end
+  logic pending_clk;
+
+  ktp_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (accept_header),
+    .test_enable (test_enable),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_tag <= head_word[111:96];
+    pending_dt <= head_word[31:0];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -320,14 +362,15 @@ module ktp_dist (
     ktp_chan_send #(
       .WIDTH (48)
     ) u_send (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .send_valid (frm_send_valid[engine]),
-      .send_data  ({pending_tag, pending_dt}),
-      .send_ready (frm_send_ready[engine]),
-      .out_valid  (frm_valid[engine]),
-      .out_data   ({frm_tag[engine], frm_dt[engine]}),
-      .out_ready  (frm_ready[engine])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .test_enable (test_enable),
+      .send_valid  (frm_send_valid[engine]),
+      .send_data   ({pending_tag, pending_dt}),
+      .send_ready  (frm_send_ready[engine]),
+      .out_valid   (frm_valid[engine]),
+      .out_data    ({frm_tag[engine], frm_dt[engine]}),
+      .out_ready   (frm_ready[engine])
     );
   end
 
@@ -370,14 +413,15 @@ module ktp_dist (
     ktp_chan_recv #(
       .WIDTH (9)
     ) u_recv (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .in_valid   (mreq_valid[engine]),
-      .in_data    ({mreq_thread[engine], mreq_track[engine]}),
-      .in_ready   (mreq_ready[engine]),
-      .recv_valid (fetch_request_valid[engine]),
-      .recv_data  (fetch_request[engine]),
-      .recv_ready (fetch_request_pop[engine])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .test_enable (test_enable),
+      .in_valid    (mreq_valid[engine]),
+      .in_data     ({mreq_thread[engine], mreq_track[engine]}),
+      .in_ready    (mreq_ready[engine]),
+      .recv_valid  (fetch_request_valid[engine]),
+      .recv_data   (fetch_request[engine]),
+      .recv_ready  (fetch_request_pop[engine])
     );
   end
 
@@ -422,13 +466,31 @@ module ktp_dist (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fetch_start) begin
-      fetch_engine <= fetch_grant;
-      fetch_thread <= fetch_request[fetch_grant][8:5];
-      fetch_track <= fetch_request[fetch_grant][4:0];
-      fetch_parity <= engine_parity[fetch_grant];
-    end
+  logic fetch_clk;
+  logic reply_clk;
+
+  ktp_clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (fetch_start),
+    .test_enable (test_enable),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
+    fetch_engine <= fetch_grant;
+    fetch_thread <= fetch_request[fetch_grant][8:5];
+    fetch_track <= fetch_request[fetch_grant][4:0];
+    fetch_parity <= engine_parity[fetch_grant];
+  end
+
+  ktp_clock_gate u_reply_gate (
+    .clk         (clk),
+    .enable      ((fetch_state == FETCH_LOOKUP) || (fetch_state == FETCH_FLAGS)),
+    .test_enable (test_enable),
+    .gated_clk   (reply_clk)
+  );
+
+  always_ff @(posedge reply_clk) begin
     if (fetch_state == FETCH_LOOKUP) begin
       reply_status <= closed[fetch_parity] ? STATUS_NONE : STATUS_NOT_YET;
       reply_has_data <= 1'b0;
@@ -453,14 +515,15 @@ module ktp_dist (
     ktp_chan_send #(
       .WIDTH (76)
     ) u_send (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .send_valid (reply_send_valid[engine]),
-      .send_data  ({fetch_thread, reply_data}),
-      .send_ready (reply_send_ready[engine]),
-      .out_valid  (mrsp_valid[engine]),
-      .out_data   ({mrsp_thread[engine], mrsp_data[engine]}),
-      .out_ready  (mrsp_ready[engine])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .test_enable (test_enable),
+      .send_valid  (reply_send_valid[engine]),
+      .send_data   ({fetch_thread, reply_data}),
+      .send_ready  (reply_send_ready[engine]),
+      .out_valid   (mrsp_valid[engine]),
+      .out_data    ({mrsp_thread[engine], mrsp_data[engine]}),
+      .out_ready   (mrsp_ready[engine])
     );
   end
 
@@ -477,6 +540,7 @@ module ktp_dist (
 
   ktp_sram_1p512x64 u_buffer (
     .clk           (clk),
+    .test_enable   (test_enable),
     .memory_enable (memory_enable),
     .request       (fetch_read || write_request),
     .write         (write_request),
@@ -501,14 +565,15 @@ module ktp_dist (
     ktp_chan_recv #(
       .WIDTH (46)
     ) u_recv (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .in_valid   (inov_valid[engine]),
-      .in_data    (inov_data[engine]),
-      .in_ready   (inov_ready[engine]),
-      .recv_valid (innov_valid[engine]),
-      .recv_data  (innov_word[engine]),
-      .recv_ready (innov_pop[engine])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .test_enable (test_enable),
+      .in_valid    (inov_valid[engine]),
+      .in_data     (inov_data[engine]),
+      .in_ready    (inov_ready[engine]),
+      .recv_valid  (innov_valid[engine]),
+      .recv_data   (innov_word[engine]),
+      .recv_ready  (innov_pop[engine])
     );
   end
 
@@ -530,8 +595,8 @@ module ktp_dist (
     end
   end
 
-  // Output skid buffer: asc_innov_ready only steers the output flop enables. The
-  // skid entry follows the arbiter while it is empty.
+  // Output skid buffer: asc_innov_ready reaches only the output valid and the
+  // output register's gate.
   assign innov_load = !asc_innov_valid || asc_innov_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -546,13 +611,32 @@ module ktp_dist (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (innov_load) begin
-      asc_innov_data <= innov_skid_valid ? innov_skid_data : innov_push_data;
-    end
-    if (!innov_skid_valid) begin
-      innov_skid_data <= innov_push_data;
-    end
+  // The output register is clocked only when it takes a word, and the skid entry
+  // only for a push while it is empty. Both words are read only while their
+  // valid is high, so the value kept in other cycles is never looked at.
+  logic innov_data_clk;
+  logic innov_skid_clk;
+
+  ktp_clock_gate u_innov_data_gate (
+    .clk         (clk),
+    .enable      (innov_load && (innov_skid_valid || innov_push)),
+    .test_enable (test_enable),
+    .gated_clk   (innov_data_clk)
+  );
+
+  always_ff @(posedge innov_data_clk) begin
+    asc_innov_data <= innov_skid_valid ? innov_skid_data : innov_push_data;
+  end
+
+  ktp_clock_gate u_innov_skid_gate (
+    .clk         (clk),
+    .enable      (!innov_skid_valid && innov_push),
+    .test_enable (test_enable),
+    .gated_clk   (innov_skid_clk)
+  );
+
+  always_ff @(posedge innov_skid_clk) begin
+    innov_skid_data <= innov_push_data;
   end
 
 endmodule

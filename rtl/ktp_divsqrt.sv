@@ -2,6 +2,7 @@
 module ktp_divsqrt (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable = 1'b0,
 
   // engine requests
   input  logic [3:0]       dreq_valid,
@@ -82,27 +83,29 @@ module ktp_divsqrt (
     ktp_chan_recv #(
       .WIDTH (69)
     ) u_request (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .in_valid   (dreq_valid[index]),
-      .in_data    ({dreq_thread[index], dreq_data[index]}),
-      .in_ready   (dreq_ready[index]),
-      .recv_valid (request_valid[index]),
-      .recv_data  (request_data[index]),
-      .recv_ready (request_pop[index])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .test_enable (test_enable),
+      .in_valid    (dreq_valid[index]),
+      .in_data     ({dreq_thread[index], dreq_data[index]}),
+      .in_ready    (dreq_ready[index]),
+      .recv_valid  (request_valid[index]),
+      .recv_data   (request_data[index]),
+      .recv_ready  (request_pop[index])
     );
 
     ktp_chan_send #(
       .WIDTH (36)
     ) u_response (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .send_valid (response_valid[index]),
-      .send_data  (response_data),
-      .send_ready (response_ready[index]),
-      .out_valid  (drsp_valid[index]),
-      .out_data   ({drsp_thread[index], drsp_data[index]}),
-      .out_ready  (drsp_ready[index])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .test_enable (test_enable),
+      .send_valid  (response_valid[index]),
+      .send_data   (response_data),
+      .send_ready  (response_ready[index]),
+      .out_valid   (drsp_valid[index]),
+      .out_data    ({drsp_thread[index], drsp_data[index]}),
+      .out_ready   (drsp_ready[index])
     );
 
     assign response_valid[index] = finished && (engine == index);
@@ -194,21 +197,43 @@ module ktp_divsqrt (
     .remainder_next   (second_remainder)
   );
 
-  always_ff @(posedge clk) begin
+  // Operands load only at the start and are held through the steps and the
+  // response. The recurrence registers load at the start and at every step.
+  logic operand_clk;
+  logic recurrence_clk;
+
+  ktp_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (test_enable),
+    .gated_clk   (operand_clk)
+  );
+
+  ktp_clock_gate u_recurrence_gate (
+    .clk         (clk),
+    .enable      (start || running),
+    .test_enable (test_enable),
+    .gated_clk   (recurrence_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    thread <= selected_thread;
+    op_sqrt <= selected_sqrt;
+    sign <= unpack_sign;
+    exponent <= unpack_exponent;
+    special <= unpack_special;
+    special_nan <= unpack_special_nan;
+    special_infinite <= unpack_special_infinite;
+    divisor_fraction <= unpack_divisor_fraction;
+    divisor_triple <= unpack_divisor_triple;
+  end
+
+  always_ff @(posedge recurrence_clk) begin
     if (start) begin
-      thread <= selected_thread;
-      op_sqrt <= selected_sqrt;
-      sign <= unpack_sign;
-      exponent <= unpack_exponent;
-      special <= unpack_special;
-      special_nan <= unpack_special_nan;
-      special_infinite <= unpack_special_infinite;
       remainder <= unpack_remainder;
       root <= 25'd1;
       radicand_tail <= unpack_radicand_tail;
-      divisor_fraction <= unpack_divisor_fraction;
-      divisor_triple <= unpack_divisor_triple;
-    end else if (running) begin
+    end else begin
       remainder <= second_remainder;
       root <= {root[20:0], first_digit, second_digit};
       radicand_tail <= {radicand_tail[14:0], 8'd0};
@@ -234,23 +259,43 @@ module ktp_divsqrt (
   // A request is timed only if it reaches an empty buffer while the unit is idle
   // and no other engine's request arrives in the same cycle. It is then the next
   // one served. The count starts at the crossing cycles plus the edge that sends.
+  logic trip_start;
+  logic trip_clk;
+
+  assign trip_start = single_arrival && !running && !finished && (request_valid == '0);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       arrival <= '0;
       trip_active <= 1'b0;
+    end else begin
+      arrival <= dreq_valid;
+      if (trip_start) begin
+        trip_active <= 1'b1;
+      end else if (trip_active && response_taken) begin
+        trip_active <= 1'b0;
+      end
+    end
+  end
+
+  // TRIP COUNTERS
+  ktp_clock_gate u_trip_gate (
+    .clk         (clk),
+    .enable      (trip_start || trip_active),
+    .test_enable (test_enable),
+    .gated_clk   (trip_clk)
+  );
+
+  always_ff @(posedge trip_clk or negedge rst_n) begin
+    if (!rst_n) begin
       trip_count <= '0;
       trip_max <= '0;
     end else begin
-      arrival <= dreq_valid;
-      if (single_arrival && !running && !finished && (request_valid == '0)) begin
-        trip_active <= 1'b1;
+      if (trip_start) begin
         trip_count <= 8'(CROSSING_CYCLES + 1);
-      end else if (trip_active) begin
-        if (response_taken) begin
-          trip_active <= 1'b0;
-          if (trip_count > trip_max) begin
-            trip_max <= trip_count;
-          end
+      end else begin
+        if (response_taken && (trip_count > trip_max)) begin
+          trip_max <= trip_count;
         end
         if (trip_count != 8'hFF) begin
           trip_count <= trip_count + 8'd1;

@@ -2,6 +2,7 @@
 module ktp_noise (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable = 1'b0,
   input  logic             memory_enable,
 
   // engines
@@ -34,14 +35,15 @@ module ktp_noise (
     ktp_chan_recv #(
       .WIDTH (12)
     ) u_recv (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .in_valid   (preq_valid[engine]),
-      .in_data    ({preq_thread[engine], preq_addr[engine]}),
-      .in_ready   (preq_ready[engine]),
-      .recv_valid (read_valid[engine]),
-      .recv_data  (read_request[engine]),
-      .recv_ready (read_pop[engine])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .test_enable (test_enable),
+      .in_valid    (preq_valid[engine]),
+      .in_data     ({preq_thread[engine], preq_addr[engine]}),
+      .in_ready    (preq_ready[engine]),
+      .recv_valid  (read_valid[engine]),
+      .recv_data   (read_request[engine]),
+      .recv_ready  (read_pop[engine])
     );
   end
 
@@ -116,6 +118,7 @@ module ktp_noise (
 
   ktp_sram_1p256x32 u_table (
     .clk           (clk),
+    .test_enable   (test_enable),
     .memory_enable (memory_enable),
     .request       (grant_bridge || grant_engine),
     .write         (grant_bridge && table_write),
@@ -138,14 +141,15 @@ module ktp_noise (
     ktp_chan_send #(
       .WIDTH (36)
     ) u_send (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .send_valid (answer_valid[engine]),
-      .send_data  ({read_request[answer_index][11:8], table_data}),
-      .send_ready (answer_ready[engine]),
-      .out_valid  (prsp_valid[engine]),
-      .out_data   ({prsp_thread[engine], prsp_data[engine]}),
-      .out_ready  (prsp_ready[engine])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .test_enable (test_enable),
+      .send_valid  (answer_valid[engine]),
+      .send_data   ({read_request[answer_index][11:8], table_data}),
+      .send_ready  (answer_ready[engine]),
+      .out_valid   (prsp_valid[engine]),
+      .out_data    ({prsp_thread[engine], prsp_data[engine]}),
+      .out_ready   (prsp_ready[engine])
     );
   end
 

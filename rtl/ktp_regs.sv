@@ -2,6 +2,7 @@
 module ktp_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable = 1'b0,
 
   // register access from the bridge
   input  logic        register_write,
@@ -54,7 +55,6 @@ module ktp_regs (
       frame_done_flag <= 1'b0;
       irq_level <= 1'b0;
       busy_q <= '0;
-      frame_count <= '0;
     end else begin
       if (register_write && (register_index == INDEX_CTRL)) begin
         hold <= register_write_data[0];
@@ -62,12 +62,29 @@ module ktp_regs (
       end
       if (frame_finished != 2'b00) begin
         frame_done_flag <= 1'b1;
-        frame_count <= frame_count + 32'd1;
       end else if (register_write && (register_index == INDEX_IRQ) && register_write_data[0]) begin
         frame_done_flag <= 1'b0;
       end
       irq_level <= frame_done_flag && irq_enable;
       busy_q <= sts_busy;
+    end
+  end
+
+  // FRAME COUNT
+  logic count_clk;
+
+  ktp_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (frame_finished != 2'b00),
+    .test_enable (test_enable),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_count <= '0;
+    end else begin
+      frame_count <= frame_count + 32'd1;
     end
   end
 
@@ -79,10 +96,11 @@ module ktp_regs (
   // report that carries the frame's tag, and that value is recorded.
   logic [1:0]       timer_running;
   logic [1:0]       timer_finished;
-  logic [1:0][15:0] timer;
-  logic [1:0][15:0] frame_tag;
+  logic [15:0]      timer [2];
+  logic [15:0]      frame_tag [2];
   logic [1:0]       report_seen;
-  logic [1:0][15:0] report_time;
+  logic [15:0]      report_time [2];
+  logic [1:0]       report_match;     // a report of the running frame left in this cycle
   logic [1:0]       timer_stop;
   logic [1:0][15:0] frame_time;
   logic             later_half;      // half of the frame that started later
@@ -96,6 +114,7 @@ module ktp_regs (
       timer_stop[half] = timer_running[half] && timer_finished[half] && !frame_waiting[half];
       frame_time[half] = report_seen[half] ? report_time[half] : timer[half];
       above_worst[half] = timer_stop[half] && (frame_time[half] > cycles_worst);
+      report_match[half] = !frame_start[half] && !timer_stop[half] && timer_running[half] && report_left && (report_left_tag == frame_tag[half]);
     end
   end
 
@@ -119,19 +138,12 @@ module ktp_regs (
     if (!rst_n) begin
       timer_running <= '0;
       timer_finished <= '0;
-      timer <= '0;
-      frame_tag <= '0;
       report_seen <= '0;
-      report_time <= '0;
-      cycles_last <= '0;
-      cycles_worst <= '0;
     end else begin
       for (int half = 0; half < 2; half++) begin
         if (frame_start[half]) begin
           timer_running[half] <= 1'b1;
           timer_finished[half] <= 1'b0;
-          timer[half] <= 16'd1;
-          frame_tag[half] <= start_tag;
           report_seen[half] <= 1'b0;
         end else if (timer_stop[half]) begin
           timer_running[half] <= 1'b0;
@@ -140,18 +152,85 @@ module ktp_regs (
           if (frame_finished[half]) begin
             timer_finished[half] <= 1'b1;
           end
-          if (timer[half] != 16'hFFFF) begin
-            timer[half] <= timer[half] + 16'd1;
-          end
-          if (report_left && (report_left_tag == frame_tag[half])) begin
+          if (report_match[half]) begin
             report_seen[half] <= 1'b1;
-            report_time[half] <= timer[half];
           end
         end
       end
-      if (timer_stop != 2'b00) begin
-        cycles_last <= stop_last;
+    end
+  end
+
+  // Each half's timer runs only while its frame is timed, and the tag and the
+  // report time load only at the frame start and at a report of that frame.
+  for (genvar half = 0; half < 2; half++) begin : g_timer
+    logic timer_clk;
+    logic tag_clk;
+    logic report_clk;
+
+    ktp_clock_gate u_timer_gate (
+      .clk         (clk),
+      .enable      (frame_start[half] || timer_running[half]),
+      .test_enable (test_enable),
+      .gated_clk   (timer_clk)
+    );
+
+    always_ff @(posedge timer_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        timer[half] <= '0;
+      end else if (frame_start[half]) begin
+        timer[half] <= 16'd1;
+      end else if (!timer_stop[half] && (timer[half] != 16'hFFFF)) begin
+        timer[half] <= timer[half] + 16'd1;
       end
+    end
+
+    ktp_clock_gate u_tag_gate (
+      .clk         (clk),
+      .enable      (frame_start[half]),
+      .test_enable (test_enable),
+      .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        frame_tag[half] <= '0;
+      end else begin
+        frame_tag[half] <= start_tag;
+      end
+    end
+
+    ktp_clock_gate u_report_gate (
+      .clk         (clk),
+      .enable      (report_match[half]),
+      .test_enable (test_enable),
+      .gated_clk   (report_clk)
+    );
+
+    always_ff @(posedge report_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        report_time[half] <= '0;
+      end else begin
+        report_time[half] <= timer[half];
+      end
+    end
+  end
+
+  // RECORDED TIMES
+  logic record_clk;
+
+  ktp_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (timer_stop != 2'b00),
+    .test_enable (test_enable),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycles_last <= '0;
+      cycles_worst <= '0;
+    end else begin
+      cycles_last <= stop_last;
       if (above_worst != 2'b00) begin
         cycles_worst <= worst_value;
       end
@@ -161,14 +240,25 @@ module ktp_regs (
   // ERROR COUNTERS
   // A write of all ones to a byte clears that counter. An error in the same
   // cycle is counted after the clear.
-  assign error_event = {error_format, error_duplicate, error_trailer};
+  logic error_write;
+  logic error_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign error_event = {error_format, error_duplicate, error_trailer};
+  assign error_write = register_write && (register_index == INDEX_ERR_COUNT);
+
+  ktp_clock_gate u_error_gate (
+    .clk         (clk),
+    .enable      (error_write || (error_event != 3'b000)),
+    .test_enable (test_enable),
+    .gated_clk   (error_clk)
+  );
+
+  always_ff @(posedge error_clk or negedge rst_n) begin
     if (!rst_n) begin
       error_count <= '0;
     end else begin
       for (int counter = 0; counter < 3; counter++) begin
-        if (register_write && (register_index == INDEX_ERR_COUNT) && (register_write_data[8*counter +: 8] == 8'hFF)) begin
+        if (error_write && (register_write_data[8*counter +: 8] == 8'hFF)) begin
           error_count[counter] <= {7'd0, error_event[counter]};
         end else if (error_event[counter] && (error_count[counter] != 8'hFF)) begin
           error_count[counter] <= error_count[counter] + 8'd1;

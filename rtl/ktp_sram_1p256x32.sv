@@ -1,6 +1,7 @@
 // Noise-table macro with registered inputs and a read capture flop.
 module ktp_sram_1p256x32 (
   input  logic        clk,
+  input  logic        test_enable = 1'b0,
   input  logic        memory_enable,   // low from the reset sequence: no access reaches the macro
   input  logic        request,
   input  logic        write,
@@ -12,6 +13,7 @@ module ktp_sram_1p256x32 (
   logic        enable_q;
   logic        write_q;
   logic        read_q;
+  logic        read_delayed;    // the macro's output is a read word at the next edge
   logic [7:0]  address_q;
   logic [31:0] write_data_q;
   logic [31:0] macro_out;
@@ -23,18 +25,33 @@ module ktp_sram_1p256x32 (
     enable_q <= memory_enable && request;
     write_q <= memory_enable && request && write;
     read_q <= memory_enable && request && !write;
+    read_delayed <= read_q;
   end
 
-  always_ff @(posedge clk) begin
-    if (request) begin
-      address_q <= address;
-    end
+  // ADDRESS AND WRITE DATA
+  logic address_clk;
+  logic write_data_clk;
+
+  ktp_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (request),
+    .test_enable (test_enable),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    address_q <= address;
   end
 
-  always_ff @(posedge clk) begin
-    if (request && write) begin
-      write_data_q <= write_data;
-    end
+  ktp_clock_gate u_write_data_gate (
+    .clk         (clk),
+    .enable      (request && write),
+    .test_enable (test_enable),
+    .gated_clk   (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk) begin
+    write_data_q <= write_data;
   end
 
   // MACRO
@@ -59,7 +76,19 @@ module ktp_sram_1p256x32 (
   );
 
   // READ CAPTURE
-  always_ff @(posedge clk) begin
+  // The capture flop is clocked only at the edge that takes a read word. Its
+  // users sample read_data three cycles after their read request and never in
+  // other cycles, so the word it keeps in between is never looked at.
+  logic read_data_clk;
+
+  ktp_clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (read_delayed),
+    .test_enable (test_enable),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
     read_data <= macro_out;
   end
 

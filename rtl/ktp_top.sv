@@ -56,6 +56,13 @@ module ktp_top (
     .sync_rst_n (prst_n)
   );
 
+  // CLOCK GATE TEST ENABLE
+  // Every clock gate in the top's own units runs its clock through in scan shift
+  // and in test mode.
+  logic test_enable;
+
+  assign test_enable = scan_en || test_mode;
+
   // ENGINE PORTS
   logic [3:0]       frm_valid;
   logic [3:0]       frm_ready;
@@ -289,6 +296,7 @@ module ktp_top (
   ktp_divsqrt u_divsqrt (
     .clk         (clk),
     .rst_n       (logic_rst_n),
+    .test_enable (test_enable),
     .dreq_valid  (dreq_valid),
     .dreq_ready  (dreq_ready),
     .dreq_thread (dreq_thread),
@@ -319,6 +327,7 @@ module ktp_top (
   ktp_dist u_dist (
     .clk             (clk),
     .rst_n           (logic_rst_n),
+    .test_enable     (test_enable),
     .memory_enable   (memory_enable),
     .asc_meas_valid  (asc_meas_valid),
     .asc_meas_ready  (asc_meas_ready),
@@ -366,6 +375,7 @@ module ktp_top (
   ktp_noise u_noise (
     .clk              (clk),
     .rst_n            (logic_rst_n),
+    .test_enable      (test_enable),
     .memory_enable    (memory_enable),
     .preq_valid       (preq_valid),
     .preq_ready       (preq_ready),
@@ -387,6 +397,7 @@ module ktp_top (
   ktp_collect u_collect (
     .clk             (clk),
     .rst_n           (logic_rst_n),
+    .test_enable     (test_enable),
     .rpt_valid       (rpt_valid),
     .rpt_ready       (rpt_ready),
     .rpt_data        (rpt_data),
@@ -418,6 +429,7 @@ module ktp_top (
     .pclk               (pclk),
     .prst_n             (prst_n),
     .core_rst_n         (rst_n),
+    .test_enable        (test_enable),
     .apb_paddr          (apb_paddr),
     .apb_psel           (apb_psel),
     .apb_penable        (apb_penable),
@@ -439,6 +451,7 @@ module ktp_top (
   ktp_apb_bridge u_bridge (
     .clk                 (clk),
     .rst_n               (logic_rst_n),
+    .test_enable         (test_enable),
     .apb_rst_n           (prst_n),
     .request             (request),
     .request_address     (request_address),
@@ -461,6 +474,7 @@ module ktp_top (
   ktp_regs u_regs (
     .clk                 (clk),
     .rst_n               (logic_rst_n),
+    .test_enable         (test_enable),
     .register_write      (register_write),
     .register_index      (register_index),
     .register_write_data (register_write_data),
