@@ -53,8 +53,9 @@ set keep_port_nets 0
 
 # BANK CLOCK
 # The buffer ahead of each bank clock pin that holds the pin within 0.1 ns of the flop
-# mean; empty for none.
-set bank_clock_buffer sg13g2_buf_1
+# mean; empty for none. Behind the clock gates the flops sit deep enough that the
+# bank pins need no buffer at either grade.
+set bank_clock_buffer ""
 
 set spare_pitch 220.0 ;# spare groups at most this far apart
 
