@@ -344,6 +344,37 @@ compare-release: $(TOP)/final.v $(ENGINE)/views/ktp_engine_slow.lib scripts/drop
 compare-release-engine: $(ENGINE)/final.v scripts/drop_ports.py
 	$(call compare_release,ktp_engine,$(ENGINE)/final.v,$(RELEASE_ENGINE_NETLIST),RELEASE_ENGINE_NETLIST,$(CELL_SLOW) $(call sram_slow,$(ENGINE_MACROS)),clk,$(COMPARE_ENGINE))
 
+# WIRE MODEL
+# The flow's wire values (flow/common/wire_rc.tcl) are fitted to the sign-off's
+# extraction of both 130 MHz levels of a routed build, WIRE_RC_BUILD, which holds
+# the levels' folders and the sign-off's own beside them in signoff/.
+WIRE_RC_BUILD ?= build
+WIRE_RC_LEVELS := ktp_top_130 ktp_engine_130
+SIGNOFF_SPEF_slow := slow_1p08V_125C
+SIGNOFF_SPEF_fast := fast_1p32V_m40C
+.PHONY: wire-rc wire-rc-report
+
+wire-rc:
+	python3 scripts/wire_rc/wire_rc.py model $(foreach corner,slow fast,$(foreach level,$(WIRE_RC_LEVELS),--corner $(corner) \
+	  --reference $(WIRE_RC_BUILD)/signoff/$(level)/parasitics/$(SIGNOFF_SPEF_$(corner)).spef \
+	  --routed-def $(WIRE_RC_BUILD)/$(level)/final.def)) --out flow/common/wire_rc.tcl
+
+# The router's estimate of both levels of the grade in WIRE_RC_BUILD, and the flow's
+# own extraction, against the sign-off's slow extraction, net by net and by layer.
+WIRE_RC_REPORTS := build/wire_rc$(LEVEL_SUFFIX)
+wire-rc-report:
+	mkdir -p $(WIRE_RC_REPORTS)
+	for block in ktp_top ktp_engine; do \
+	  level=$$block$(LEVEL_SUFFIX); \
+	  $(call layout,scripts/wire_rc/estimate.tcl,$(WIRE_RC_REPORTS)/$$level.log,RC_BUILD=$(WIRE_RC_BUILD)/$$level RC_BLOCK=$$block \
+	    RC_PROBE=1 RC_OUT=$(WIRE_RC_REPORTS)/$$level) || exit 1; \
+	  python3 scripts/wire_rc/wire_rc.py report --routed-def $(WIRE_RC_BUILD)/$$level/final.def \
+	    --reference $(WIRE_RC_BUILD)/signoff/$$level/parasitics/$(SIGNOFF_SPEF_slow).spef --probes $(WIRE_RC_REPORTS)/$$level \
+	    --compare $(WIRE_RC_BUILD)/$$level/final_slow.spef --label extraction \
+	    --compare $(WIRE_RC_REPORTS)/$$level/estimate_slow.spef --label estimate > $(WIRE_RC_REPORTS)/$$level.txt || exit 1; \
+	  grep "estimate slow_wns" $(WIRE_RC_REPORTS)/$$level.log; cat $(WIRE_RC_REPORTS)/$$level.txt; \
+	done
+
 # CHECKS
 check-floorplan: $(ENGINE)/place.def
 	python3 scripts/check_floorplan.py --level ktp_engine --def $(ENGINE)/place.def
