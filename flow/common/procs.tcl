@@ -1,4 +1,5 @@
 source [file dirname [info script]]/settings.tcl
+set flow_common [file dirname [info script]]
 
 # VIEWS OF KIT MACROS
 proc macro_lef {master} {
@@ -32,8 +33,13 @@ proc read_libraries {macros {block_lefs {}} {block_liberty {}}} {
   }
 }
 
+# PARASITICS
+# Wire values fitted to the sign-off's extraction per corner, then the sign-off's
+# rules for extraction. The kit platform's values are not read: they give Metal1 no
+# capacitance and every via 2 ohms, a tenth of the kit's.
 proc set_parasitic_model {} {
-  source $::kit_platform/setRC.tcl
+  source $::flow_common/wire_rc.tcl
+  set_extraction_rules_file $::kit_platform/IHP_rcx_patterns.rules
 }
 
 # INSTANCE QUERIES

@@ -7,7 +7,6 @@ read_db $build/clock.odb
 set ::clock_tree_built 1
 read_sdc $constraints
 set_parasitic_model
-set_extraction_rules_file $kit_platform/IHP_rcx_patterns.rules
 set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -]
 

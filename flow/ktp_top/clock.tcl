@@ -6,7 +6,6 @@ read_libraries $macros $engine_lefs $engine_liberty
 read_db $build/place.odb
 read_sdc $constraints
 set_parasitic_model
-set_extraction_rules_file $kit_platform/IHP_rcx_patterns.rules
 set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -]
 set block [ord::get_db_block]

@@ -15,7 +15,6 @@ set ::clock_tree_built 1
 read_sdc $constraints
 set_propagated_clock [all_clocks]
 set_parasitic_model
-set_extraction_rules_file $kit_platform/IHP_rcx_patterns.rules
 set block [ord::get_db_block]
 set eco_diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set eco_kept_masters {^sg13g2_(s?df|dl|s?lgcp|sighold)}

@@ -8,7 +8,6 @@ set ::clock_tree_built 1
 read_sdc $constraints
 set_propagated_clock [all_clocks]
 set_parasitic_model
-set_extraction_rules_file $kit_platform/IHP_rcx_patterns.rules
 
 # FILL
 # Plain fill only: the kit's decap cells break the Metal1 spacing rule next to

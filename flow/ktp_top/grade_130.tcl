@@ -9,7 +9,7 @@ set fixed_strip_height 457.38
 set keep_port_nets 1
 
 # REPAIR
-# The divider's square-root remainder path kept +0.133 ns on the route step's
-# extraction and missed by 0.020 ns at the finish, whose slow corner adds 12% to the
-# wire capacitance. Repair at 7.692 ns aims 0.2 ns above zero.
-set setup_margin 0.2
+# Release 2.1 repaired at a 0.2 ns setup margin here, to cover the gap between the
+# router's estimate and the sign-off's slow corner. The estimate now takes its
+# resistance from values fitted to the sign-off's extraction, so repair aims at zero.
+set setup_margin 0.0
