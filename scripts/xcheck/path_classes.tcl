@@ -33,6 +33,47 @@ if {$banks != 8 || $tables != 2} {
   fail "found $banks engine banks and $tables SRAMs of the top, not 8 and 2"
 }
 
+# CLOCK GATE ENABLES
+# The enable pin of each integrated clock gate, as the cell's Liberty marks it
+# (clock_gate_enable_pin), so that its setup and hold checks form a class.
+proc liberty_gate_enables {path} {
+  set enables {}
+  set cell ""
+  set pin ""
+  set gating 0
+  set liberty [open $path]
+  while {[gets $liberty line] >= 0} {
+    if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
+      set cell $name
+      set gating 0
+    } elseif {[regexp {clock_gating_integrated_cell\s*:} $line]} {
+      set gating 1
+    } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {clock_gate_enable_pin\s*:\s*"?true"?} $line] && $gating} {
+      dict set enables $cell $pin
+    }
+  }
+  close $liberty
+  return $enables
+}
+
+set enable_pins [liberty_gate_enables $::cell_liberty($corner)]
+if {![dict size $enable_pins]} {
+  fail "the cell Liberty of $corner marks no clock gate enable pin"
+}
+set gate_enables {}
+foreach cell [get_cells -quiet -hierarchical *] {
+  set master [get_property $cell ref_name]
+  if {[dict exists $enable_pins $master]} {
+    dict set gate_enables [get_full_name $cell]/[dict get $enable_pins $master] $master
+  }
+}
+if {![dict size $gate_enables]} {
+  fail "no clock gate of [join [dict keys $enable_pins] {, }] in the flat design"
+}
+puts "clock gate enables: [dict size $gate_enables]"
+
 set divider_registers [llength [lsearch -all [lmap cell [all_registers -cells] {get_full_name $cell}] u_divsqrt.*]]
 if {!$divider_registers} {
   fail "no register of the divider u_divsqrt"
@@ -52,6 +93,9 @@ proc site {pin} {
   }
   set instance [join [lrange $path 0 end-1] /]
   set owner [lindex $path 0]
+  if {[dict exists $::gate_enables $name]} {
+    return [list gate $owner]
+  }
   if {[dict exists $::memories $instance]} {
     return [list [dict get $::memories $instance] $owner]
   }
@@ -69,7 +113,7 @@ proc site {pin} {
 # shows up as a fault of the rules instead of going to the first match.
 set functional_classes {
   bank_read table_read sram_inputs engine_logic engine_to_divider divider_to_engine
-  engine_strip asc_ports obj_ports apb_ports top_logic
+  engine_strip asc_ports obj_ports apb_ports top_logic clock_gate_enable
 }
 
 proc classes_of {start end} {
@@ -79,10 +123,10 @@ proc classes_of {start end} {
   set memory {bank table}
   set top {top divider}
   set found {}
-  if {$from eq "bank" && $to ni $memory && $to ni $interfaces} {
+  if {$from eq "bank" && $to ni $memory && $to ni $interfaces && $to ne "gate"} {
     lappend found bank_read
   }
-  if {$from eq "table" && $to ni $memory && $to ni $interfaces} {
+  if {$from eq "table" && $to ni $memory && $to ni $interfaces && $to ne "gate"} {
     lappend found table_read
   }
   if {$to in $memory && $from ni $interfaces} {
@@ -101,12 +145,15 @@ proc classes_of {start end} {
     lappend found engine_strip
   }
   foreach interface $interfaces {
-    if {$from eq $interface || $to eq $interface} {
+    if {($from eq $interface || $to eq $interface) && $to ne "gate"} {
       lappend found ${interface}_ports
     }
   }
   if {$from in $top && $to in $top} {
     lappend found top_logic
+  }
+  if {$to eq "gate"} {
+    lappend found clock_gate_enable
   }
   return $found
 }
@@ -115,7 +162,7 @@ proc classes_of {start end} {
 # The worst path of every endpoint puts the endpoint in one class. An endpoint
 # in several path groups (a clock and a max delay) has a path end in each, and
 # the worst is kept.
-set classes [expr {$mode eq "func" ? $functional_classes : {scan_shift}}]
+set classes [expr {$mode eq "func" ? $functional_classes : {scan_shift clock_gate_enable}}]
 set lines [list "corner $corner" "mode $mode" "constraints $top_constraints"]
 set faults {}
 
@@ -174,7 +221,7 @@ foreach kind {max min} check {setup hold} {
     lassign $entry slack path_end
     set start [get_property $path_end startpoint]
     if {$mode eq "shift"} {
-      set found scan_shift
+      set found [expr {[dict exists $gate_enables $endpoint] ? "clock_gate_enable" : "scan_shift"}]
     } else {
       set found [classes_of [site $start] [site [get_property $path_end endpoint]]]
     }
@@ -205,6 +252,10 @@ foreach kind {max min} check {setup hold} {
   }
   if {$twice} {
     lappend faults "$check: $twice endpoints in more than one class"
+  }
+  set gate_checks [dict get $figures clock_gate_enable endpoints]
+  if {$gate_checks != [dict size $gate_enables]} {
+    lappend faults "$check: $gate_checks clock gate enable checks for [dict size $gate_enables] clock gates"
   }
 
   # WORST PATHS

@@ -18,9 +18,12 @@ CLASSES = {
         ("obj_ports", "object-list ports"),
         ("apb_ports", "APB ports"),
         ("top_logic", "top logic"),
+        ("clock_gate_enable", "clock gate enables"),
     ],
-    "shift": [("scan_shift", "scan shift")],
+    "shift": [("scan_shift", "scan shift"), ("clock_gate_enable", "clock gate enables")],
 }
+# Classes whose failing endpoints fail the check. The others are reported only.
+JUDGED = {"clock_gate_enable"}
 CORNERS = ("slow", "fast")
 CHECKS = ("setup", "hold")
 
@@ -165,8 +168,22 @@ def main():
             failing += count
             print(f"{label:<40} " + " ".join(f"{entry['worst']:>10.3f}" for entry in figures) + f" {count:>8}")
     print(f"written {args.table}")
-    print(f"PASS: every timed endpoint of the {len(sessions)} sessions in exactly one class;"
-          f" {failing} failing endpoints over both checks and corners, reported and not judged")
+    judged_failing = []
+    for (mode, corner), session in sorted(sessions.items()):
+        for check in CHECKS:
+            for name in sorted(JUDGED):
+                figures = session["classes"][check].get(name)
+                if figures and figures["failing"]:
+                    judged_failing.append(f"{name} {check} in {mode} at {corner}: {figures['failing']} failing,"
+                                          f" worst {figures['worst']:.3f} ns to {figures['to']}")
+    if judged_failing:
+        for line in judged_failing:
+            print(line)
+        print(f"FAIL: {len(judged_failing)} judged class checks have failing endpoints")
+        return 1
+    print(f"PASS: every timed endpoint of the {len(sessions)} sessions in exactly one class, no failing"
+          f" endpoint in {', '.join(sorted(JUDGED))}; {failing} failing endpoints over both checks and corners,"
+          " of which those of other classes are reported and not judged")
     return 0
 
 
