@@ -26,6 +26,15 @@ define layout
 	  -exit $(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }
 endef
 
+# $(call layout_estimate,SCRIPT,LOG[,ENVIRONMENT])
+# For a script that only times a routed design on the router's estimates, to set
+# them against an extraction. It builds nothing, so it runs without --no-guess and
+# the checks that end a step, which refuse estimates on routed wires.
+define layout_estimate
+	mkdir -p $(dir $(2))
+	$(3) $(PNR) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }
+endef
+
 # EQUIVALENCE
 # $(call reference,TOP,RTL,LIBERTY,BLACKBOX,REMOVED_PORTS,OUT)
 define reference
