@@ -362,18 +362,23 @@ wire-rc:
 # The router's estimate of both levels of the grade in WIRE_RC_BUILD, and the flow's
 # own extraction, against the sign-off's slow extraction, net by net and by layer.
 WIRE_RC_REPORTS := build/wire_rc$(LEVEL_SUFFIX)
+
+# $(call wire_rc_level,BLOCK)
+define wire_rc_level
+	$(call layout_estimate,scripts/wire_rc/estimate.tcl,$(WIRE_RC_REPORTS)/$(1)$(LEVEL_SUFFIX).log,RC_BUILD=$(WIRE_RC_BUILD)/$(1)$(LEVEL_SUFFIX) \
+	  RC_BLOCK=$(1) RC_PROBE=1 RC_OUT=$(WIRE_RC_REPORTS)/$(1)$(LEVEL_SUFFIX))
+	python3 scripts/wire_rc/wire_rc.py report --routed-def $(WIRE_RC_BUILD)/$(1)$(LEVEL_SUFFIX)/final.def \
+	  --reference $(WIRE_RC_BUILD)/signoff/$(1)$(LEVEL_SUFFIX)/parasitics/$(SIGNOFF_SPEF_slow).spef \
+	  --probes $(WIRE_RC_REPORTS)/$(1)$(LEVEL_SUFFIX) --compare $(WIRE_RC_BUILD)/$(1)$(LEVEL_SUFFIX)/final_slow.spef \
+	  --label extraction --compare $(WIRE_RC_REPORTS)/$(1)$(LEVEL_SUFFIX)/estimate_slow.spef --label estimate \
+	  > $(WIRE_RC_REPORTS)/$(1)$(LEVEL_SUFFIX).txt
+	grep "estimate slow_wns" $(WIRE_RC_REPORTS)/$(1)$(LEVEL_SUFFIX).log
+	cat $(WIRE_RC_REPORTS)/$(1)$(LEVEL_SUFFIX).txt
+endef
+
 wire-rc-report:
-	mkdir -p $(WIRE_RC_REPORTS)
-	for block in ktp_top ktp_engine; do \
-	  level=$$block$(LEVEL_SUFFIX); \
-	  $(call layout,scripts/wire_rc/estimate.tcl,$(WIRE_RC_REPORTS)/$$level.log,RC_BUILD=$(WIRE_RC_BUILD)/$$level RC_BLOCK=$$block \
-	    RC_PROBE=1 RC_OUT=$(WIRE_RC_REPORTS)/$$level) || exit 1; \
-	  python3 scripts/wire_rc/wire_rc.py report --routed-def $(WIRE_RC_BUILD)/$$level/final.def \
-	    --reference $(WIRE_RC_BUILD)/signoff/$$level/parasitics/$(SIGNOFF_SPEF_slow).spef --probes $(WIRE_RC_REPORTS)/$$level \
-	    --compare $(WIRE_RC_BUILD)/$$level/final_slow.spef --label extraction \
-	    --compare $(WIRE_RC_REPORTS)/$$level/estimate_slow.spef --label estimate > $(WIRE_RC_REPORTS)/$$level.txt || exit 1; \
-	  grep "estimate slow_wns" $(WIRE_RC_REPORTS)/$$level.log; cat $(WIRE_RC_REPORTS)/$$level.txt; \
-	done
+	$(call wire_rc_level,ktp_top)
+	$(call wire_rc_level,ktp_engine)
 
 # CHECKS
 check-floorplan: $(ENGINE)/place.def
