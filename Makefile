@@ -352,10 +352,11 @@ WIRE_RC_BUILD ?= build
 WIRE_RC_LEVELS := ktp_top_130 ktp_engine_130
 SIGNOFF_SPEF_slow := slow_1p08V_125C
 SIGNOFF_SPEF_fast := fast_1p32V_m40C
+SIGNOFF_SPEF_typ := typ_1p20V_25C
 .PHONY: wire-rc wire-rc-report
 
 wire-rc:
-	python3 scripts/wire_rc/wire_rc.py model $(foreach corner,slow fast,$(foreach level,$(WIRE_RC_LEVELS),--corner $(corner) \
+	python3 scripts/wire_rc/wire_rc.py model $(foreach corner,slow fast typ,$(foreach level,$(WIRE_RC_LEVELS),--corner $(corner) \
 	  --reference $(WIRE_RC_BUILD)/signoff/$(level)/parasitics/$(SIGNOFF_SPEF_$(corner)).spef \
 	  --routed-def $(WIRE_RC_BUILD)/$(level)/final.def)) --out flow/common/wire_rc.tcl
 

@@ -6,35 +6,58 @@
 # /var/cache/ktp/rel21_build/signoff/ktp_top_130/parasitics/slow_1p08V_125C.spef on /var/cache/ktp/rel21_build/ktp_top_130/final.def
 # /var/cache/ktp/rel21_build/signoff/ktp_engine_130/parasitics/slow_1p08V_125C.spef on /var/cache/ktp/rel21_build/ktp_engine_130/final.def
 # 49486 nets fitted
-set_layer_rc -corner slow -layer Metal1 -resistance 6.97199e-04 -capacitance 1.36627e-04
-set_layer_rc -corner slow -layer Metal2 -resistance 4.36976e-04 -capacitance 1.53130e-04
-set_layer_rc -corner slow -layer Metal3 -resistance 4.41738e-04 -capacitance 1.84492e-04
-set_layer_rc -corner slow -layer Metal4 -resistance 4.35037e-04 -capacitance 1.60491e-04
-set_layer_rc -corner slow -layer Metal5 -resistance 4.40793e-04 -capacitance 1.46341e-04
-set_layer_rc -corner slow -layer TopMetal1 -resistance 1.08540e-05 -capacitance 1.71733e-04
-set_layer_rc -corner slow -via Via1 -resistance 2.01110e-02
-set_layer_rc -corner slow -via Via2 -resistance 2.00412e-02
-set_layer_rc -corner slow -via Via3 -resistance 2.00886e-02
-set_layer_rc -corner slow -via Via4 -resistance 2.00958e-02
-set_layer_rc -corner slow -via TopVia1 -resistance 3.90547e-03
-set_wire_rc -corner slow -resistance 4.44493e-04 -capacitance 1.63147e-04
+if {"slow" in $::corners} {
+  set_layer_rc -corner slow -layer Metal1 -resistance 6.97199e-04 -capacitance 1.36627e-04
+  set_layer_rc -corner slow -layer Metal2 -resistance 4.36976e-04 -capacitance 1.53130e-04
+  set_layer_rc -corner slow -layer Metal3 -resistance 4.41738e-04 -capacitance 1.84492e-04
+  set_layer_rc -corner slow -layer Metal4 -resistance 4.35037e-04 -capacitance 1.60491e-04
+  set_layer_rc -corner slow -layer Metal5 -resistance 4.40793e-04 -capacitance 1.46341e-04
+  set_layer_rc -corner slow -layer TopMetal1 -resistance 1.08540e-05 -capacitance 1.71733e-04
+  set_layer_rc -corner slow -via Via1 -resistance 2.01110e-02
+  set_layer_rc -corner slow -via Via2 -resistance 2.00412e-02
+  set_layer_rc -corner slow -via Via3 -resistance 2.00886e-02
+  set_layer_rc -corner slow -via Via4 -resistance 2.00958e-02
+  set_layer_rc -corner slow -via TopVia1 -resistance 3.90547e-03
+  set_wire_rc -corner slow -resistance 4.44493e-04 -capacitance 1.63147e-04
+}
 
 # FAST
 # /var/cache/ktp/rel21_build/signoff/ktp_top_130/parasitics/fast_1p32V_m40C.spef on /var/cache/ktp/rel21_build/ktp_top_130/final.def
 # /var/cache/ktp/rel21_build/signoff/ktp_engine_130/parasitics/fast_1p32V_m40C.spef on /var/cache/ktp/rel21_build/ktp_engine_130/final.def
 # 49486 nets fitted
-set_layer_rc -corner fast -layer Metal1 -resistance 6.97199e-04 -capacitance 1.07350e-04
-set_layer_rc -corner fast -layer Metal2 -resistance 4.36976e-04 -capacitance 1.20316e-04
-set_layer_rc -corner fast -layer Metal3 -resistance 4.41738e-04 -capacitance 1.44958e-04
-set_layer_rc -corner fast -layer Metal4 -resistance 4.35037e-04 -capacitance 1.26100e-04
-set_layer_rc -corner fast -layer Metal5 -resistance 4.40793e-04 -capacitance 1.14983e-04
-set_layer_rc -corner fast -layer TopMetal1 -resistance 1.08540e-05 -capacitance 1.34933e-04
-set_layer_rc -corner fast -via Via1 -resistance 2.01110e-02
-set_layer_rc -corner fast -via Via2 -resistance 2.00412e-02
-set_layer_rc -corner fast -via Via3 -resistance 2.00886e-02
-set_layer_rc -corner fast -via Via4 -resistance 2.00958e-02
-set_layer_rc -corner fast -via TopVia1 -resistance 3.90547e-03
-set_wire_rc -corner fast -resistance 4.44493e-04 -capacitance 1.28187e-04
+if {"fast" in $::corners} {
+  set_layer_rc -corner fast -layer Metal1 -resistance 6.97199e-04 -capacitance 1.07350e-04
+  set_layer_rc -corner fast -layer Metal2 -resistance 4.36976e-04 -capacitance 1.20316e-04
+  set_layer_rc -corner fast -layer Metal3 -resistance 4.41738e-04 -capacitance 1.44958e-04
+  set_layer_rc -corner fast -layer Metal4 -resistance 4.35037e-04 -capacitance 1.26100e-04
+  set_layer_rc -corner fast -layer Metal5 -resistance 4.40793e-04 -capacitance 1.14983e-04
+  set_layer_rc -corner fast -layer TopMetal1 -resistance 1.08540e-05 -capacitance 1.34933e-04
+  set_layer_rc -corner fast -via Via1 -resistance 2.01110e-02
+  set_layer_rc -corner fast -via Via2 -resistance 2.00412e-02
+  set_layer_rc -corner fast -via Via3 -resistance 2.00886e-02
+  set_layer_rc -corner fast -via Via4 -resistance 2.00958e-02
+  set_layer_rc -corner fast -via TopVia1 -resistance 3.90547e-03
+  set_wire_rc -corner fast -resistance 4.44493e-04 -capacitance 1.28187e-04
+}
+
+# TYP
+# /var/cache/ktp/rel21_build/signoff/ktp_top_130/parasitics/typ_1p20V_25C.spef on /var/cache/ktp/rel21_build/ktp_top_130/final.def
+# /var/cache/ktp/rel21_build/signoff/ktp_engine_130/parasitics/typ_1p20V_25C.spef on /var/cache/ktp/rel21_build/ktp_engine_130/final.def
+# 49486 nets fitted
+if {"typ" in $::corners} {
+  set_layer_rc -corner typ -layer Metal1 -resistance 6.97199e-04 -capacitance 1.21988e-04
+  set_layer_rc -corner typ -layer Metal2 -resistance 4.36976e-04 -capacitance 1.36723e-04
+  set_layer_rc -corner typ -layer Metal3 -resistance 4.41738e-04 -capacitance 1.64725e-04
+  set_layer_rc -corner typ -layer Metal4 -resistance 4.35037e-04 -capacitance 1.43296e-04
+  set_layer_rc -corner typ -layer Metal5 -resistance 4.40793e-04 -capacitance 1.30662e-04
+  set_layer_rc -corner typ -layer TopMetal1 -resistance 1.08540e-05 -capacitance 1.53333e-04
+  set_layer_rc -corner typ -via Via1 -resistance 2.01110e-02
+  set_layer_rc -corner typ -via Via2 -resistance 2.00412e-02
+  set_layer_rc -corner typ -via Via3 -resistance 2.00886e-02
+  set_layer_rc -corner typ -via Via4 -resistance 2.00958e-02
+  set_layer_rc -corner typ -via TopVia1 -resistance 3.90547e-03
+  set_wire_rc -corner typ -resistance 4.44493e-04 -capacitance 1.45667e-04
+}
 
 # EXTRACTION
 foreach {cut ohms} {Via1 20.11 Via2 20.04 Via3 20.09 Via4 20.10 TopVia1 3.91} {

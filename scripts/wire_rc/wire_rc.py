@@ -284,13 +284,15 @@ def model(args):
             for spef, routed_def in level["sources"]:
                 out.write(f"# {spef} on {routed_def}\n")
             out.write(f"# {count} nets fitted\n")
+            # A session that loads fewer corners sets only its own.
+            out.write(f"if {{\"{corner}\" in $::corners}} {{\n")
             for layer in WIRE_LAYERS:
                 if layer in capacitance:
-                    out.write(f"set_layer_rc -corner {corner} -layer {layer} -resistance "
+                    out.write(f"  set_layer_rc -corner {corner} -layer {layer} -resistance "
                               f"{resistance.get(layer, 0.0) * 1e-3:.5e} -capacitance {capacitance[layer] * 1e-3:.5e}\n")
             for cut in CUT_LAYERS:
                 if cut in resistance:
-                    out.write(f"set_layer_rc -corner {corner} -via {cut} -resistance {resistance[cut] * 1e-3:.5e}\n")
+                    out.write(f"  set_layer_rc -corner {corner} -via {cut} -resistance {resistance[cut] * 1e-3:.5e}\n")
 
             # Placement estimates take one value for every wire: the mean of the
             # routed layers, weighted by the wire on each.
@@ -298,7 +300,8 @@ def model(args):
             total = sum(weights.values())
             mean_c = sum(capacitance[layer] * weights[layer] for layer in weights) / total
             mean_r = sum(resistance.get(layer, 0.0) * weights[layer] for layer in weights) / total
-            out.write(f"set_wire_rc -corner {corner} -resistance {mean_r * 1e-3:.5e} -capacitance {mean_c * 1e-3:.5e}\n")
+            out.write(f"  set_wire_rc -corner {corner} -resistance {mean_r * 1e-3:.5e} -capacitance {mean_c * 1e-3:.5e}\n")
+            out.write("}\n")
 
         # Extraction takes a via's resistance from its cut layer in the technology,
         # in ohms, and the sign-off sets it there. The first corner's fit is used,
