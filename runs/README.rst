@@ -307,6 +307,26 @@ One row per run that reached a stage. Slack is at the slow corner (1.08 V, 125 C
      - 0 router, 0 DRC, LVS clean
      - die 7,363,098 (own cells 705,237)
      - `release-2.1`_
+   * - flow-rc
+     - ``ktp_top_130``
+     - finish from the clock step with the fitted wire model and no setup margin, on release 2.1's placement and 130 MHz engine; ``signoff --only slack``
+     - +0.339
+     - 0
+     - +0.104
+     - not read
+     - 0 router (DRC and LVS not run)
+     - 6,669,190 (6,675,085 in release 2.1)
+     - `flow-rc`_
+   * - flow-rc
+     - ``ktp_engine``
+     - finish from the clock step with the fitted wire model, on release 2.1's placement; ``signoff --only slack``
+     - +0.831
+     - 0
+     - +0.077
+     - not read
+     - 0 router (DRC and LVS not run)
+     - 770,755 (760,260 in release 2.1)
+     - `flow-rc`_
 
 .. _r01-place: r01-place.rst
 .. _engine-r02-clock: engine-r02-clock.rst
@@ -322,3 +342,4 @@ One row per run that reached a stage. Slack is at the slow corner (1.08 V, 125 C
 .. _grade-130-gap: grade-130-gap.rst
 .. _grade-130-dev: grade-130-dev.rst
 .. _release-2.1: release-2.1.rst
+.. _flow-rc: flow-rc.rst
