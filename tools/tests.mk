@@ -21,3 +21,12 @@ define unit_verilate
 	! grep -q 'FAIL' $(3)/run.log
 	grep -E 'PASS|passed' $(3)/run.log | tail -n 1
 endef
+
+# $(call load_sim,FILE_LIST,TOP,PLUSARGS,LOG)
+# The top-level bench with the load monitor bound in; the log keeps its LOAD lines.
+define load_sim
+	mkdir -p $(dir $(4))
+	$(UNIT_SIM) sim -f $(1) --top $(2) --seed 1 $(3) > $(4) 2>&1 || { tail -n 20 $(4); exit 1; }
+	grep -q '^BENCH PASS' $(4)
+	grep -c '^LOAD ' $(4)
+endef
