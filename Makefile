@@ -400,6 +400,41 @@ check-pins: $(if $(GRADE),$(ENGINE)/views/ktp_engine.lef $(TOP)/views/ktp_top.le
 	python3 scripts/xcheck/pins.py $(TOP)/views/ktp_top.lef $(PINS_REFERENCE_TOP) || failed=1; \
 	test $$failed -eq 0
 
+# POWER WINDOWS
+# The power check of each level over the workload's frame and idle windows, each run
+# into its own folder. The top's run adds every engine at the figure of the engine's
+# whole sign-off run, so the whole runs of both levels come first. The block's
+# figure of a window is the top's own cells plus four engines of the same window,
+# which power-breakdown sums.
+WINDOWS := build/windows
+WINDOW_RUNS := $(foreach level,$(ENGINE_LEVEL) $(TOP_LEVEL),$(level)_frame $(level)_idle)
+.PHONY: power-windows power-loads power-breakdown
+
+power-windows: $(ENGINE_DESIGN) $(TOP_DESIGN)
+	failed=0; \
+	for run in $(WINDOW_RUNS); do \
+	  signoff run signoff/$$run.toml --only power -j $(THREADS) --out $(WINDOWS)/$$run || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# Share of the clock edges at which each monitored register group loads, over the
+# whole workload and over its frame window, at the grade's period.
+window_ns = $(shell python3 -c "import tomllib; print(tomllib.load(open('signoff/$(1).toml', 'rb'))['power']['$(2)'])")
+core_period_ns = $(shell python3 -c "import json; print(json.load(open('$(1)'))['clocks'][0]['period_ns'])")
+power-loads: $(ENGINE_DESIGN)
+	$(call load_sim,tests/power/ktp_load_tb.f,ktp_tb,+test=workload +period_ns=$(call core_period_ns,$(ENGINE_DESIGN)) \
+	  +load_from_ns=$(call window_ns,$(ENGINE_LEVEL)_frame,from_ns) +load_to_ns=$(call window_ns,$(ENGINE_LEVEL)_frame,to_ns),$(WINDOWS)/loads$(LEVEL_SUFFIX).log)
+
+power-breakdown: power-loads
+	python3 scripts/power_breakdown.py --netlist $(ENGINE)/final.v --fold-below 8 --title "$(ENGINE_LEVEL)" \
+	  --run whole=build/signoff/$(ENGINE_LEVEL) --run frame=$(WINDOWS)/$(ENGINE_LEVEL)_frame --run idle=$(WINDOWS)/$(ENGINE_LEVEL)_idle \
+	  --loads $(WINDOWS)/loads$(LEVEL_SUFFIX).log --scope ktp_tb.dut.u_engine0 --out $(WINDOWS)/$(ENGINE_LEVEL).rst
+	python3 scripts/power_breakdown.py --netlist $(TOP)/final.v --fold-below 8 --title "$(TOP_LEVEL)" \
+	  --run whole=build/signoff/$(TOP_LEVEL) --run frame=$(WINDOWS)/$(TOP_LEVEL)_frame --run idle=$(WINDOWS)/$(TOP_LEVEL)_idle \
+	  --engine whole=build/signoff/$(ENGINE_LEVEL) --engine frame=$(WINDOWS)/$(ENGINE_LEVEL)_frame \
+	  --engine idle=$(WINDOWS)/$(ENGINE_LEVEL)_idle \
+	  --loads $(WINDOWS)/loads$(LEVEL_SUFFIX).log --scope ktp_tb.dut --out $(WINDOWS)/$(TOP_LEVEL).rst
+
 # The placed engine, scan chains included, against its RTL in functional mode.
 EQUIVALENCE := $(ENGINE)/equivalence
 equivalence: $(ENGINE)/place.odb

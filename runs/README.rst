@@ -327,6 +327,26 @@ One row per run that reached a stage. Slack is at the slow corner (1.08 V, 125 C
      - 0 router (DRC and LVS not run)
      - 770,755 (760,260 in release 2.1)
      - `flow-rc`_
+   * - power-2.1
+     - ``ktp_engine``, ``ktp_top``
+     - power only, on release 2.1's build: frame and idle windows, 4 runs
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - release 2.1's
+     - `power-2.1`_
+   * - power-2.1
+     - ``ktp_engine_130``, ``ktp_top_130``
+     - power only, on release 2.1's build: frame and idle windows, 4 runs
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - release 2.1's
+     - `power-2.1`_
 
 .. _r01-place: r01-place.rst
 .. _engine-r02-clock: engine-r02-clock.rst
@@ -343,3 +363,4 @@ One row per run that reached a stage. Slack is at the slow corner (1.08 V, 125 C
 .. _grade-130-dev: grade-130-dev.rst
 .. _release-2.1: release-2.1.rst
 .. _flow-rc: flow-rc.rst
+.. _power-2.1: power-2.1.rst
