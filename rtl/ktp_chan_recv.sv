@@ -21,7 +21,7 @@ module ktp_chan_recv #(
 
   logic             capture_valid;
   logic [WIDTH-1:0] capture_data;
-  logic [WIDTH-1:0] entry [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] entry;
   logic [1:0]       write_pointer;
   logic [1:0]       read_pointer;
   logic [2:0]       count;
@@ -84,9 +84,13 @@ module ktp_chan_recv #(
       .gated_clk   (entry_clk)
     );
 
+    logic [WIDTH-1:0] value;
+
     always_ff @(posedge entry_clk) begin
-      entry[index] <= capture_data;
+      value <= capture_data;
     end
+
+    assign entry[index] = value;
   end
 
   assign recv_valid = (count != 3'd0);

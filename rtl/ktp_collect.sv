@@ -69,7 +69,7 @@ module ktp_collect (
   // ASSEMBLY
   // The assembly register is also the skid entry in front of the output
   // register, so obj_ready reaches only the output valid and gate enable.
-  logic [63:0]      slot [4];
+  logic [3:0][63:0] slot;
   logic [1:0]       slot_index;
   logic             assembled;
   logic [1:0]       assembled_engine;

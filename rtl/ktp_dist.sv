@@ -130,7 +130,7 @@ module ktp_dist (
   logic              open_parity;
   logic              next_parity;
   logic [1:0]        closed;
-  logic [127:0]      present [2];
+  logic [1:0][127:0] present;
   logic              pending_valid;
   logic              pending_parity;
   logic [15:0]       pending_tag;

@@ -96,10 +96,10 @@ module ktp_regs (
   // report that carries the frame's tag, and that value is recorded.
   logic [1:0]       timer_running;
   logic [1:0]       timer_finished;
-  logic [15:0]      timer [2];
-  logic [15:0]      frame_tag [2];
+  logic [1:0][15:0] timer;
+  logic [1:0][15:0] frame_tag;
   logic [1:0]       report_seen;
-  logic [15:0]      report_time [2];
+  logic [1:0][15:0] report_time;
   logic [1:0]       report_match;     // a report of the running frame left in this cycle
   logic [1:0]       timer_stop;
   logic [1:0][15:0] frame_time;
