@@ -158,6 +158,19 @@ foreach iterm $apb_sinks {
 detailed_placement
 
 # LEAF TREES
+# Nets behind a clock gate are left unbuffered unless they are named, and a tree
+# balances against the time behind the gates that it finds. The gates' own trees
+# are built first, so that the leaf trees then bring the free flops and the SRAM
+# pins level with the gated flops.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $clock_gate_cells} {
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+puts "clock gates: [llength $gated_nets]"
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers \
+  -root_buf [lindex $clock_buffers end] -sink_clustering_size $clock_cluster_size
 clock_tree_synthesis -clk_nets {clk_leaf_west clk_leaf_east pclk_leaf} -buf_list $clock_buffers \
   -root_buf [lindex $clock_buffers end] -sink_clustering_size $clock_cluster_size
 set_propagated_clock [all_clocks]
