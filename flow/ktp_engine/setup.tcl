@@ -25,6 +25,10 @@ set core_margin_x 10.08
 set core_margin_y 11.34
 set target_utilization 0.52
 
+# Sized from release 2.0's engine cells with scan (418,290 um2), which gives its
+# outline of 1,644.96 x 876.96 um and its pin places at both grades.
+set outline_cell_area 418290.0
+
 # ROUTING
 set signal_layers {Metal1 Metal5}
 set pin_layers {Metal2 Metal4}

@@ -1,7 +1,3 @@
-# OUTLINE
-# Release 2.0's strip height, which with the grade's engine gives release 2.0's die.
-set fixed_strip_height 457.38
-
 # PORT BUFFERS
 # As in the grade's engine, the clock step's repair moved loads of presetn back onto
 # the port net around the buffer that placement repair had given it. Every port net

@@ -29,6 +29,10 @@ set strip_utilization 0.60
 set channel_width 39.84
 set engine_keep_out 20.0
 
+# Release 2.0's strip height, which with its engine outline gives release 2.0's die
+# at both grades. The gated logic alone would need less.
+set fixed_strip_height 457.38
+
 # Each engine's pin group faces the die centre and its banks face the die edge.
 set engine_places {
   u_engine0 north west N
