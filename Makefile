@@ -16,10 +16,10 @@ CHECKS := build/checks$(LEVEL_SUFFIX)
 
 # Shares of the flat skew limit that the flat check holds: the engine-to-top offset
 # either way, and how early an SRAM clock pin may be against its level's flops.
-OFFSET_SHARE_ := 0.1
-OFFSET_SHARE_130 := 0.08
-SRAM_EARLY_SHARE_ := 0.1
-SRAM_EARLY_SHARE_130 := 0.22
+OFFSET_SHARE_ := 0.03
+OFFSET_SHARE_130 := 0.03
+SRAM_EARLY_SHARE_ := 0.20
+SRAM_EARLY_SHARE_130 := 0.20
 OFFSET_SHARE := $(OFFSET_SHARE_$(GRADE))
 SRAM_EARLY_SHARE := $(SRAM_EARLY_SHARE_$(GRADE))
 export FLOW_GRADE := $(GRADE)
@@ -389,12 +389,13 @@ check-floorplan: $(ENGINE)/place.def
 
 $(ENGINE)/place.def: $(ENGINE)/place.odb
 
-# The grade's abstracts against those of the 115 MHz levels, pin by pin.
-PINS_REFERENCE_ENGINE ?= build/ktp_engine/views/ktp_engine.lef
-PINS_REFERENCE_TOP ?= build/ktp_top/views/ktp_top.lef
+# Both levels' abstracts against a reference build's, pin by pin. At a grade the
+# reference defaults to the 115 MHz levels; at 115 MHz it must be given.
+PINS_REFERENCE_ENGINE ?= $(if $(GRADE),build/ktp_engine/views/ktp_engine.lef)
+PINS_REFERENCE_TOP ?= $(if $(GRADE),build/ktp_top/views/ktp_top.lef)
 .PHONY: check-pins
-check-pins: $(if $(GRADE),$(ENGINE)/views/ktp_engine.lef $(TOP)/views/ktp_top.lef)
-	@test -n "$(GRADE)" || { echo "FAIL: check-pins compares a grade with the 115 MHz levels, and GRADE is empty"; exit 1; }
+check-pins: $(ENGINE)/views/ktp_engine.lef $(TOP)/views/ktp_top.lef
+	@test -n "$(PINS_REFERENCE_ENGINE)" -a -n "$(PINS_REFERENCE_TOP)" || { echo "FAIL: check-pins needs PINS_REFERENCE_ENGINE and PINS_REFERENCE_TOP at 115 MHz"; exit 1; }
 	failed=0; \
 	python3 scripts/xcheck/pins.py $(ENGINE)/views/ktp_engine.lef $(PINS_REFERENCE_ENGINE) || failed=1; \
 	python3 scripts/xcheck/pins.py $(TOP)/views/ktp_top.lef $(PINS_REFERENCE_TOP) || failed=1; \
