@@ -278,6 +278,47 @@ The reading recomputed the grade's budgets: the bank read path keeps 0.17 ns at 
      - Both were written before the work.
      - this section, and the rebuild of release 2.0 at the start of the work (runs/grade-130-gap.rst)
 
+Release 3.0 change plan
+-----------------------
+
+The plan for release 3.0 (power recovery by clock gating in both grades, in the same die and pins, with the function unchanged) was read against the requirements, the sign-off command's notes, the kit's Liberty for the gating cell, release 2.1's project and its power reports before the work started.
+The status column says how far each fix was carried in the development builds (runs/dev-3.0.rst); none is yet shown by a release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by, and status
+   * - P1
+     - high
+     - A block-wide stop with no frame in flight stalls the first noise-table write, whose acknowledge waits for the table, and a frame header then meets an unclocked ``capture_data``.
+     - No block-wide stop. Each group is clocked when its own load condition holds, taken in the same cycle from its input's valid or request.
+     - The locked bench at both grades on the RTL (6,805 frame cycles) and in the sign-off runs of both engines. The gate enable path class of ``make check-paths`` was not yet run on 3.0.
+   * - P2
+     - high
+     - A unit that gains a gate no longer builds under its locked file list, and an open test-enable input makes the gate latch x.
+     - The unit rule adds the gate wrapper and the kit's cell model. Every new test-enable input defaults to 0.
+     - ``make unit`` and ``make unit-gated`` (the collector under both simulators, synthesis and equivalence), run before the gates spread.
+   * - P3
+     - medium
+     - The rehearsal compares with release 2.0's rows and fails its record check on a top of about 26% less power.
+     - The release run records the rehearsal and then runs it under ``--release``.
+     - Not run: the release run of 3.0 has not started.
+   * - P4
+     - medium
+     - About a fifth of the workload has no frame in flight, so gating idle time alone would meet most of a whole-run target.
+     - Targets on the frame window, measured the same way on 2.1 and 3.0, with the whole run beside them.
+     - The window runs of release 2.1 at both grades (runs/power-2.1.rst) and of the 130 MHz development build (runs/dev-3.0.rst).
+   * - P5
+     - medium
+     - A power script of the project's own would copy the sign-off's power check.
+     - A second configuration of each level sets the sign-off's own window, and the block sums the top's own cells and four engines of the same window.
+     - The eight window configurations and ``make power-windows`` (runs/power-2.1.rst).
+
 Checked and sound
 -----------------
 

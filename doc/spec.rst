@@ -309,39 +309,40 @@ Skew
 ~~~~
 
 The flat skew limit of 0.6 ns covers every flop and SRAM clock pin of both levels.
-It is split into four shares that together equal the limit, at each corner (design review, R11):
+It is split into four shares that together equal the limit, at each corner (design review, R11).
+The clock gates of release 3.0 deepen both trees and spread the top's flops over its two halves and the gated branches, so the shares were re-derived from the development builds and hold at both grades:
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 12 12 40
+   :widths: 30 12 12 46
 
    * - share
-     - slow
-     - fast
-     - held by
+     - release 3.0
+     - release 2.0
+     - 3.0 measured, slow (runs/dev-3.0.rst)
    * - engine flop spread
+     - 0.15 ns
      - 0.25 ns
-     - 0.25 ns
-     - the engine's tree run
+     - 0.143 ns at 130 MHz, 0.148 ns at 115 MHz (flow finish)
    * - top flop spread
+     - 0.22 ns
      - 0.15 ns
-     - 0.15 ns
-     - the top's tree run
+     - 0.213 ns at 115 MHz before the outline fix, 0.207 ns at 130 MHz
    * - engine-to-top offset
+     - 0.03 ns
      - 0.10 ns
-     - 0.10 ns
-     - engine pin arrivals, below
+     - at most 0.019 ns (flat)
    * - SRAM clock pins early
+     - 0.20 ns
      - 0.10 ns
-     - 0.10 ns
-     - the trees' SRAM sinks, both levels
+     - 0.156 ns at 115 MHz, 0.184 ns at 130 MHz (engine banks, flat)
    * - total
      - 0.60 ns
      - 0.60 ns
-     -
+     - flat skew 0.272 / 0.268 ns
 
 The offset is the difference between the mean arrival at an engine's flops and at the top's flops.
-SRAM clock pins are balanced to arrive between 0.1 ns before the mean of their own level and the mean itself.
+SRAM clock pins arrive between their share before the mean of their own level and the mean itself. No gate sits on an SRAM clock pin, and the engine banks have no clock buffer of their own at either grade.
 The advance helps hold at the macro inputs and costs nothing on the read path.
 
 Insertion delay
@@ -660,6 +661,41 @@ The static IR-drop limit of 3% a rail is shared equally between the levels, 1.5%
 - Engine: Metal1 rails, Metal5 horizontal straps (also across the banks, whose supply pins run upright on Metal4), TopMetal1 vertical straps, and its supply pins on TopMetal1. ``VDDARRAY!`` is joined to ``VDD``.
 - Top: rails and Metal5 and TopMetal1 straps over the strip, and TopMetal2 horizontal straps over the whole die, joined to the engines' TopMetal1 pins. The supplies enter at the west and east ends of the TopMetal2 straps.
 
+Clock gating
+~~~~~~~~~~~~
+
+In release 2.1 about 85% of the block's power was the clock network and the flops' clock pins, and most of it went to registers that load seldom (runs/power-2.1.rst).
+A clocked flop that holds its value draws about 4.3 uW at 115 MHz, a gated one almost nothing, and a gate clocked every cycle about 1.8 uW.
+Every register group of 4 bits or more with idle cycles therefore loads through a gate whose enable is its own load condition, taken in the same cycle from its input's valid or request.
+Below 4 bits the gate, its clock pin and one more branch of the tree cost about what they save.
+There is no block-wide stop, so the block wakes on its first input.
+
+The targets are stated on the workload's frame window (first header to last report) and idle window (after the last report), measured by the sign-off's own power check on release 2.1 and 3.0 alike:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - target
+     - rule
+     - 115 MHz
+     - 130 MHz
+   * - engine, frame window
+     - at least 20% below 2.1 (29.72 / 37.25 mW)
+     - 23.78 mW at most
+     - 29.80 mW at most
+   * - top's own cells, frame window
+     - at least 40% below 2.1 (42.75 / 48.44 mW)
+     - 25.65 mW at most
+     - 29.06 mW at most
+   * - block, idle window
+     - at most a quarter of 2.1's block in frames (161.64 / 197.43 mW)
+     - 40.41 mW at most
+     - 49.36 mW at most
+
+The block's window figure is the top's own cells in that window plus four engines in the same window.
+The first 130 MHz build of 3.0 drew 19.23 mW an engine and 8.12 mW in the top's own cells in the frame window, and 2.41 mW an engine when idle (runs/dev-3.0.rst).
+
 Hold buffers
 ------------
 
@@ -918,6 +954,7 @@ The shares are re-derived from release 2.0's measured spreads, and the SRAM shar
      - flat skew 0.242 / 0.101 ns
 
 The flat check holds the offset and SRAM shares at the grade (``check-insertion`` with ``GRADE=130``), and the skew limit itself at 0.6 ns.
+Release 3.0 replaces this split with the one in section Skew, at both grades.
 
 Ports at the grade
 ~~~~~~~~~~~~~~~~~~

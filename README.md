@@ -6,7 +6,7 @@ Four copies of one hardened track engine (`ktp_engine`, 32 tracks each, eight ha
 
 <img src="doc/images/ktp_top.png" alt="Routed top level: four engines in the corners, the strip with the measurement buffer (west) and the noise table (east)" width="480">
 
-**Status.** Release 2.1. Two grades are handed over, built from the same RTL on `main` into the same die, pins and function: the 115 MHz grade, `ktp_engine` and `ktp_top`, which is release 2.0 rebuilt bit for bit, and the 130 MHz grade, `ktp_engine_130` and `ktp_top_130`. Every figure below comes from the release run `release-2.1` unless its source says otherwise: one `make signoff THREADS=4 GRADE_SIGNOFF_FLAGS=--record` from a clean checkout of commit 3926853 with an empty `build/`, which recorded the grade's rows and compared the 115 MHz levels with release-2.0's, then `signoff run --release` of all four levels (runs/release-2.1.rst). All four levels end SIGNOFF PASS in the whole run and under the release bars, and every own check passes.
+**Status.** Release 2.1 is the released state, rebuilt by commit 3bca473. `main` now holds the development of release 3.0 (clock gating in both grades, runs/dev-3.0.rst), which is not released and not signed off: its first builds keep release 2.1's die and pins at both grades, and its 130 MHz engine draws 19.2 mW in the workload's frames against 37.2 mW, but the release run has not been made. The rest of this page describes release 2.1. Two grades are handed over, built from the same RTL on `main` into the same die, pins and function: the 115 MHz grade, `ktp_engine` and `ktp_top`, which is release 2.0 rebuilt bit for bit, and the 130 MHz grade, `ktp_engine_130` and `ktp_top_130`. Every figure below comes from the release run `release-2.1` unless its source says otherwise: one `make signoff THREADS=4 GRADE_SIGNOFF_FLAGS=--record` from a clean checkout of commit 3926853 with an empty `build/`, which recorded the grade's rows and compared the 115 MHz levels with release-2.0's, then `signoff run --release` of all four levels (runs/release-2.1.rst). All four levels end SIGNOFF PASS in the whole run and under the release bars, and every own check passes.
 
 ## Releases
 
@@ -14,8 +14,9 @@ Four copies of one hardened track engine (`ktp_engine`, 32 tracks each, eight ha
 |---|---|---|---|
 | 1.0 | `ktp_engine` and `ktp_top` | `make signoff THREADS=4` at commit 35ef1a2, whose first part rebuilds release 1.0 with release-1.0's figures; against today's lock, the lock check run alone at that commit fails on four files | runs/release-1.0.rst |
 | 1.1 | `ktp_top_eco`: release 1.0's top with R23 fixed by an ECO, around the release 1.0 engine | the same `make signoff` at 35ef1a2, whose second part is the ECO | runs/release-1.1.rst |
-| 2.0 | `ktp_engine` and `ktp_top` with R23 in the RTL and spare cells at both levels | `make signoff THREADS=4` at 3926853 or later, whose 115 MHz levels are release 2.0's, bit for bit; against today's lock, the lock check run alone at 8da5b9a fails on two files | runs/release-2.0.rst |
-| 2.1 | the 130 MHz grade `ktp_engine_130` and `ktp_top_130`, beside release 2.0 | `make signoff THREADS=4` at 3926853, or `make grade-130` for the grade alone | runs/release-2.1.rst |
+| 2.0 | `ktp_engine` and `ktp_top` with R23 in the RTL and spare cells at both levels | `make signoff THREADS=4` at 3926853 to 3bca473, whose 115 MHz levels are release 2.0's, bit for bit; against today's lock, the lock check run alone at 8da5b9a fails on two files | runs/release-2.0.rst |
+| 2.1 | the 130 MHz grade `ktp_engine_130` and `ktp_top_130`, beside release 2.0 | `make signoff THREADS=4` at 3926853 to 3bca473, or `make grade-130` for the grade alone | runs/release-2.1.rst |
+| 3.0, in development | clock gating at both grades, in release 2.1's die and pins | not released; `main` after 3bca473 | runs/dev-3.0.rst, runs/power-2.1.rst |
 
 The lock now holds the grade's two limits files and the testbench. `signoff run --only lock` fails at 8da5b9a on `signoff/ktp_engine_130.limits.toml` and `signoff/ktp_top_130.limits.toml` (2 of 67 locked files missing), and at 35ef1a2 on those two and on `tb/ktp_tb.sv` and `tests/unit/ktp_apb_tb.sv` (4 of 67), and on nothing else. Each was run with the configurations of both levels, and no other check ran in them. Release 1.1's commit, 7a1cde5, differs from 35ef1a2 only in documents, pictures and the run-figures script.
 
@@ -42,7 +43,7 @@ Slack is at the slow corner (1.08 V, 125 C) with 5% derate and 0.25 ns setup unc
 | hold buffers | under 8% of cell area per level | 1.18% engine, 0.82% top | 1.15% engine, 0.67% top | `check-holdarea` |
 | frame time | 128 tracks within 8,000 cycles | 6,805 cycles, 59.2 us | 6,805 cycles, 52.3 us | bench `+test=workload` |
 | divider round trip | at most 20 cycles | 13 cycles | 13 cycles | bench `+test=divider_single` |
-| power, the bench's workload | none | 27.23 mW an engine, 151.34 mW the top's own | 34.21 mW an engine, 184.88 mW the top's own | sign-off (power) |
+| power, the bench's workload | none | 27.23 mW an engine, 151.34 mW the block (the top's own cells 42.41 mW and four engines) | 34.21 mW an engine, 184.88 mW the block (the top's own cells 48.03 mW) | sign-off (power) |
 | DRC, LVS, antennas | clean | clean at both levels; the kit's antenna deck in its stricter form on the merged GDS of the top: no marker (release-2.0) | clean at both levels | sign-off |
 | no unknown control output after reset | none | none on the RTL and the final netlists | the same | `check-xprop` |
 | four engines from one netlist and one layout | yes | one engine GDS and netlist, placed four times | the same, with the grade's engine | `check-floorplan-top`, sign-off (levels) |
