@@ -347,6 +347,16 @@ One row per run that reached a stage. Slack is at the slow corner (1.08 V, 125 C
      - not run
      - release 2.1's
      - `power-2.1`_
+   * - dev-3.0
+     - ``ktp_engine_130``, ``ktp_top_130``
+     - development builds of the clock gates; whole sign-off runs started together, window power runs at 130 MHz
+     - +0.175 / +0.226
+     - 0
+     - +0.097 / +0.103
+     - not read
+     - not judged in full (ordering errors at the top)
+     - 440,632 / 665,593 cell area
+     - `dev-3.0`_
 
 .. _r01-place: r01-place.rst
 .. _engine-r02-clock: engine-r02-clock.rst
@@ -364,3 +374,4 @@ One row per run that reached a stage. Slack is at the slow corner (1.08 V, 125 C
 .. _release-2.1: release-2.1.rst
 .. _flow-rc: flow-rc.rst
 .. _power-2.1: power-2.1.rst
+.. _dev-3.0: dev-3.0.rst
