@@ -132,9 +132,22 @@ Windows and method are those of runs/power-2.1.rst. At 130 MHz, development buil
      - 197.431 mW
      - 85.05 mW
      - -57%
+   * - top's own cells, idle window
+     - 52.831 mW
+     - 5.85 mW
+     - -89%
+   * - block, idle window
+     - 166.017 mW
+     - 15.47 mW
+     - -91%
+   * - top, whole run (block)
+     - 184.88 mW
+     - 67.55 mW
+     - -63%
 
-The top's frame figure is the window run's 68.104 mW less four engines at the engine's whole-run 14.99 mW, and the block adds four engines at the engine's frame figure.
-The 115 MHz windows, the top's idle window and the whole-run figures of the top were not measured on the final builds.
+The top's own figures are each top run's power (68.104 mW in frames, 65.828 mW idle, 67.547 mW whole) less four engines at the engine's whole-run 14.99 mW, which the sign-off adds, and the block adds four engines of the same window.
+Against the specification's targets at 130 MHz (29.80, 29.06 and 49.36 mW at most) all three are met on this build.
+The 115 MHz windows were not measured on the final builds.
 
 Not done
 --------
