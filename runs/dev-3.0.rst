@@ -67,12 +67,12 @@ Figures of the development builds (flow finish unless noted):
      - +0.145
      - +0.095
    * - setup, sign-off ``slack``
-     - not run on the last build
+     - +0.885
      - not run on the last build
      - +0.175
      - +0.226
    * - hold, fast (flow / sign-off)
-     - +0.053 / not run
+     - +0.053 / +0.040
      - +0.086 / not run
      - +0.075 / +0.097
      - +0.070 / +0.103
@@ -97,7 +97,8 @@ Sign-off runs of the development builds (whole runs, four at a time):
 - ``ktp_engine`` and ``ktp_engine_130``: every check passed but ``record`` (30 of 31), which compares with release 2.1's rows and must be recorded anew for 3.0. Mutants passed at both; the survivors are gate enables stuck at 1, which leave the function unchanged, and one constant in the operand choice.
 - ``ktp_top_130``: ``drc``, ``lvs``, ``power``, ``ir`` and ``levels`` stopped because the engine's run had not yet written its report (the runs were started together), ``faults`` failed on the RTL fault patch, which no longer applied (rebased since), and on ``check-pins``, which then compared the grade with a 115 MHz build of the old outline (fixed since). Mutants passed with survivors 16, 18 and 28.
 - ``ktp_top``: the same ordering errors, and ``faults`` on the spare check, which failed on the smaller 115 MHz strip (fixed since).
-- The sign-off was not run again on the final builds of the 115 MHz levels before this record.
+- ``ktp_engine`` again on its final build (release 2.0's outline): 30 passed, only ``record`` failing, setup +0.885 ns, hold +0.040 ns, 13.26 mW on the whole workload against release 2.1's 27.23 mW.
+- ``ktp_top`` was not signed off again on its final build before this record: its run was started and then stopped with the session.
 
 Power
 -----
