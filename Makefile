@@ -46,7 +46,8 @@ ENGINE_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist
 TOP_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 ENGINE_RTL := $(shell python3 scripts/design_files.py designs/ktp_engine.json)
 TOP_RTL := $(shell python3 scripts/design_files.py design.json)
-FLOW_COMMON := $(wildcard flow/common/*.tcl)
+# The ECO steps (flow/common/eco.tcl) are sourced by the ECO alone, which names them.
+FLOW_COMMON := $(filter-out flow/common/eco.tcl,$(wildcard flow/common/*.tcl))
 
 
 .PHONY: all synth floorplan place views ci check-floorplan equivalence early clean

@@ -643,13 +643,15 @@ proc eco_cell_shapes {} {
   return $shapes
 }
 
-# The incremental global route ends, and the ties left without loads lose the
-# guides that it gave them, so the router and the antenna check see no open net.
+# The incremental global route ends, and the nets left without loads lose the
+# guides that it gave them, so the router and the antenna check see no open net:
+# the ties whose loads moved to a spare, and the released nets of gates that a
+# metal-only change keeps in place although nothing reads them any more.
 proc eco_end_global_route {} {
   global_route -end_incremental
-  foreach name [lsort -unique $::eco_bare_ties] {
+  foreach name [lsort -unique [concat $::eco_bare_ties $::eco_released_nets $::eco_touched_nets]] {
     set net [[ord::get_db_block] findNet $name]
-    if {$net ne "NULL"} {
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![eco_loads $net]} {
       $net clearGuides
     }
   }
