@@ -415,11 +415,17 @@ proc eco_distance {inst x y} {
   expr {abs($cx - $x) + abs($cy - $y)}
 }
 
-proc eco_spares_in_reach {family x y} {
+# A spare flop serves a new register only on the register's own clock; other spares
+# have no clock.
+proc eco_spare_fits {inst clock} {
+  return [expr {$clock eq "" || [clock_root $inst] eq $clock}]
+}
+
+proc eco_spares_in_reach {family x y {clock ""}} {
   set count 0
   if {[dict exists $::eco_free $family]} {
     foreach inst [dict get $::eco_free $family] {
-      if {[eco_distance $inst $x $y] <= [ord::microns_to_dbu $::eco_spare_reach]} {
+      if {[eco_distance $inst $x $y] <= [ord::microns_to_dbu $::eco_spare_reach] && [eco_spare_fits $inst $clock]} {
         incr count
       }
     }
@@ -427,20 +433,22 @@ proc eco_spares_in_reach {family x y} {
   return $count
 }
 
-# The nearest free spare of a family within reach of a point, taken from the pool.
-proc eco_take_nearest {family x y what} {
+# The nearest free spare of a family within reach of a point, taken from the pool,
+# on the given clock for a flop.
+proc eco_take_nearest {family x y what {clock ""}} {
   set best ""
   if {[dict exists $::eco_free $family]} {
     foreach inst [dict get $::eco_free $family] {
       set distance [eco_distance $inst $x $y]
-      if {$distance <= [ord::microns_to_dbu $::eco_spare_reach] && ($best eq "" || $distance < $best_distance)} {
+      if {$distance <= [ord::microns_to_dbu $::eco_spare_reach] && [eco_spare_fits $inst $clock]
+          && ($best eq "" || $distance < $best_distance)} {
         set best $inst
         set best_distance $distance
       }
     }
   }
   if {$best eq ""} {
-    error "eco: no free spare $family within $::eco_spare_reach um of $what at\
+    error "eco: no free spare $family[expr {$clock eq "" ? "" : " on $clock"}] within $::eco_spare_reach um of $what at\
       ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) um, so the patch cannot be made in metal"
   }
   dict set ::eco_free $family [lsearch -all -inline -not -exact [dict get $::eco_free $family] $best]
@@ -499,7 +507,7 @@ proc eco_take_spare {temp spare} {
   set flop [expr {[[$spare getMaster] getName] eq $::spare_flop}]
   $spare setDoNotTouch 0
   foreach mterm [[$temp getMaster] getMTerms] {
-    if {[$mterm getSigType] ne "SIGNAL"} {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
       continue
     }
     set pin [$mterm getName]
@@ -544,6 +552,12 @@ proc eco_take_spare {temp spare} {
   odb::dbInst_destroy $temp
 }
 
+# The clock port of a new register, empty for a gate.
+proc eco_temp_clock {temp} {
+  set name [$temp getName]
+  return [expr {[dict exists $::eco_clocks $name] ? [dict get $::eco_clocks $name] : ""}]
+}
+
 # Where each new cell would sit: the centre of the pins that it connects, taken
 # again after the other new cells have their estimates.
 proc eco_map_spares {} {
@@ -574,7 +588,7 @@ proc eco_map_spares {} {
     set scarcest ""
     foreach temp $pending {
       lassign [instance_center $temp] x y
-      set choices [eco_spares_in_reach [eco_family [[$temp getMaster] getName]] $x $y]
+      set choices [eco_spares_in_reach [eco_family [[$temp getMaster] getName]] $x $y [eco_temp_clock $temp]]
       if {$scarcest eq "" || $choices < $fewest} {
         set scarcest $temp
         set fewest $choices
@@ -582,7 +596,7 @@ proc eco_map_spares {} {
     }
     lassign [instance_center $scarcest] x y
     set spare [eco_take_nearest [eco_family [[$scarcest getMaster] getName]] $x $y \
-      "[$scarcest getName] ([[$scarcest getMaster] getName])"]
+      "[$scarcest getName] ([[$scarcest getMaster] getName])" [eco_temp_clock $scarcest]]
     lappend mapping $scarcest $spare
     set pending [lsearch -all -inline -not -exact $pending $scarcest]
   }
