@@ -170,8 +170,8 @@ foreach inst [$block getInsts] {
 }
 puts "clock gates: [llength $gated_nets]"
 # Both trees are bounded at 0.1 ns on the tree builder's estimate. The two halves
-# and the gated branches still leave a routed flop spread near 0.21 ns, inside the
-# top's share of 0.22 ns.
+# and the gated branches still leave a routed flop spread near 0.18 ns at 115 MHz
+# and 0.21 ns at 130 MHz, inside the top's shares of 0.19 and 0.22 ns.
 clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers \
   -root_buf [lindex $clock_buffers end] -sink_clustering_size $clock_cluster_size -max_skew 0.1
 clock_tree_synthesis -clk_nets {clk_leaf_west clk_leaf_east pclk_leaf} -buf_list $clock_buffers \
