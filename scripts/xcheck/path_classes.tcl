@@ -253,9 +253,30 @@ foreach kind {max min} check {setup hold} {
   if {$twice} {
     lappend faults "$check: $twice endpoints in more than one class"
   }
+  # A gate without an enable check must have its enable held constant by the
+  # mode's case analysis (in scan shift, gates whose enable is itself a test
+  # condition); any other gate without a check is a fault.
   set gate_checks [dict get $figures clock_gate_enable endpoints]
-  if {$gate_checks != [dict size $gate_enables]} {
-    lappend faults "$check: $gate_checks clock gate enable checks for [dict size $gate_enables] clock gates"
+  set held {}
+  set unchecked {}
+  foreach name [dict keys $gate_enables] {
+    if {[dict exists $worst_ends $name]} {
+      continue
+    }
+    set value [sta::pin_sim_logic_value [get_pins $name]]
+    if {$value in {0 1}} {
+      lappend held "$name=$value"
+    } else {
+      lappend unchecked $name
+    }
+  }
+  if {[llength $held]} {
+    lappend lines "$check held [llength $held] [join $held { }]"
+    puts "$check: [llength $held] clock gate enables held constant in $mode: [join [lrange $held 0 4] {, }]"
+  }
+  if {[llength $unchecked] || $gate_checks + [llength $held] != [dict size $gate_enables]} {
+    lappend faults "$check: $gate_checks clock gate enable checks and [llength $held] enables held constant for\
+      [dict size $gate_enables] clock gates; without either: [join [lrange $unchecked 0 4] {, }]"
   }
 
   # WORST PATHS

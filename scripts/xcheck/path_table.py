@@ -52,6 +52,9 @@ def read_session(path):
                     "to": words[11],
                     "report": words[13],
                 }
+            elif words[0] in CHECKS and len(words) >= 4 and words[1] == "held" and words[2].isdigit() and int(words[2]) == len(words) - 3:
+                # Clock gate enables that the mode's case analysis holds constant.
+                session.setdefault("held", {})[words[0]] = words[3:]
             elif words[0] in CHECKS and words[1:3] == ["total", "endpoints"] and len(words) == 6 and words[4] == "timed":
                 session["totals"][words[0]] = (int(words[3]), int(words[5]))
             else:
@@ -154,6 +157,14 @@ def main():
         "The path is taken at the corner where the class is worst, and its report file lies beside this page.",
         "",
     ] + format_table(["class", "check", "corner", "slack (ns)", "startpoint", "endpoint", "report"], path_rows)
+    held_lines = []
+    for (mode, corner), session in sorted(sessions.items()):
+        for check, names in sorted(session.get("held", {}).items()):
+            held_lines.append(f"- {mode} at {corner}, {check}: {len(names)} ({', '.join(f'``{name}``' for name in names)})")
+    if held_lines:
+        page += ["", "Clock gate enables held constant", "--------------------------------", "",
+                 "These gates have no enable check in the session, because the mode's case analysis holds"
+                 " their enable at the value given; every other gate has one.", ""] + held_lines
     os.makedirs(os.path.dirname(os.path.abspath(args.table)), exist_ok=True)
     with open(args.table, "w") as handle:
         handle.write("\n".join(page) + "\n")
