@@ -267,7 +267,7 @@ The sign-off configurations hold these as planted faults, which every whole sign
 
 The SRAM clock window of ``check-insertion`` was also seen to fail on the earlier top layout, whose measurement buffer clock arrived 0.010 ns after the mean at the slow corner.
 ``check-port-view`` was seen to fail on a view without a section, with a corner missing, or missing altogether, outside the planted faults.
-``check-paths`` was seen to fail on ``tests/cases/paths/gate_enable_miss.sdc`` (engine 0's gate enables due 0.5 ns after the clock) and on ``tests/cases/paths/gate_enable_unchecked.sdc`` (one noise-table gate's enable made a false path, so it is neither checked nor held constant: ``563 clock gate enable checks and 0 enables held constant for 564 clock gates``), each given as ``CHECK_TOP_SDC`` outside the planted faults.
+``check-paths`` was seen to fail on ``tests/paths/gate_enable_miss.sdc`` (engine 0's gate enables due 0.5 ns after the clock) and on ``tests/paths/gate_enable_unchecked.sdc`` (one noise-table gate's enable made a false path, so it is neither checked nor held constant: ``563 clock gate enable checks and 0 enables held constant for 564 clock gates``), each given as ``CHECK_TOP_SDC`` outside the planted faults.
 The ECO's clock check on spare flops (a new register goes only onto a spare flop of its own clock port) was seen to fail once, outside the planted faults, on a scratch copy whose spare choice ignored the clock: the ECO stopped with ``eco_register_0 is clocked by clk, and spare spare_31_flop by pclk``.
 
 ``make signoff`` runs every check on the final netlists of both levels.
