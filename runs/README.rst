@@ -357,6 +357,56 @@ One row per run that reached a stage. Slack is at the slow corner (1.08 V, 125 C
      - not judged in full (ordering errors at the top)
      - 440,632 / 665,593 cell area
      - `dev-3.0`_
+   * - release-3.0 attempt 1
+     - ``ktp_engine``, ``ktp_top``
+     - clean ``make signoff`` at 469644d, stopped after the 115 MHz top: engine SIGNOFF PASS (and under ``--release``), top SIGNOFF FAIL on ``faults``, whose clean run of ``check-insertion`` failed on the 0.03 ns offset share
+     - +0.885 / +0.885
+     - 0
+     - +0.040 / +0.109
+     - 6 / 88 tracks, over the adjusted capacity only
+     - 0 router, 0 DRC, LVS clean
+     - the same layouts as release-3.0
+     - `release-3.0`_
+   * - release-3.0
+     - ``ktp_engine``, ``ktp_top``
+     - clean ``make signoff THREADS=4 SIGNOFF_FLAGS=--record`` at 1c51e8c, then ``--release``: SIGNOFF PASS in both, rows recorded; window power runs
+     - +0.885 engine, +0.885 top
+     - 0
+     - +0.040 engine (scan shift), +0.109 top
+     - 6 tracks on 6 gcell edges / 88 on 69, over the adjusted capacity only
+     - 0 router, 0 DRC, LVS clean
+     - die 1,442,564 (cells 437,000, 53.2%) / 7,363,098 (own cells 659,603)
+     - `release-3.0`_
+   * - release-3.0
+     - ``ktp_engine_130``, ``ktp_top_130``
+     - the same run, the grade's layouts built beside it in the same clone, then ``--release``: SIGNOFF PASS in both, rows recorded; window power runs
+     - +0.175 / +0.227
+     - 0
+     - +0.097 / +0.103
+     - 1 track on 1 gcell edge / 75 on 47, over the adjusted capacity only
+     - 0 router, 0 DRC, LVS clean
+     - cells 440,632 (53.5%) / 665,593
+     - `release-3.0`_
+   * - release-3.0
+     - ``ktp_top_eco``
+     - ``make rehearsal SIGNOFF_FLAGS=--record`` on 3.0's 115 MHz top, then ``--release``: SIGNOFF PASS in both; 10 gates and one register on 11 spares, nothing added, removed, resized or moved
+     - +0.884
+     - 0
+     - +0.109
+     - not read (incremental route)
+     - 0 router, 0 DRC, LVS clean
+     - the released top's
+     - `release-3.0`_
+   * - power-3.0
+     - all four levels
+     - power only, on release 3.0's build: frame and idle windows, 8 runs, and the tables by group
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - release 3.0's
+     - `power-3.0`_
 
 .. _r01-place: r01-place.rst
 .. _engine-r02-clock: engine-r02-clock.rst
@@ -375,3 +425,5 @@ One row per run that reached a stage. Slack is at the slow corner (1.08 V, 125 C
 .. _flow-rc: flow-rc.rst
 .. _power-2.1: power-2.1.rst
 .. _dev-3.0: dev-3.0.rst
+.. _release-3.0: release-3.0.rst
+.. _power-3.0: power-3.0.rst

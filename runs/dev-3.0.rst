@@ -4,6 +4,7 @@ dev-3.0: clock gating, first builds of both grades
 Release 3.0 gates the clocks of the register groups that load seldom, in both grades, in release 2.1's die, outline and pins.
 This record covers the development builds on ``main`` (this session's commits 9676c2d to 1119c87 and the documents after them).
 It is not a release run: no clean ``make signoff`` of 3.0 was started, and no level of 3.0 is signed off yet.
+The release run came later and is recorded in runs/release-3.0.rst, where all four levels are signed off; the items under Not done below were done there, but for those that it lists as not run.
 
 RTL
 ---
