@@ -282,7 +282,7 @@ Release 3.0 change plan
 -----------------------
 
 The plan for release 3.0 (power recovery by clock gating in both grades, in the same die and pins, with the function unchanged) was read against the requirements, the sign-off command's notes, the kit's Liberty for the gating cell, release 2.1's project and its power reports before the work started.
-The status column says how far each fix was carried in the development builds (runs/dev-3.0.rst); none is yet shown by a release run.
+The status column names the run that shows each fix: the release run ``release-3.0`` (runs/release-3.0.rst), or the development builds (runs/dev-3.0.rst) where only they show it.
 
 .. list-table::
    :header-rows: 1
@@ -297,27 +297,27 @@ The status column says how far each fix was carried in the development builds (r
      - high
      - A block-wide stop with no frame in flight stalls the first noise-table write, whose acknowledge waits for the table, and a frame header then meets an unclocked ``capture_data``.
      - No block-wide stop. Each group is clocked when its own load condition holds, taken in the same cycle from its input's valid or request.
-     - The locked bench at both grades on the RTL (6,805 frame cycles) and in the sign-off runs of both engines. The gate enable path class of ``make check-paths`` was not yet run on 3.0.
+     - Shown in release-3.0: the locked benches pass unchanged at all four levels (6,805 frame cycles, 13-cycle divider round trip), and the gate enable class of ``make check-paths`` is met at both corners and grades (564 gates; three held constant in scan shift).
    * - P2
      - high
      - A unit that gains a gate no longer builds under its locked file list, and an open test-enable input makes the gate latch x.
      - The unit rule adds the gate wrapper and the kit's cell model. Every new test-enable input defaults to 0.
-     - ``make unit`` and ``make unit-gated`` (the collector under both simulators, synthesis and equivalence), run before the gates spread.
+     - ``make unit`` and ``make unit-gated`` (the collector under both simulators, synthesis and equivalence), run before the gates spread (dev-3.0), and ``make unit`` again in CI at 788c39a.
    * - P3
      - medium
      - The rehearsal compares with release 2.0's rows and fails its record check on a top of about 26% less power.
      - The release run records the rehearsal and then runs it under ``--release``.
-     - Not run: the release run of 3.0 has not started.
+     - Shown in release-3.0: the rehearsal recorded its rows (SIGNOFF PASS, 31 passed) and passed under ``--release`` (32 passed).
    * - P4
      - medium
      - About a fifth of the workload has no frame in flight, so gating idle time alone would meet most of a whole-run target.
      - Targets on the frame window, measured the same way on 2.1 and 3.0, with the whole run beside them.
-     - The window runs of release 2.1 at both grades (runs/power-2.1.rst) and of the 130 MHz development build (runs/dev-3.0.rst).
+     - The window runs of release 2.1 (runs/power-2.1.rst) and of release 3.0 (runs/release-3.0.rst, runs/power-3.0.rst) at both grades; every target met.
    * - P5
      - medium
      - A power script of the project's own would copy the sign-off's power check.
      - A second configuration of each level sets the sign-off's own window, and the block sums the top's own cells and four engines of the same window.
-     - The eight window configurations and ``make power-windows`` (runs/power-2.1.rst).
+     - The eight window configurations and ``make power-windows``, run on both releases (runs/power-2.1.rst, runs/power-3.0.rst).
 
 Checked and sound
 -----------------

@@ -16,8 +16,8 @@ Both have the same die, pin names, layers, pin shapes and places, and the same f
    :widths: 28 36 36
 
    * - item
-     - 115 MHz grade (release 2.0)
-     - 130 MHz grade (release 2.1)
+     - 115 MHz grade (release 3.0; before it release 2.0)
+     - 130 MHz grade (release 3.0; before it release 2.1)
    * - levels, as signed off
      - ``ktp_top`` with four ``ktp_engine``
      - ``ktp_top_130`` with four ``ktp_engine_130``
@@ -39,12 +39,69 @@ Both have the same die, pin names, layers, pin shapes and places, and the same f
 
 The cells keep the names ``ktp_top`` and ``ktp_engine`` in both grades, so a chip takes every view of one grade and never mixes them. The 130 MHz top's GDS holds the 130 MHz engine.
 The associator's 5.6 ns, the object list's 3.3 ns and the APB's 9 ns are the same in both grades, and ``pclk`` and scan shift run at the same rates.
-The figures below are the 115 MHz grade's, and the 130 MHz grade's are in the record of run ``release-2.1`` (see the runs table).
+The figures below are the 115 MHz grade's, and the 130 MHz grade's are in the records of runs ``release-3.0`` and ``release-2.1`` (see the runs table).
+
+Release 3.0
+-----------
+
+Release 3.0 is release 2.1 with clock gates, in the same die, outline, macro places and pins at both grades (``make check-pins`` against release 2.1's views), so a chip takes it in place of 2.0 or 2.1 without a change to its floorplan.
+Its figures, from run ``release-3.0``, replace those of the sections below wherever they differ; the sections below keep release 2.0's figures where this section gives none, and the port budgets, clock definitions, supplies, resets, scan, views and abstracts are unchanged.
+
+- The clock gates sit inside the hardened views: 103 in each engine and 152 in the top, each a ``sg13g2_slgcp_1`` behind the wrapper ``ktp_clock_gate``. No port was added, nothing of them shows at the pins, and ``scan_en`` or ``test_mode`` high opens every gate, so scan shift clocks every flop. There is no block-wide stop: each register group is clocked in the cycles in which it loads, and the block wakes on its first input.
+- The timing models carry the gated trees' latencies; the gates' enable checks are inside the views and met at both corners (flat +1.014 / +0.277 ns setup, +0.300 / +0.286 ns hold at 115 / 130 MHz, doc/path_classes.rst).
+- Insertion from ``clk``, slow / fast: 2.423 / 1.026 ns at 115 MHz and 2.227 / 0.932 ns at 130 MHz (limit 5.1 ns); engine clock ports 0.894 to 0.903 / 0.360 to 0.365 ns (115 MHz); flat skew 0.253 / 0.126 ns and 0.268 / 0.116 ns. The tables are doc/insertion_delay.rst and doc/insertion_delay_130.rst.
+- Mean clock arrival at the top's registers, slow / fast: ``clk`` 2.105 / 0.886 ns and ``pclk`` 1.223 / 0.493 ns at 115 MHz, ``clk`` 1.941 / 0.812 ns and ``pclk`` 1.063 / 0.429 ns at 130 MHz (the sign-off's figures, from which the port budgets count). The port timing of the top's views against the layout is in doc/port_timing.rst and doc/port_timing_130.rst: the views ask for up to 19 ps (115 MHz) and 20 ps (130 MHz) less input hold on the APB inputs than the layout does, so chip timing should keep that margin.
+- Static IR drop: 0.022% engine and 0.062% top at 115 MHz, 0.021% and 0.064% at 130 MHz, against 1.5% a level.
+- The APB read data of a noise-table write transfer now reads the last word read from the table; APB leaves it undefined.
+
+Power of each view and window, by the sign-off's own power check on the locked bench's workload (mW). The top's sign-off adds each engine at its whole-run figure; the block of a window is the top's own cells plus four engines of that window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - view
+     - 115 MHz whole
+     - 115 MHz frames
+     - 115 MHz idle
+     - 130 MHz whole
+     - 130 MHz frames
+     - 130 MHz idle
+   * - ``ktp_engine``, one
+     - 13.26
+     - 16.72
+     - 2.00
+     - 14.99
+     - 19.23
+     - 2.41
+   * - ``ktp_top``, its own cells
+     - 6.92
+     - 7.38
+     - 5.36
+     - 7.57
+     - 8.13
+     - 5.85
+   * - the block (top with four engines)
+     - 59.97
+     - 74.26
+     - 13.36
+     - 67.55
+     - 85.06
+     - 15.47
+   * - release 2.1's block, for comparison
+     - 151.34
+     - 161.64
+     - 134.18
+     - 184.88
+     - 197.43
+     - 166.02
+
+The frame window runs from the first frame header to the last report, the idle window from the last report to the end of the workload (runs/power-2.1.rst). The idle figure is the block with its clock running and no frame in flight.
 
 Budgets and clocks for integration
 ----------------------------------
 
-The figures in this section come from the release run ``release-2.0`` (see the runs table), which rebuilt both levels from a clean checkout, except the clock-to-output arcs of the timing models, which are release-1.0's.
+The figures in this section come from the release run ``release-2.0`` (see the runs table), which rebuilt both levels from a clean checkout, except the clock-to-output arcs of the timing models, which are release-1.0's; section Release 3.0 gives release 3.0's figures where they differ.
 
 Port budgets
 ~~~~~~~~~~~~

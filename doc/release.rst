@@ -1,6 +1,103 @@
 Hefeia-KTP release notes
 ========================
 
+Release 3.0
+-----------
+
+Release 3.0 gates the clocks of the register groups that load seldom, in both grades, and hands over ``ktp_engine``, ``ktp_top``, ``ktp_engine_130`` and ``ktp_top_130`` in release 2.1's die, outline, macro places and pins, with the function unchanged, so that a chip can take 3.0 in place of 2.0 or 2.1 without a change to its floorplan.
+All four levels were built from commit 1c51e8c by one ``make signoff THREADS=4 SIGNOFF_FLAGS=--record`` from a clean checkout with an empty ``build/``, judged again by ``signoff run --release``, and the metal-only ECO was rehearsed on the new top (run ``release-3.0`` in the runs table).
+Releases 2.0 and 2.1 stay buildable at commit 3bca473.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- About 85% of release 2.1's power was the clock network and the flops' clock pins, most of it in registers that load seldom, and the block drew nearly as much idle as in frames (runs/power-2.1.rst).
+- Every register group of 4 bits or more with idle cycles now loads through a clock gate (``ktp_clock_gate``, the kit's ``sg13g2_slgcp_1``) whose enable is its own load condition in the same cycle, taken from its input's valid or request: 103 gates in the engine and 152 in the top. There is no block-wide stop, so the block wakes on its first input. Each gate's test enable is scan enable or test mode, so every flop shifts in scan shift.
+- Registers that loaded every cycle but matter only with their valid (the receivers' capture registers, the pipeline stages of the multiply-add and divider, the SRAM read captures) load on that valid.
+- The gates' trees are built first at the top and the leaf trees balance against them; the flow's wire values are fitted to the sign-off's extraction, so the 130 MHz top repairs with no setup margin; the skew split is re-derived at each grade (design specification, section Skew).
+- ``make check-paths`` has a class of its own for the gates' enable checks, and the ECO maps a new register only onto a spare flop of its own clock.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - whole run in ``make signoff``
+     - ``--release``
+     - own checks
+   * - ``ktp_engine``
+     - SIGNOFF PASS, 30 passed, rows recorded
+     - SIGNOFF PASS, 31 passed
+     - pass
+   * - ``ktp_top``
+     - SIGNOFF PASS, 31 passed, rows recorded
+     - SIGNOFF PASS, 32 passed
+     - pass
+   * - ``ktp_engine_130``
+     - SIGNOFF PASS, 30 passed, rows recorded
+     - SIGNOFF PASS, 31 passed
+     - pass
+   * - ``ktp_top_130``
+     - SIGNOFF PASS, 31 passed, rows recorded
+     - SIGNOFF PASS, 32 passed
+     - pass
+   * - ``ktp_top_eco`` (rehearsal)
+     - SIGNOFF PASS, 31 passed, rows recorded
+     - SIGNOFF PASS, 32 passed
+     - pass
+
+Power
+~~~~~
+
+On the locked bench's workload, by the sign-off's own power check, release 3.0 against release 2.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 115 MHz
+     - 130 MHz
+   * - engine, frame window (target at least 20% lower)
+     - 16.72 mW, against 29.72 (-43.7%)
+     - 19.23 mW, against 37.25 (-48.4%)
+   * - the top's own cells, frame window (target at least 40% lower)
+     - 7.38 mW, against 42.75 (-82.7%)
+     - 8.13 mW, against 48.44 (-83.2%)
+   * - block idle (target at most a quarter of 2.1's block in frames)
+     - 13.36 mW, against 161.64 in frames and 134.18 idle
+     - 15.47 mW, against 197.43 and 166.02
+   * - whole workload: engine / the top's own cells / block
+     - 13.26 / 6.92 / 59.97 mW, against 27.23 / 42.41 / 151.34
+     - 14.99 / 7.57 / 67.55 mW, against 34.21 / 48.03 / 184.88
+
+The block's figure is the top's own cells plus four engines. Release 2.1's README and run record called its block figure (151.34 and 184.88 mW) the top's own power; that was wrong, and runs/release-2.1.rst has the correction.
+
+Timing, clocks and area
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Setup: +0.885 ns engine and top at 115 MHz (2.1: +1.059 / +1.178), +0.175 / +0.227 ns at 130 MHz (2.1: +0.135 / +0.317); flat +0.410 and +0.095 ns. Hold +0.040 ns (engine scan shift) and +0.109 ns (top) at 115 MHz, +0.097 / +0.103 ns at 130 MHz. The gate enables meet setup by +1.014 / +0.277 ns and hold by +0.300 / +0.286 ns, flat.
+- Flat skew 0.253 / 0.268 ns and insertion 2.423 / 2.227 ns at the slow corner, at 115 / 130 MHz. At 115 MHz the engines' flops arrive up to 0.072 ns before the top's, inside the re-derived offset share of 0.08 ns.
+- Hold cells 1.62% / 1.52% of the cell area at 115 MHz and 1.57% / 2.04% at 130 MHz (engine / top), against 8%.
+- Synthesized cells fell from 20,981 to 17,620 in the engine and from 28,232 to 16,711 in the top, since the gated registers lose their load-enable multiplexers.
+
+For the integrator
+~~~~~~~~~~~~~~~~~~
+
+- The die, outline, macro places and all pins of both levels at both grades are equal to release 2.1's (``make check-pins`` against its views).
+- The clock gates sit inside the hardened views; nothing of them shows at the pins, and no clock gate or test-enable port was added. ``scan_en`` or ``test_mode`` high opens every gate.
+- The insertion delay rose by about 0.3 ns at 115 MHz and 0.2 ns at 130 MHz, and the APB registers' mean arrival by 0.37 ns at 115 MHz; the new tables are doc/insertion_delay.rst and doc/port_timing.rst, and the ``_130`` files for the grade.
+- The APB read data of a noise-table write transfer now reads the last word read from the table; APB leaves it undefined.
+
+Open items
+~~~~~~~~~~
+
+- The equivalence checker cannot compare the gated netlists with release 2.1's (NOT-EQUIVALENT, registers unpaired by name and differences where a valid is low); the same function rests on the locked benches, the model and each level's own equivalence with its RTL.
+- A new top mutant survives at both grades, the noise table's read-capture gate held open, which no defined port behaviour shows.
+- The 115 MHz engine-to-top offset needed a wider share than the first 3.0 split; its likely cause in the top's clock step is not fixed.
+- Not run: the rehearsal on the 130 MHz grade, the stricter antenna deck on 3.0's tops, density rules and metal fill, the unit benches on netlists.
+
 Release 2.1
 -----------
 

@@ -310,36 +310,45 @@ Skew
 
 The flat skew limit of 0.6 ns covers every flop and SRAM clock pin of both levels.
 It is split into four shares that together equal the limit, at each corner (design review, R11).
-The clock gates of release 3.0 deepen both trees and spread the top's flops over its two halves and the gated branches, so the shares were re-derived from the development builds and hold at both grades:
+The clock gates of release 3.0 deepen both trees and spread the top's flops over its two halves and the gated branches, so the shares were re-derived at each grade.
+The first 3.0 split (0.15 / 0.22 / 0.03 / 0.20 ns at both grades) came from development builds; on the released 115 MHz build, in release 2.0's outline, the engines' flops arrive up to 0.072 ns before the top's at the slow corner, so the 115 MHz split takes a wider offset share from the top spread and SRAM shares:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 12 12 46
+   :widths: 28 10 10 10 42
 
    * - share
-     - release 3.0
+     - 3.0, 115 MHz
+     - 3.0, 130 MHz
      - release 2.0
-     - 3.0 measured, slow (runs/dev-3.0.rst)
+     - 3.0 measured, slow, 115 / 130 MHz (run release-3.0)
    * - engine flop spread
      - 0.15 ns
+     - 0.15 ns
      - 0.25 ns
-     - 0.143 ns at 130 MHz, 0.148 ns at 115 MHz (flow finish)
+     - 0.145 / 0.142 ns (the engine's sign-off clock skew)
    * - top flop spread
+     - 0.19 ns
      - 0.22 ns
      - 0.15 ns
-     - 0.213 ns at 115 MHz before the outline fix, 0.207 ns at 130 MHz
+     - 0.163 / 0.200 ns (the top's sign-off clock skew)
    * - engine-to-top offset
+     - 0.08 ns
      - 0.03 ns
      - 0.10 ns
-     - at most 0.019 ns (flat)
+     - 0.072 / 0.003 ns (flat)
    * - SRAM clock pins early
+     - 0.18 ns
      - 0.20 ns
      - 0.10 ns
-     - 0.156 ns at 115 MHz, 0.184 ns at 130 MHz (engine banks, flat)
+     - 0.148 ns (the measurement buffer) / 0.184 ns (engine banks), flat
    * - total
      - 0.60 ns
      - 0.60 ns
-     - flat skew 0.272 / 0.268 ns
+     - 0.60 ns
+     - flat skew 0.253 / 0.268 ns
+
+The fast corner's figures are in runs/release-3.0.rst.
 
 The offset is the difference between the mean arrival at an engine's flops and at the top's flops.
 SRAM clock pins arrive between their share before the mean of their own level and the mean itself. No gate sits on an SRAM clock pin, and the engine banks have no clock buffer of their own at either grade.
@@ -694,7 +703,7 @@ The targets are stated on the workload's frame window (first header to last repo
      - 49.36 mW at most
 
 The block's window figure is the top's own cells in that window plus four engines in the same window.
-The first 130 MHz build of 3.0 drew 19.23 mW an engine and 8.12 mW in the top's own cells in the frame window, and 2.41 mW an engine when idle (runs/dev-3.0.rst).
+Release 3.0 draws 16.72 / 19.23 mW an engine and 7.38 / 8.13 mW in the top's own cells in the frame window, and the block 13.36 / 15.47 mW when idle, at 115 / 130 MHz (run release-3.0), so every target is met at both grades.
 
 Hold buffers
 ------------
