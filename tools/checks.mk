@@ -7,6 +7,7 @@ CHECK_ENGINE = $(or $(ENGINE),build/ktp_engine)
 CHECK_TOP = $(or $(TOP),build/ktp_top)
 CHECK_THREADS = $(or $(THREADS),2)
 CHECK_TOP_SDC = $(or $(TOP_SDC),constraints/ktp_top_func.sdc)
+CHECK_SHIFT_SDC ?= constraints/ktp_top_shift.sdc
 
 .PHONY: checks check-xprop check-xprop-rtl check-xprop-netlist check-scan check-holdarea
 .PHONY: check-floorplan-top check-insertion check-port-view check-spares check-paths
@@ -39,7 +40,7 @@ check-xprop-netlist: $(XCHECK_NETLISTS)
 
 # SCAN SHIFT
 check-scan: $(XCHECK_NETLISTS)
-	python3 scripts/xcheck/scan_shift.py $(addprefix --netlist ,$^) --liberty $(CHECK_CELL_LIBERTY) \
+	python3 scripts/xcheck/scan_shift.py $(addprefix --netlist ,$^) --liberty $(CHECK_CELL_LIBERTY) --balance 0.05 \
 	  $(addprefix --models ,$(CHECK_CELL_MODELS)) --out $(CHECKS)/scan --simulator '$(CHECK_SIMULATOR)'
 
 # HOLD BUFFER AREA
@@ -100,15 +101,15 @@ check-insertion: $(INSERTION_INPUTS) $(CHECK_TOP_SDC) constraints/ktp_top_shift.
 # PATH CLASSES
 # Flat setup and hold of both levels by path class, one timer session a corner and
 # mode, then the table of all four. The constraints of the grade come from
-# CHECK_TOP_SDC, and scan shift has its own class.
-check-paths: $(INSERTION_INPUTS) $(CHECK_TOP_SDC) constraints/ktp_top_shift.sdc
+# CHECK_TOP_SDC, and scan shift has its own classes.
+check-paths: $(INSERTION_INPUTS) $(CHECK_TOP_SDC) $(CHECK_SHIFT_SDC)
 	mkdir -p $(CHECKS)/paths
 	failed=0; \
 	for corner in slow fast; do \
 	  for mode in func shift; do \
 	    session=$(CHECKS)/paths/$${corner}_$$mode; \
 	    constraints=$(CHECK_TOP_SDC); \
-	    test $$mode = func || constraints=constraints/ktp_top_shift.sdc; \
+	    test $$mode = func || constraints=$(CHECK_SHIFT_SDC); \
 	    rm -rf $$session.txt $$session; \
 	    if $(call flat_session,$$corner,$$constraints,scripts/xcheck/path_classes.tcl,$$session.log,\
 	      PATHS_MODE=$$mode PATHS_OUTPUT=$$session.txt); \
