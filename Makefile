@@ -112,8 +112,13 @@ $(TOP)/synth/ktp_top.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl design.json $(ENGI
 $(TOP)/floorplan.odb: $(TOP)/synth/ktp_top.v $(FLOW_COMMON) flow/ktp_top/setup.tcl flow/ktp_top/floorplan.tcl flow/ktp_top/pdn.tcl $(ENGINE)/views/ktp_engine_fast.lib
 	$(call layout,flow/ktp_top/floorplan.tcl,$(TOP)/logs/floorplan.log)
 
-$(TOP)/place.odb: $(TOP)/floorplan.odb flow/ktp_top/place.tcl
+# The top's segments behind the engine chains are sized from the engine's own chains.
+$(TOP)/place.odb: $(TOP)/floorplan.odb flow/ktp_top/place.tcl flow/ktp_top/scan.tcl $(ENGINE)/scan_chains.txt
 	$(call layout,flow/ktp_top/place.tcl,$(TOP)/logs/place.log)
+
+$(ENGINE)/scan_chains.txt: $(ENGINE)/final.v scripts/xcheck/scan_shift.py scripts/xcheck/netlist.py
+	python3 scripts/xcheck/scan_shift.py --top ktp_engine --netlist $< --liberty $(CELL_SLOW) \
+	  --out $(ENGINE)/scan_trace --trace-only --lengths $@
 
 .PHONY: clock-top route-top finish-top images
 clock-top: $(TOP)/clock.odb

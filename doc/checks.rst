@@ -75,6 +75,8 @@ The script reads the stitched netlists of both levels and the cells' Liberty vie
 It passes through buffers, inverters and delay cells, counts each scan flop reached through its scan data pin, and notes whether the chain inverts.
 The chain lengths therefore come from the netlist. A chain that ends on a constant, reaches another port or a cell that is neither, loops, shares a flop with another chain, or mixes clocks fails the trace.
 The trace also reports how many of the scan flops are on a chain.
+The core chains must come out even: the longest chain on ``clk`` may be at most 5% above the mean of the 19, or the check fails.
+The same trace, run on the engine's routed netlist alone, gives the engine chain lengths from which the top's place step sizes its segments (``build/ktp_engine/scan_chains.txt``).
 
 The bench then sets ``test_mode`` and ``scan_en`` high with both resets inactive, runs both clocks at the shift period of 50 ns, and drives a different pseudo-random stream into every chain on its own clock.
 Each chain passes when the 96 bits after the chain has filled arrive at ``scan_out`` exactly as many shifts after they entered as the chain has flops, with none unknown.
@@ -139,7 +141,7 @@ The Makefile passes them for each grade, and a session without them fails.
 The ``pclk`` rows give the mean arrival at the APB slave's flops, midway between early and late, their spread and the insertion from the ``pclk`` port. They are reported, not judged.
 
 A second session at each corner times both levels flat in scan shift with the top's shift constraints.
-Chains 0 to 15 run from the top's scan ports into the engines and back, so the script also reports the setup and hold of each of these chains where it crosses an engine edge, which neither level's own run covers.
+Chains 0 to 15 run from the top's scan ports into the engines and out again into the top's segment behind each engine, so the script also reports the setup and hold of each of these chains where it crosses an engine edge, which neither level's own run covers.
 A negative slack in either mode fails the check.
 
 Port timing against the top's view
@@ -209,12 +211,13 @@ Flat timing by path class
 -------------------------
 
 ``check-paths`` times both levels flat in the same way as the insertion check, one session for each corner and mode, and sorts every timed endpoint into one path class by its worst path at that corner.
-The classes are the bank read, the measurement-buffer and noise-table read, the SRAM inputs, engine logic, engine to divider, divider to engine, the other crossings between the engines and the strip, the associator, object-list and APB ports, the top's own logic, and scan shift, which has the shift constraints.
+The classes are the bank read, the measurement-buffer and noise-table read, the SRAM inputs, engine logic, engine to divider, divider to engine, the other crossings between the engines and the strip, the associator, object-list and APB ports, the top's own logic, and in scan shift, with the shift constraints, the crossings from an engine's last flop into the top's segment behind it, and the rest of scan shift.
 For each class and check the table gives the worst slack, the number of endpoints and of failing ones, and the worst path, whose report is written beside the table (``build/checks/paths/paths.rst``).
 Endpoints are also counted from every pin's own slack, apart from the path search, and the two counts and slacks must agree.
 
 The check fails on an endpoint that falls in no class or in two, on a class without a path, on a count that does not add up and on any missing or unreadable session.
-Slack itself is judged by the insertion check, so a negative slack here is counted and tabled, not failed.
+Slack is judged here in two classes, the clock gate enables and the scan crossings out of the engines, where a failing endpoint fails the check. Elsewhere slack is judged by the insertion check and the sign-off, so a negative slack in another class is counted and tabled, not failed.
+A gate without an enable check must have its enable held constant by the mode's case analysis, and the table lists those gates.
 An endpoint counts in the class of its worst path, so a path of one class that is hidden behind a worse path of another at the same endpoint does not show.
 The check was seen to fail on a top netlist with the object-list valid output fed from an associator input (an endpoint in two classes), on one with an engine's divider response input fed from another engine's request (an endpoint in no class), on constraints that made the object-list ports false paths (an empty class), and on session files with a missing end line, a missing class or session, counts that do not add up and a line with an extra word.
 
@@ -268,6 +271,8 @@ The sign-off configurations hold these as planted faults, which every whole sign
 The SRAM clock window of ``check-insertion`` was also seen to fail on the earlier top layout, whose measurement buffer clock arrived 0.010 ns after the mean at the slow corner.
 ``check-port-view`` was seen to fail on a view without a section, with a corner missing, or missing altogether, outside the planted faults.
 ``check-paths`` was seen to fail on ``tests/paths/gate_enable_miss.sdc`` (engine 0's gate enables due 0.5 ns after the clock) and on ``tests/paths/gate_enable_unchecked.sdc`` (one noise-table gate's enable made a false path, so it is neither checked nor held constant: ``563 clock gate enable checks and 0 enables held constant for 564 clock gates``), each given as ``CHECK_TOP_SDC`` outside the planted faults.
+Its scan crossing class was seen to fail on ``tests/paths/scan_crossing_miss.sdc`` (the chains leaving engine 0 due 0.2 ns after the clock) given as ``CHECK_SHIFT_SDC``, with 4 failing endpoints at each corner.
+The balance rule of ``check-scan`` was seen to fail on release 3.0's final netlists, whose top chains hold 2,309 flops (``FAIL: the longest chain on clk is 85.0% above the mean``).
 The ECO's clock check on spare flops (a new register goes only onto a spare flop of its own clock port) was seen to fail once, outside the planted faults, on a scratch copy whose spare choice ignored the clock: the ECO stopped with ``eco_register_0 is clocked by clk, and spare spare_31_flop by pclk``.
 
 ``make signoff`` runs every check on the final netlists of both levels.

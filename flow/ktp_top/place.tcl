@@ -1,6 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../common/scan.tcl
 source [file dirname [info script]]/../common/spares.tcl
+source [file dirname [info script]]/scan.tcl
 
 # DESIGN
 read_libraries $macros $engine_lefs $engine_liberty
@@ -39,6 +40,15 @@ foreach share {0.25 0.75} {
 place_spare_grid $points [list clk pclk $foot_box] scan_en
 
 # SCAN CHAINS
+set engine_lengths [engine_chain_lengths $engine_scan_chains]
+set segments {}
+foreach engine [lsort [lmap inst [instances_of $engine_master] { $inst getName }]] {
+  for {set chain 0} {$chain < 4} {incr chain} {
+    lappend segments [list [llength $segments] $engine $chain]
+  }
+}
+puts "scan: segments behind the engine chains hold [stitch_engine_segments clk $segments $engine_lengths \
+  [llength [dict get $scan_chains clk]]] flops"
 dict for {clock chains} $scan_chains {
   puts "scan: chains on $clock hold [stitch_scan_chains $clock $chains] flops"
 }

@@ -19,6 +19,7 @@ set engine_master ktp_engine
 set engine_views build/ktp_engine[expr {$grade eq "" ? "" : "_$grade"}]/views
 set engine_lefs [list $engine_views/ktp_engine.lef]
 set engine_liberty [dict create slow $engine_views/ktp_engine_slow.lib fast $engine_views/ktp_engine_fast.lib]
+set engine_scan_chains [file dirname $engine_views]/scan_chains.txt ;# traced in the engine's routed netlist
 
 # OUTLINE
 # Four engines in the corners, a strip across the middle for the top's own logic,

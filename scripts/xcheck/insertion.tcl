@@ -30,9 +30,10 @@ proc mean {values} {
 }
 
 # SCAN SHIFT
-# Chains 0 to 15 run from the top's scan ports through the engines and back, so
-# their paths across the engine edge belong to neither level's own run. Every one
-# of them must be found, or the run fails.
+# Chains 0 to 15 run from the top's scan ports through the engines and on through
+# the top's segment behind each engine, so their paths across the engine edge
+# belong to neither level's own run. Every one of them must be found, or the run
+# fails.
 if {$mode eq "shift"} {
   set timing [open $output w]
   set failures {}
@@ -48,15 +49,15 @@ if {$mode eq "shift"} {
   }
 
   set engine_inputs [get_pins [lmap engine $engines {string cat $engine/scan_in*}]]
-  set engine_outputs [get_pins [lmap engine $engines {string cat $engine/scan_out*}]]
   set crossing {max {} min {}}
   for {set chain 0} {$chain < 16} {incr chain} {
     set line "$corner shift chain $chain"
+    set engine_output [get_pins "[lindex $engines [expr {$chain / 4}]]/scan_out\[[expr {$chain % 4}]\]"]
     foreach kind {max min} check {setup hold} {
       set figures {}
       foreach {direction options} [list \
           in [list -from [get_ports "scan_in\[$chain\]"] -through $engine_inputs] \
-          out [list -through $engine_outputs -to [get_ports "scan_out\[$chain\]"]]] {
+          out [list -through $engine_output]] {
         set paths [find_timing_paths -path_delay $kind -sort_by_slack {*}$options]
         if {![llength $paths]} {
           fail "no $check path of chain $chain $direction across an engine edge"

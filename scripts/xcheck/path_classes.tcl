@@ -158,11 +158,20 @@ proc classes_of {start end} {
   return $found
 }
 
+# SCAN CROSSINGS
+# A chain leaves an engine into the top's segment behind it: launched in the
+# engine's tree, captured in the top's.
+proc scan_crossing {start endpoint} {
+  set from [lindex [split [get_full_name $start] /] 0]
+  set path [split $endpoint /]
+  expr {$from in $::engines && [llength $path] == 2 && [lindex $path 0] ni $::engines && [lindex $path 1] eq "SCD"}
+}
+
 # ENDPOINTS
 # The worst path of every endpoint puts the endpoint in one class. An endpoint
 # in several path groups (a clock and a max delay) has a path end in each, and
 # the worst is kept.
-set classes [expr {$mode eq "func" ? $functional_classes : {scan_shift clock_gate_enable}}]
+set classes [expr {$mode eq "func" ? $functional_classes : {scan_shift scan_crossing clock_gate_enable}}]
 set lines [list "corner $corner" "mode $mode" "constraints $top_constraints"]
 set faults {}
 
@@ -221,7 +230,12 @@ foreach kind {max min} check {setup hold} {
     lassign $entry slack path_end
     set start [get_property $path_end startpoint]
     if {$mode eq "shift"} {
-      set found [expr {[dict exists $gate_enables $endpoint] ? "clock_gate_enable" : "scan_shift"}]
+      set found scan_shift
+      if {[dict exists $gate_enables $endpoint]} {
+        set found clock_gate_enable
+      } elseif {[scan_crossing $start $endpoint]} {
+        set found scan_crossing
+      }
     } else {
       set found [classes_of [site $start] [site [get_property $path_end endpoint]]]
     }

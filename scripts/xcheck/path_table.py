@@ -20,10 +20,11 @@ CLASSES = {
         ("top_logic", "top logic"),
         ("clock_gate_enable", "clock gate enables"),
     ],
-    "shift": [("scan_shift", "scan shift"), ("clock_gate_enable", "clock gate enables")],
+    "shift": [("scan_shift", "scan shift"), ("scan_crossing", "scan chains from an engine into the top"),
+              ("clock_gate_enable", "clock gate enables")],
 }
 # Classes whose failing endpoints fail the check. The others are reported only.
-JUDGED = {"clock_gate_enable"}
+JUDGED = {"clock_gate_enable", "scan_crossing"}
 CORNERS = ("slow", "fast")
 CHECKS = ("setup", "hold")
 

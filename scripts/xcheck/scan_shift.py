@@ -108,6 +108,10 @@ def main():
                         help="simulator command, completed with a file list and plusargs")
     parser.add_argument("--timeout", type=int, default=1200)
     parser.add_argument("--trace-only", action="store_true", help="stop after tracing")
+    parser.add_argument("--lengths", help="file that takes each chain's flop count")
+    parser.add_argument("--balance", type=float,
+                        help="longest chain of the balanced clock above the mean of its chains, at most (0.05 for 5%%)")
+    parser.add_argument("--balance-clock", default="clk", help="clock whose chains are balanced")
     args = parser.parse_args()
 
     failures = []
@@ -136,6 +140,7 @@ def main():
     scan_flops = {name for name, (master, _) in design.instances.items()
                   if master in cells and scan_data_pin(cells[master])}
     plusargs = [f"+chains={len(outputs)}"]
+    lengths = {}
     on_chains = set()
     print(f"{'chain':>5} {'flops':>6} {'clock':>6} {'inverts':>7}  first and last flop")
     for chain in outputs:
@@ -158,6 +163,7 @@ def main():
         on_chains.update(flops)
         ends = f"{flops[0]} ... {flops[-1]}" if flops else ""
         print(f"{chain:>5} {len(flops):>6} {str(clock):>6} {'yes' if inverted else 'no':>7}  {ends}")
+        lengths[chain] = (len(flops), clock)
         plusargs += [f"+length{chain}={len(flops)}", f"+invert{chain}={int(inverted)}",
                      f"+pclk{chain}={clocks.index(clock) if clock in clocks else 0}"]
     print(f"{len(on_chains)} of {len(scan_flops)} scan flops are on the chains")
@@ -167,6 +173,27 @@ def main():
             print(f"trace: {failure}")
         print("FAIL: scan chains do not trace")
         return 1
+
+    # BALANCE
+    if args.balance is not None:
+        counts = [count for count, clock in lengths.values() if clock == args.balance_clock]
+        if not counts:
+            print(f"FAIL: no chain on {args.balance_clock} to balance")
+            return 1
+        mean = sum(counts) / len(counts)
+        longest = max(counts)
+        excess = longest / mean - 1
+        print(f"balance: {len(counts)} chains on {args.balance_clock}, mean {mean:.1f}, longest {longest} "
+              f"({excess:+.1%}), limit {args.balance:+.0%}")
+        if excess > args.balance:
+            print(f"FAIL: the longest chain on {args.balance_clock} is {excess:.1%} above the mean")
+            return 1
+
+    if args.lengths:
+        os.makedirs(os.path.dirname(os.path.abspath(args.lengths)), exist_ok=True)
+        with open(args.lengths, "w") as handle:
+            for chain, (count, clock) in sorted(lengths.items()):
+                handle.write(f"chain {chain} flops {count}\n")
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "chains.args"), "w") as handle:
         handle.write("\n".join(plusargs) + "\n")
