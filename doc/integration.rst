@@ -323,7 +323,7 @@ The specification's static IR-drop limit is 3% of the supply on each rail, from 
 Scan and test
 ~~~~~~~~~~~~~
 
-The block has 20 scan chains. No chain mixes clock domains or levels, and each ends on a flop whose value is known after reset.
+The block has 20 scan chains. No chain mixes clock domains, and each ends on a flop whose value is known after reset.
 The lengths are those traced by ``make check-scan`` in the final netlists:
 
 .. list-table::
@@ -336,18 +336,20 @@ The lengths are those traced by ``make check-scan`` in the final netlists:
      - holds
    * - 0 to 15
      - ``clk``
-     - 1,038 to 1,041 each
-     - engine n holds chains 4n to 4n+3
+     - 1,248 each
+     - the engine chain (1,048 to 1,050 flops; engine n holds chains 4n to 4n+3), then a segment of 198 to 200 top flops behind the engine's ``scan_out`` pin
    * - 16 to 18
      - ``clk``
-     - 2,298 each
-     - the top's core-domain flops
+     - 1,247, 1,247 and 1,248
+     - the top's remaining core-domain flops
    * - 19
      - ``pclk``
-     - 87
+     - 89
      - the APB slave's flops
 
-At 20 MHz the longest chain takes 2,298 shifts of 50 ns, 114.9 us to load one pattern while the previous one is unloaded.
+At 20 MHz the longest chain takes 1,248 shifts of 50 ns, 62.4 us to load one pattern while the previous one is unloaded.
+In release 3.0 the engine chains ended at the ports and the top's three chains held 2,308 to 2,309 flops (115.5 us a pattern).
+Patterns generated for release 3.0 do not fit release 3.1, and a pattern set written for the engine alone covers only the first part of chains 0 to 15.
 The scan ports are timed like the functional ports, with 10 ns for the tester in each direction of the 50 ns shift period.
 
 .. list-table::
@@ -369,7 +371,7 @@ The scan ports are timed like the functional ports, with 10 ns for the tester in
 
 In test mode the reset synchronizers and clock gates are bypassed so that scan controls every flop, and every SRAM enable is held off.
 The SRAMs' BIST ports are tied inactive, so the macros are not tested through them.
-The RTL ties the top's own ``scan_out`` bits low, and the layout stitches the chains.
+The RTL ties the top's own ``scan_out`` bits low and wires bits 0 to 15 from the engines, and the layout stitches the chains and the segments.
 
 Metal fill and density
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -390,6 +390,29 @@ The fast corner is not balanced directly.
 If the trees scale differently, the offset at the fast corner is L times the difference of the two levels' fast-to-slow delay ratios, so with L = 2.0 ns the ratios must agree within 5% to stay inside the 0.1 ns share.
 The flat timing script measures the offset at both corners, and the insertion-delay table records L(c) and A(c) for every engine and the SRAM clock pins.
 
+Scan chains
+-----------
+
+Shift time per pattern is set by the longest chain, so the core clock's flops of both levels are spread evenly over its 19 chains.
+Each engine has 4,196 scan flops on four chains of its own (1,048 to 1,050 flops, traced in its routed netlist), and the top has 6,926 scan flops on ``clk`` and 89 on ``pclk``.
+The core clock's 23,710 flops over 19 chains give a mean of 1,247.9.
+
+- Chains 0 to 15 run through an engine chain and then through a segment of the top's own flops, stitched behind the engine's ``scan_out`` pin and ending at the top's ``scan_out`` port. Each segment takes the mean less its engine chain (198 to 200 flops).
+- Chains 16 to 18 share the top's remaining 3,742 flops (1,247 or 1,248 each).
+- Chain 19 holds the 89 ``pclk`` flops of the APB slave.
+- The longest core chain may be at most 5% above the mean (1,310 flops). ``check-scan`` counts it in the final netlists.
+
+A segment's flops are the top flops nearest its engine pin, walked nearest first from that pin, and the segment ends on a flop whose value is known after reset.
+The engine's ``scan_in`` pins stay on the top's ports as in the RTL, so the equivalence of the engine pins is not touched, and only the top's ``scan_out`` ports are rewired.
+
+A chain may now cross from an engine into the top.
+Both levels are clocked by ``clk``, so no chain mixes clock domains, but the crossing launches in the engine's tree and captures in the top's, two trees built in different runs.
+Its hold margin is the engine's clock-to-scan-output delay less the top's clock lead, and the flat shift timing shows it to be large (0.77 ns at the slow corner and 0.24 ns at the fast corner at 115 MHz, ``check-insertion``), so no lockup latch is used.
+The crossings are a path class of their own in ``check-paths``, judged at both corners.
+
+Pattern generation must treat chains 0 to 15 as one chain each: the engine's flops in the engine's own order, then the segment's flops.
+A pattern set written for the engine alone covers only the first part of such a chain, and patterns written for release 3.0, whose engine chains ended at the ports, do not fit.
+
 Timing budgets
 --------------
 
