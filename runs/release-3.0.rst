@@ -673,6 +673,6 @@ Open items and weaknesses
 
 - The 115 MHz engine-to-top offset (0.072 ns) needed a wider share; its likely cause lies in the top's clock step and was neither shown nor fixed (section Skew shares).
 - Mutant survivor 18 (the read-capture gate's enable stuck at 1) cannot be seen at any defined port behaviour. A gate that is always open costs power and changes no function, so only a power check could catch such a mutant, and none of the project's tests checks power per gate.
-- A helper's reading of the top named two gate enables where a stuck-at-1 fault might change what the ports show and the locked bench might not see it (the distributor's innovation output register and the APB slave's request registers). No test was written for them, and it was not checked whether the sign-off's draw touched them.
+- A review of the top's enables named two gate enables where a stuck-at-1 fault might change what the ports show and the locked bench might not see it (the distributor's innovation output register and the APB slave's request registers). No test was written for them, and it was not checked whether the sign-off's draw touched them.
 - The load monitor (tests/power/) keeps release 2.1's load conditions, so the load columns of runs/power-3.0.rst show 2.1's figures for groups that 3.0 moved onto their valid.
 - Not run: the rehearsal on the 130 MHz grade, the stricter antenna deck on either top's merged GDS, density rules and metal fill, the unit benches on netlists.
