@@ -30,3 +30,13 @@ define load_sim
 	grep -q '^BENCH PASS' $(4)
 	grep -c '^LOAD ' $(4)
 endef
+
+# $(call bench_sim,FILE_LIST,TOP,PLUSARGS,LOG)
+# A top-level bench run passes only when its last line is BENCH PASS.
+define bench_sim
+	mkdir -p $(dir $(4))
+	$(UNIT_SIM) sim -f $(1) --top $(2) --seed 1 $(3) > $(4) 2>&1 || { tail -n 20 $(4); exit 1; }
+	! grep -m 5 -E 'ERROR|BENCH FAIL' $(4)
+	test "$$(grep -v '^ *$$' $(4) | tail -n 1)" = "BENCH PASS" || { tail -n 5 $(4); exit 1; }
+	tail -n 6 $(4)
+endef
