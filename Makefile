@@ -521,6 +521,18 @@ unit-gated:
 	$(call prove,$(UNIT_GATED)/equivalence,job.yaml)
 	grep -iE "equivalent|verdict" $(UNIT_GATED)/equivalence/prove.log | tail -n 2
 
+# OUTPUT BENCH
+# The runs of the top's extra sign-off bench, in the simulator at the grade's clock.
+OUTPUTS := build/bench_outputs$(LEVEL_SUFFIX)
+OUTPUTS_LIST := tests/outputs/ktp_top_outputs_tb.f
+OUTPUTS_PERIOD = +period_ns=$(call core_period_ns,$(TOP_DESIGN))
+.PHONY: bench-outputs
+bench-outputs: $(TOP_DESIGN)
+	$(call bench_sim,$(OUTPUTS_LIST),ktp_top_outputs_tb,+test=traffic +seed=1 $(OUTPUTS_PERIOD),$(OUTPUTS)/traffic_1.log)
+	$(call bench_sim,$(OUTPUTS_LIST),ktp_top_outputs_tb,+test=traffic +seed=3 $(OUTPUTS_PERIOD),$(OUTPUTS)/traffic_3.log)
+	$(call bench_sim,$(OUTPUTS_LIST),ktp_top_outputs_tb,+test=apb_reset +seed=2 $(OUTPUTS_PERIOD),$(OUTPUTS)/apb_reset_2.log)
+	$(call bench_sim,$(OUTPUTS_LIST),ktp_top_outputs_tb,+test=apb_reset +seed=4 +step_ns=1.7 $(OUTPUTS_PERIOD),$(OUTPUTS)/apb_reset_4.log)
+
 # Testbench, mutants and coverage of each level on its RTL. Each run has its own
 # output folder, because a run empties the folder it writes.
 # The ECO's configuration runs the patched bench on the patched RTL.
