@@ -152,6 +152,15 @@ scheme = "qualified"
 from = ["u_apb.request_address", "u_apb.request_write", "u_apb.request_write_data", "u_bridge.read_data"]
 reason = "request and read-data words stay unchanged while the synchronized request or acknowledge that qualifies them is high"
 
+# OUTPUT BENCH
+# The gated data outputs against their rules in every cycle, with presetn swept
+# across table writes.
+[[extra_bench]]
+top = "ktp_top_outputs_tb"
+files = ["tests/outputs/ktp_top_outputs_tb.sv"]
+plusargs = ["+test=traffic +seed=1", "+test=traffic +seed=3 +verilator+rand+reset+2 +verilator+seed+11",
+  "+test=apb_reset +seed=2", "+test=apb_reset +seed=4 +step_ns=1.7"]
+
 # FAULTS
 # The patch breaks the RTL, and each other plant damages one built file of the
 # copy. The make calls name their built inputs as old (-o), so that make checks
