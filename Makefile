@@ -125,8 +125,13 @@ clock-top: $(TOP)/clock.odb
 route-top: $(TOP)/route.odb
 finish-top: $(TOP)/final.gds
 
-# The engine pins are clocked from the engine's latency in its timing views.
-$(TOP)/clock.odb: $(TOP)/place.odb flow/ktp_top/clock.tcl flow/ktp_top/arrivals.tcl $(ENGINE)/views/ktp_engine_fast.lib
+# The engine pins are clocked from the engine's mean latency at each corner, read
+# from its netlist and extraction, one corner a session.
+ENGINE_LATENCY := $(TOP)/engine_latency_slow.tcl $(TOP)/engine_latency_fast.tcl
+$(ENGINE_LATENCY): $(TOP)/engine_latency_%.tcl: $(ENGINE)/final.v $(ENGINE)/final_%.spef $(ENGINE_SDC) flow/ktp_top/engine_latency.tcl
+	$(call layout,flow/ktp_top/engine_latency.tcl,$(TOP)/logs/engine_latency_$*.log,LATENCY_CORNER=$*)
+
+$(TOP)/clock.odb: $(TOP)/place.odb flow/ktp_top/clock.tcl flow/ktp_top/arrivals.tcl $(ENGINE)/views/ktp_engine_fast.lib $(ENGINE_LATENCY)
 	$(call layout,flow/ktp_top/clock.tcl,$(TOP)/logs/clock.log)
 
 $(TOP)/route.odb: $(TOP)/clock.odb flow/ktp_top/route.tcl

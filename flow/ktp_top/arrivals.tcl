@@ -1,16 +1,17 @@
-# Midway between early and late arrival of the rising clock edge at one corner.
-proc pin_arrival {pin corner} {
+# Arrival of the rising clock edge at one corner: late, as flat timing reads it, or
+# midway between early and late.
+proc pin_arrival {pin corner {kind mid}} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 6 [get_pins $pin]]
   set head "(clk ^) r "
   set at [string first $head $text]
   if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
     error "no clock arrival at $pin"
   }
-  expr {($early + $late) / 2}
+  expr {$kind eq "late" ? $late : ($early + $late) / 2}
 }
 
-# Mean arrival at the top's own clk flops of each half of the strip.
-proc side_means {corner} {
+# Mean arrival and count of the top's own clk flops of each half of the strip.
+proc side_means {corner {kind mid}} {
   set sums {west 0.0 east 0.0}
   set counts {west 0 east 0}
   set middle [expr {[ord::dbu_to_microns [[[ord::get_db_block] getDieArea] xMax]] / 2}]
@@ -22,32 +23,31 @@ proc side_means {corner} {
     set inst [[ord::get_db_block] findInst [get_full_name $cell]]
     set x [ord::dbu_to_microns [[$inst getBBox] xCenter]]
     set side [expr {$x < $middle ? "west" : "east"}]
-    dict set sums $side [expr {[dict get $sums $side] + [pin_arrival [get_full_name $pin] $corner]}]
+    dict set sums $side [expr {[dict get $sums $side] + [pin_arrival [get_full_name $pin] $corner $kind]}]
     dict incr counts $side
   }
-  dict create west [expr {[dict get $sums west] / [dict get $counts west]}] \
-    east [expr {[dict get $sums east] / [dict get $counts east]}]
+  dict for {side count} $counts {
+    dict set means $side [list [expr {[dict get $sums $side] / $count}] $count]
+  }
+  return $means
 }
 
-# The engine's own latency from its timing view at the given clock slew, midway
-# between its early and late clock tree paths.
+# The engine's own latency at the given clock slew: the mean late arrival at its
+# flops from its clock pin, as flat timing reads it. The timing view gives only the
+# earliest and latest flop, so the table comes from the engine's netlist and
+# extraction (engine_latency.tcl).
+# The view also lumps the engine's clock net at its pin (0.11 pF), which hides the
+# net's resistance from the top's driver. With the engine's extraction behind the
+# pin, the driver is 0.010 ns faster at the slow corner and no slower at the fast
+# one, so that much is taken off.
+set engine_pin_shielding {slow 0.010 fast 0.0}
+
 proc engine_clock_latency {corner slew} {
-  set liberty [open [dict get $::engine_liberty $corner]]
-  set text [read $liberty]
-  close $liberty
-  set paths {}
-  foreach kind {min max} {
-    set pattern [format {timing_type\s*:\s*%s_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*(?:index_1\("([^"]+)"\);\s*)?values\("([^"]+)"} $kind]
-    if {![regexp $pattern $text -> template index values]} {
-      error "no $kind clock tree path in the $corner engine view"
-    }
-    if {$index eq "" && $template ne "scalar"} {
-      set pattern [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]+)"} $template]
-      regexp $pattern $text -> index
-    }
-    lappend paths [table_value [split $index ,] [split $values ,] $slew]
+  if {![info exists ::engine_latency] || ![dict exists $::engine_latency $corner]} {
+    uplevel #0 [list source $::build/engine_latency_$corner.tcl]
   }
-  expr {([lindex $paths 0] + [lindex $paths 1]) / 2}
+  set table [dict get $::engine_latency $corner]
+  expr {[table_value [dict get $table slews] [dict get $table late] $slew] - [dict get $::engine_pin_shielding $corner]}
 }
 
 # Linear in a one-dimensional table, flat beyond its ends.
@@ -70,7 +70,7 @@ proc engine_pin_slew {pin corner} {
 }
 
 # Spread of the top's flops, engine pins with the engine's latency added, and SRAM
-# clock pins against the mean, at each corner.
+# clock pins against the mean, at each corner, all from late arrivals.
 proc report_clock_arrivals {name} {
   set arrivals [open $::build/reports/$name.arrivals w]
   foreach corner $::corners {
@@ -79,9 +79,9 @@ proc report_clock_arrivals {name} {
     foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
       set cell [get_cells -of_objects $pin]
       if {[get_property $cell is_memory]} {
-        lappend memories [list [get_full_name $pin] [pin_arrival [get_full_name $pin] $corner]]
+        lappend memories [list [get_full_name $pin] [pin_arrival [get_full_name $pin] $corner late]]
       } elseif {![get_property $cell is_macro]} {
-        lappend flops [pin_arrival [get_full_name $pin] $corner]
+        lappend flops [pin_arrival [get_full_name $pin] $corner late]
       }
     }
     set mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
@@ -89,7 +89,7 @@ proc report_clock_arrivals {name} {
       [format %.3f [expr {[tcl::mathfunc::max {*}$flops] - [tcl::mathfunc::min {*}$flops]}]]"
     foreach engine [instances_of $::engine_master] {
       set latency [engine_clock_latency $corner [engine_pin_slew [$engine getName]/clk $corner]]
-      set arrival [pin_arrival [$engine getName]/clk $corner]
+      set arrival [pin_arrival [$engine getName]/clk $corner late]
       puts $arrivals "$corner [$engine getName]/clk [format %.3f $arrival] with latency\
         [format %.3f [expr {$arrival + $latency}]] offset [format %+.3f [expr {$arrival + $latency - $mean}]]"
     }

@@ -180,56 +180,82 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ENGINE PIN ARRIVAL
-# Each engine pin is clocked so that its arrival plus the engine's own latency at
-# the slow corner meets the mean arrival at the top's flops. The leaf trees stay as
-# built, so each side's flops follow the input of its leaf root by a fixed time,
-# and delay buffers go one at a time ahead of the early driver: a leaf root to even
-# out the halves, both leaf roots when the engines are late, an engine driver when
-# its engines are early.
+# The balance reads late arrivals at both corners, as flat timing does. An engine's
+# flops follow its pin by the engine's own mean latency at the pin's slew. The leaf
+# trees stay as built, so each half's flops follow the input of its leaf root by a
+# fixed time. Delay buffers go one at a time ahead of the early driver: a leaf root
+# to even out the halves, both leaf roots when the engines are late, an engine
+# driver when its engines are early.
 set delay_buffer sg13g2_buf_2
 set stage_delay 0.11 ;# one delay buffer at the slow corner
-set latest_top_arrival 4.5 ;# slow corner, leaves room under the 5.1 ns insertion limit
-# The engines are aimed 0.07 ns late at this step. The extracted wires at the slow
-# corner's maximum RC delay the top's long leaf trees more than the short engine
-# branch, and flat timing of the routed design read the engines 0.08 ns earlier
-# against the top's flops than this step's estimate did (0.01 ns at the fast corner).
-set engine_aim 0.07
-set leaf_latency {}
-dict for {side mean} [side_means slow] {
-  dict set leaf_latency $side [expr {$mean - [pin_arrival clk_leaf_buffer_$side/A slow]}]
-}
+set latest_top_arrival 4.5 ;# late, slow corner, leaves room under the 5.1 ns insertion limit
 
-proc top_halves {} {
+# Once routed and extracted, the leaf trees read 3.5 to 5.2% longer than this
+# estimate at the slow corner in the flow's extraction and 1.9 to 3.6% longer in
+# the sign-off's, and within 1.6% either way at the fast corner. The engine branch
+# and the engines keep their delay. The leaf latency is scaled to lie between the
+# two extractions.
+set leaf_growth {slow 0.035 fast 0.005}
+
+# The leaf latency is measured again after each change of the chains, because a
+# delay buffer's slew moves the leaf root's own delay.
+proc measure_leaf_latency {} {
+  foreach corner $::corners {
+    dict for {side figures} [side_means $corner late] {
+      lassign $figures mean count
+      set latency [expr {$mean - [pin_arrival clk_leaf_buffer_$side/A $corner late]}]
+      dict set ::leaf_latency $corner $side [expr {$latency * (1 + [dict get $::leaf_growth $corner])}]
+      dict set ::leaf_flops $side $count
+    }
+  }
+}
+measure_leaf_latency
+
+proc top_halves {corner} {
   foreach side {west east} {
-    dict set top $side [expr {[pin_arrival clk_leaf_buffer_$side/A slow] + [dict get $::leaf_latency $side]}]
+    dict set top $side [expr {[pin_arrival clk_leaf_buffer_$side/A $corner late] + [dict get $::leaf_latency $corner $side]}]
   }
   return $top
 }
 
-proc engine_offset {side top} {
-  set arrival 0.0
-  foreach pin [dict get $::engine_pins $side] {
-    set latency [engine_clock_latency slow [engine_pin_slew $pin slow]]
-    set arrival [expr {$arrival + ([pin_arrival $pin slow] + $latency) / 2}]
+proc top_mean {top} {
+  set sum 0.0
+  set count 0
+  dict for {side arrival} $top {
+    set sum [expr {$sum + $arrival * [dict get $::leaf_flops $side]}]
+    incr count [dict get $::leaf_flops $side]
   }
-  expr {$arrival - ([dict get $top west] + [dict get $top east]) / 2 - $::engine_aim}
+  expr {$sum / $count}
+}
+
+proc engine_offsets {side corner top} {
+  set offsets {}
+  foreach pin [dict get $::engine_pins $side] {
+    set latency [engine_clock_latency $corner [engine_pin_slew $pin $corner]]
+    lappend offsets [expr {[pin_arrival $pin $corner late] + $latency - [top_mean $top]}]
+  }
+  return $offsets
+}
+
+proc mean_of {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
 set chain {}
 for {set round 0} {$round < 80} {incr round} {
-  set top [top_halves]
+  set top [top_halves slow]
   set early_half [expr {[dict get $top west] < [dict get $top east] ? "west" : "east"}]
   set moves [list [list [expr {abs([dict get $top west] - [dict get $top east])}] clk_leaf_buffer_$early_half]]
   foreach side {west east} {
-    set offset [engine_offset $side $top]
-    puts "balance: round $round, $side engines [format %+.3f $offset] ns from their aim"
+    set offset [mean_of [engine_offsets $side slow $top]]
+    puts "balance: round $round, $side engines [format %+.3f $offset] ns from the top's flops"
     lappend moves [list [expr {abs($offset)}] [expr {$offset < 0 ? "clk_engine_buffer_$side" : "clk_leaf_buffer_west clk_leaf_buffer_east"}]]
   }
   lassign [lindex [lsort -real -decreasing -index 0 $moves] 0] error drivers
   if {$error < $stage_delay / 2} {
     break
   }
-  if {[llength $drivers] == 2 && ([dict get $top west] + [dict get $top east]) / 2 + $stage_delay > $latest_top_arrival} {
+  if {[llength $drivers] == 2 && [top_mean $top] + $stage_delay > $latest_top_arrival} {
     puts "balance: the engines stay [format %.3f $error] ns late, because later top flops would break the insertion limit"
     break
   }
@@ -239,24 +265,66 @@ for {set round 0} {$round < 80} {incr round} {
   estimate_parasitics -placement
 }
 
-# What is left, under half a delay buffer, is taken up by the size of each engine
-# driver.
-foreach side {west east} {
-  set best ""
-  foreach master {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4} {
-    replace_cell clk_engine_buffer_$side $master
-    estimate_parasitics -placement
-    set offset [engine_offset $side [top_halves]]
-    if {$best eq "" || abs($offset) < abs($best_offset)} {
-      set best $master
-      set best_offset $offset
+# FINE BALANCE
+# What is left, under half a delay buffer, is taken up by sizes. A delay buffer's
+# size moves its delay by 0.01 to 0.03 ns, and a smaller engine driver delays its
+# engines by about 0.12 ns at the slow corner. Each cell in turn takes the size that
+# leaves the smallest worst figure over both corners, either an engine against the
+# top's flops or one half against the other.
+proc balance_error {} {
+  set worst 0.0
+  foreach corner $::corners {
+    set top [top_halves $corner]
+    set worst [expr {max($worst, abs([dict get $top west] - [dict get $top east]))}]
+    foreach side {west east} {
+      foreach offset [engine_offsets $side $corner $top] {
+        set worst [expr {max($worst, abs($offset))}]
+      }
     }
   }
-  replace_cell clk_engine_buffer_$side $best
-  puts "balance: $side engine driver $best, engines [format %+.3f $best_offset] ns from their aim"
+  return $worst
 }
-estimate_parasitics -placement
-puts "balance: [llength $chain] delay buffers"
+
+set sizes {}
+foreach cell $chain {
+  dict set sizes [get_full_name $cell] $clock_buffers
+}
+foreach side {west east} {
+  dict set sizes clk_engine_buffer_$side {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
+}
+measure_leaf_latency
+set error [balance_error]
+puts "balance: worst [format %.3f $error] ns before sizing"
+for {set pass 0} {$pass < 2} {incr pass} {
+  dict for {name masters} $sizes {
+    foreach master $masters {
+      set previous [get_property [get_cells $name] ref_name]
+      if {$master eq $previous} {
+        continue
+      }
+      replace_cell $name $master
+      estimate_parasitics -placement
+      set trial [balance_error]
+      if {$trial < $error} {
+        set error $trial
+      } else {
+        replace_cell $name $previous
+      }
+    }
+  }
+  estimate_parasitics -placement
+  measure_leaf_latency
+  set error [balance_error]
+  puts "balance: worst [format %.3f $error] ns after sizing pass $pass"
+}
+foreach corner $corners {
+  set top [top_halves $corner]
+  foreach side {west east} {
+    puts "balance: $corner, $side engines [join [lmap offset [engine_offsets $side $corner $top] {format %+.3f $offset}]] ns\
+      from the top's flops, $side half [format %+.3f [expr {[dict get $top $side] - [top_mean $top]}]] ns"
+  }
+}
+puts "balance: [llength $chain] delay buffers, [join [lmap cell $chain {get_property $cell ref_name}]]"
 
 # SRAM CLOCK PINS
 # The tree builder balances each memory's clock pin with the flops, which left the
