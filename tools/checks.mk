@@ -98,6 +98,44 @@ check-insertion: $(INSERTION_INPUTS) $(CHECK_TOP_SDC) constraints/ktp_top_shift.
 	  --table $(CHECKS)/insertion/insertion.rst || failed=$$((failed + 1)); \
 	test $$failed -eq 0 || { echo "FAIL: $$failed of 5 insertion steps failed"; exit 1; }
 
+# CLOCK TERMS
+# Late and middle arrivals along both branches of the top's tree in flat timing:
+# taps, leaf roots, each half's flops, engine pins and each engine's flops. The
+# top's wires come from the clock step's placement estimate (clock), the router's
+# estimate of the routed design (route), the flow's extraction (flow) or the
+# sign-off's (signoff). TERMS_BUILD may name another build folder, such as a
+# release's, which is only read.
+TERMS_BUILD ?= build
+TERMS_SOURCES ?= clock route flow signoff
+TERMS ?= $(CHECKS)/terms
+TERMS_TOP = $(TERMS_BUILD)/$(notdir $(CHECK_TOP))
+TERMS_ENGINE = $(TERMS_BUILD)/$(notdir $(CHECK_ENGINE))
+TERMS_SIGNOFF_TOP ?= $(TERMS_BUILD)/signoff/$(notdir $(CHECK_TOP))/parasitics
+TERMS_SIGNOFF_ENGINE ?= $(TERMS_BUILD)/signoff/$(notdir $(CHECK_ENGINE))/parasitics
+TERMS_SIGNOFF_slow := slow_1p08V_125C
+TERMS_SIGNOFF_fast := fast_1p32V_m40C
+terms_top_netlist = $(if $(filter clock route,$(1)),$(TERMS)/top_$(1)_$(2).v,$(TERMS_TOP)/final.v)
+terms_top_spef = $(if $(filter clock route,$(1)),$(TERMS)/top_$(1)_$(2).spef,$(if $(filter signoff,$(1)),$(TERMS_SIGNOFF_TOP)/$(TERMS_SIGNOFF_$(2)).spef,$(TERMS_TOP)/final_$(2).spef))
+terms_engine_spef = $(if $(filter signoff,$(1)),$(TERMS_SIGNOFF_ENGINE)/$(TERMS_SIGNOFF_$(2)).spef,$(TERMS_ENGINE)/final_$(2).spef)
+.PHONY: clock-terms
+
+define terms_newline
+
+
+endef
+
+clock-terms:
+	rm -rf $(TERMS) && mkdir -p $(TERMS)
+	$(foreach corner,slow fast,$(foreach stage,$(filter clock route,$(TERMS_SOURCES)),$(call layout_estimate,\
+	  scripts/xcheck/top_estimate.tcl,$(TERMS)/estimate_$(stage)_$(corner).log,ESTIMATE_BUILD=$(TERMS_TOP) \
+	  ESTIMATE_STAGE=$(stage) ESTIMATE_CORNER=$(corner) ESTIMATE_OUT=$(TERMS)/top_$(stage)_$(corner).spef)$(terms_newline)))
+	$(foreach corner,slow fast,$(foreach source,$(TERMS_SOURCES),$(call flat_session,$(corner),$(CHECK_TOP_SDC),\
+	  scripts/xcheck/clock_terms.tcl,$(TERMS)/$(source)_$(corner).log,INSERTION_TOP_NETLIST=$(call terms_top_netlist,$(source),$(corner)) \
+	  INSERTION_TOP_SPEF=$(call terms_top_spef,$(source),$(corner)) INSERTION_ENGINE_NETLIST=$(TERMS_ENGINE)/final.v \
+	  INSERTION_ENGINE_SPEF=$(call terms_engine_spef,$(source),$(corner)) TERMS_OUTPUT=$(TERMS)/$(source)_$(corner).txt) \
+	  || { tail -n 20 $(TERMS)/$(source)_$(corner).log; exit 1; }$(terms_newline)))
+	python3 scripts/xcheck/clock_terms_table.py $(TERMS) --sources $(TERMS_SOURCES) --table $(TERMS)/terms.rst
+
 # PATH CLASSES
 # Flat setup and hold of both levels by path class, one timer session a corner and
 # mode, then the table of all four. The constraints of the grade come from
