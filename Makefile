@@ -16,9 +16,9 @@ CHECKS := build/checks$(LEVEL_SUFFIX)
 
 # Shares of the flat skew limit that the flat check holds: the engine-to-top offset
 # either way, and how early an SRAM clock pin may be against its level's flops.
-OFFSET_SHARE_ := 0.08
+OFFSET_SHARE_ := 0.03
 OFFSET_SHARE_130 := 0.03
-SRAM_EARLY_SHARE_ := 0.18
+SRAM_EARLY_SHARE_ := 0.20
 SRAM_EARLY_SHARE_130 := 0.20
 OFFSET_SHARE := $(OFFSET_SHARE_$(GRADE))
 SRAM_EARLY_SHARE := $(SRAM_EARLY_SHARE_$(GRADE))

@@ -28,7 +28,7 @@ The make targets are defined in the make include of ``tools/`` and in the Makefi
      - outline near 3:2, engine footprints equal to the engine layout
    * - ``check-insertion``
      - routed netlists and parasitics of both levels, top constraints of both modes
-     - skew within 0.6 ns, insertion at most 5.1 ns, engine-to-top offset within its share (0.1 ns, 0.08 ns in the grade), SRAM clock pins from 0 to their share early (0.1 ns, 0.22 ns in the grade), no negative flat slack in either mode, both corners
+     - skew within 0.6 ns, insertion at most 5.1 ns, engine-to-top offset within its share, SRAM clock pins from 0 to their share early, no negative flat slack in either mode, both corners
    * - ``check-port-view``
      - routed netlists and parasitics of both levels, the top's abstract and timing views
      - every port figure present in both, differences tabled
@@ -136,7 +136,7 @@ The stage is set by ``INSERTION_STAGE`` (by default ``final``). The inputs are `
 
 The same sessions also report flat setup and hold over both levels, the worst setup and hold of the paths between each engine and the divider, distributor, noise table and collector, and each engine's offset from the top's mean flop arrival.
 The offset must stay within its share of the skew split either way, and each SRAM clock pin must arrive between its share before its own level's mean flop arrival and that mean, at both corners.
-The shares are 0.1 ns each at 115 MHz (design specification, section Skew), and 0.08 ns for the offset and 0.22 ns for the SRAM pins in the 130 MHz grade, whose banks are clocked early on purpose (section Skew split at the grade).
+The shares are those of the design specification, section Skew, which are the same at both grades.
 The Makefile passes them for each grade, and a session without them fails.
 The ``pclk`` rows give the mean arrival at the APB slave's flops, midway between early and late, their spread and the insertion from the ``pclk`` port. They are reported, not judged.
 

@@ -291,7 +291,7 @@ All four engines come from one layout, so their own latencies are equal and the 
 From its clock port, the engine's flops see the clock 1.15 ns (slow) and 0.48 ns (fast) later on average, and its bank clock pins 1.05 to 1.07 ns and 0.44 to 0.45 ns later.
 The engine's own sign-off, with its port driven by an ``sg13g2_buf_4``, reads a latency of 1.119 ns (slow) and 0.493 ns (fast), which its timing views carry.
 Each engine's mean flop arrival lies 0.015 to 0.033 ns (slow) and 0.000 to 0.007 ns (fast) before the top's, inside the 0.1 ns offset share of the skew split.
-The top's clock step aims the engine pins at 0.07 ns late against its placement estimate, and the extracted result lands at these offsets at both corners.
+The top's clock step balances late arrivals with the engine's mean latency from its extraction and with the leaf trees' growth after routing (design specification, section Engine pin arrival).
 
 Supply and IR drop
 ~~~~~~~~~~~~~~~~~~

@@ -309,48 +309,55 @@ Skew
 ~~~~
 
 The flat skew limit of 0.6 ns covers every flop and SRAM clock pin of both levels.
-It is split into four shares that together equal the limit, at each corner (design review, R11).
-The clock gates of release 3.0 deepen both trees and spread the top's flops over its two halves and the gated branches, so the shares were re-derived at each grade.
-The first 3.0 split (0.15 / 0.22 / 0.03 / 0.20 ns at both grades) came from development builds; on the released 115 MHz build, in release 2.0's outline, the engines' flops arrive up to 0.072 ns before the top's at the slow corner, so the 115 MHz split takes a wider offset share from the top spread and SRAM shares:
+It is split into four shares that together equal the limit at each corner (design review, R11).
+Both grades use one split, because they share the outline, the engine's tree structure, the top's tree and the balance that sets the engine pins.
+No share is wider than release 3.0's at 130 MHz.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 10 10 10 42
+   :widths: 26 10 10 10 44
 
    * - share
+     - both grades
      - 3.0, 115 MHz
      - 3.0, 130 MHz
-     - release 2.0
-     - 3.0 measured, slow, 115 / 130 MHz (run release-3.0)
+     - measured, slow, 115 / 130 MHz (run offset-3.1)
    * - engine flop spread
      - 0.15 ns
      - 0.15 ns
-     - 0.25 ns
+     - 0.15 ns
      - 0.145 / 0.142 ns (the engine's sign-off clock skew)
    * - top flop spread
+     - 0.22 ns
      - 0.19 ns
      - 0.22 ns
-     - 0.15 ns
-     - 0.163 / 0.200 ns (the top's sign-off clock skew)
+     - 0.167 / 0.200 ns (the top's sign-off clock skew)
    * - engine-to-top offset
+     - 0.03 ns
      - 0.08 ns
      - 0.03 ns
-     - 0.10 ns
-     - 0.072 / 0.003 ns (flat)
+     - 0.004 / 0.003 ns (flat)
    * - SRAM clock pins early
+     - 0.20 ns
      - 0.18 ns
      - 0.20 ns
-     - 0.10 ns
-     - 0.148 ns (the measurement buffer) / 0.184 ns (engine banks), flat
+     - 0.153 ns (the measurement buffer) / 0.184 ns (engine banks), flat
    * - total
      - 0.60 ns
      - 0.60 ns
      - 0.60 ns
-     - flat skew 0.253 / 0.268 ns
+     - flat skew 0.249 / 0.268 ns
 
-The fast corner's figures are in runs/release-3.0.rst.
+The shares follow from the trees:
 
-The offset is the difference between the mean arrival at an engine's flops and at the top's flops.
+- Engine flop spread. The engine's gated tree comes from its own run, and release 3.0's engine is kept at both grades. Its routed spread is 0.145 ns, so the share is 0.15 ns.
+- Top flop spread. The leaf trees and the trees behind the clock gates are each bounded at 0.1 ns on the tree builder's estimate, so a flop behind a gate and a free flop can differ by 0.2 ns. The two halves are balanced to within 0.01 ns, and 0.01 ns is left for routing.
+- Engine-to-top offset. The balance in the clock step sizes its delay buffers and engine drivers until its own reading is within about 0.01 ns at both corners (section Engine pin arrival). It takes the leaf trees 3.5% longer after routing at the slow corner, where the flow's and the sign-off's extractions read 2.4 to 4.9% for the mean of the two halves, so at about 1.4 ns of leaf latency its error stays within 0.02 ns. Where the estimate already puts the engines within half a delay buffer, no delay buffer is added, and only the engine drivers can be sized. At 130 MHz the balance then stops 0.026 ns late on its reading, and the larger growth there (4.9%) takes it back to 0.003 ns. That case is the tight point of the split.
+- SRAM clock pins early. The engine banks have no clock buffer of their own and are clocked from the engine's tree up to 0.184 ns before its flops at 130 MHz, where their read path needs the advance. The top's two SRAM pins are aimed 0.04 ns ahead of the top's flops, and each is moved by one buffer size at most, so 0.20 ns covers both levels.
+
+At the fast corner every term scales down with the cell delays, so the same split holds there. The fast figures are in the run record offset-3.1.
+
+The offset is the difference between the mean late arrival at an engine's flops and at the top's flops, as flat timing reads it.
 SRAM clock pins arrive between their share before the mean of their own level and the mean itself. No gate sits on an SRAM clock pin, and the engine banks have no clock buffer of their own at either grade.
 The advance helps hold at the macro inputs and costs nothing on the read path.
 
@@ -383,12 +390,33 @@ The top's own flops and SRAM pins are balanced to the same arrival as the engine
 Engine pin arrival
 ~~~~~~~~~~~~~~~~~~
 
-Each routed engine gives its latency L(c), the mean arrival at its flops measured from its clock pin, at each corner c.
-The top's tree places each engine clock pin so that its arrival A(c) = M(c) - L(c), where M(c) is the mean arrival at the top's own flops.
-The engine's timing model carries L(slow) at its ``clk`` pin, and the top's tree builder takes it as that pin's insertion delay.
-The fast corner is not balanced directly.
-If the trees scale differently, the offset at the fast corner is L times the difference of the two levels' fast-to-slow delay ratios, so with L = 2.0 ns the ratios must agree within 5% to stay inside the 0.1 ns share.
-The flat timing script measures the offset at both corners, and the insertion-delay table records L(c) and A(c) for every engine and the SRAM clock pins.
+Each routed engine gives its latency L(c, s), the mean late arrival at its flops measured from its clock pin, at each corner c and pin slew s.
+The top's clock step reads it from the engine's netlist and extraction, one session a corner, because the engine's timing model carries only its earliest and latest flop.
+The model also lumps the engine's clock net at the pin (0.11 pF), which makes the top's driver read 0.010 ns slower at the slow corner than with the extraction behind the pin, and the step takes that much off.
+
+The step then places each engine clock pin so that its late arrival A(c) + L(c, s) meets M(c), the mean late arrival at the top's own flops, at both corners.
+The leaf trees read longer once routed and extracted than on the step's placement estimate, while the engine branch and the engines keep their delay:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - leaf root to flop mean, routed against the estimate
+     - slow
+     - fast
+   * - flow's extraction (``check-insertion``)
+     - +3.7 to +5.2%
+     - +0.4 to +1.6%
+   * - sign-off's extraction
+     - +1.9 to +3.7%
+     - -0.9 to +0.4%
+   * - taken by the balance
+     - +3.5%
+     - +0.5%
+
+Delay buffers (``sg13g2_buf_2``, 0.11 ns at the slow corner) go one at a time ahead of a leaf root or an engine driver until both halves and both engine pairs are within half a buffer.
+The delay buffers and engine drivers are then sized, one cell at a time, to the size that leaves the smallest worst offset or half difference over both corners.
+The flat timing script measures the offset at both corners, and ``make clock-terms`` sets the arrivals along both branches of the tree side by side for the step's estimate, the router's estimate, the flow's extraction and the sign-off's.
 
 Scan chains
 -----------

@@ -170,8 +170,8 @@ foreach inst [$block getInsts] {
 }
 puts "clock gates: [llength $gated_nets]"
 # Both trees are bounded at 0.1 ns on the tree builder's estimate. The two halves
-# and the gated branches still leave a routed flop spread near 0.18 ns at 115 MHz
-# and 0.21 ns at 130 MHz, inside the top's shares of 0.19 and 0.22 ns.
+# and the gated branches still leave a routed flop spread near 0.17 ns at 115 MHz
+# and 0.20 ns at 130 MHz, inside the top's share of 0.22 ns.
 clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers \
   -root_buf [lindex $clock_buffers end] -sink_clustering_size $clock_cluster_size -max_skew 0.1
 clock_tree_synthesis -clk_nets {clk_leaf_west clk_leaf_east pclk_leaf} -buf_list $clock_buffers \
@@ -190,11 +190,11 @@ set delay_buffer sg13g2_buf_2
 set stage_delay 0.11 ;# one delay buffer at the slow corner
 set latest_top_arrival 4.5 ;# late, slow corner, leaves room under the 5.1 ns insertion limit
 
-# Once routed and extracted, the leaf trees read 3.5 to 5.2% longer than this
-# estimate at the slow corner in the flow's extraction and 1.9 to 3.6% longer in
-# the sign-off's, and within 1.6% either way at the fast corner. The engine branch
-# and the engines keep their delay. The leaf latency is scaled to lie between the
-# two extractions.
+# Once routed and extracted, the leaf trees read 3.7 to 5.2% longer than this
+# estimate at the slow corner in the flow's extraction and 1.9 to 3.7% longer in
+# the sign-off's, and -0.9 to +1.6% at the fast corner. The engine branch and the
+# engines keep their delay. The leaf latency is scaled to lie between the two
+# extractions.
 set leaf_growth {slow 0.035 fast 0.005}
 
 # The leaf latency is measured again after each change of the chains, because a
