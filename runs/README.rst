@@ -407,6 +407,26 @@ One row per run that reached a stage. Slack is at the slow corner (1.08 V, 125 C
      - not run
      - release 3.0's
      - `power-3.0`_
+   * - offset-3.1
+     - ``ktp_top``
+     - GDS and views with the new engine balance, ``check-insertion``, ``check-paths`` and ``signoff run --only timing`` (8 of 8 passed)
+     - +0.865
+     - 0
+     - +0.107
+     - 78 tracks on 58 gcell edges, over the adjusted capacity only
+     - 0 router, DRC and LVS not run
+     - design area 6,628,642 (release 3.0: 6,629,451), the flow's figure
+     - `offset-3.1`_
+   * - offset-3.1
+     - ``ktp_top_130``
+     - the same clock step, which left the top byte for byte as release 3.0's; ``check-insertion`` and ``check-paths``
+     - release 3.0's
+     - release 3.0's
+     - release 3.0's
+     - release 3.0's
+     - release 3.0's
+     - release 3.0's
+     - `offset-3.1`_
 
 .. _r01-place: r01-place.rst
 .. _engine-r02-clock: engine-r02-clock.rst
@@ -427,3 +447,4 @@ One row per run that reached a stage. Slack is at the slow corner (1.08 V, 125 C
 .. _dev-3.0: dev-3.0.rst
 .. _release-3.0: release-3.0.rst
 .. _power-3.0: power-3.0.rst
+.. _offset-3.1: offset-3.1.rst
