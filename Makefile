@@ -200,6 +200,23 @@ $(TOP)/views/ktp_top_fast.lib: $(TOP_VIEW_INPUTS) $(ENGINE)/views/ktp_engine_fas
 $(TOP)/views/ktp_top_shift.sdc: $(TOP_VIEW_INPUTS) constraints/ktp_top_shift.sdc $(ENGINE)/views/ktp_engine_slow.lib
 	$(call layout,flow/ktp_top/views.tcl,$(TOP)/logs/views_shift.log,VIEW_CORNER=slow VIEW_MODE=shift)
 
+# STRICT ANTENNA DECK
+# The kit's deck takes a gate as protected when a diode sits anywhere on its
+# finished net, so a diode that only a higher metal joins hides the lower layers'
+# ratios. The copy made here counts a diode only on the layers that already join
+# it, which is how the wafer is built. It reads the merged top and takes about half
+# an hour.
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA := $(TOP)/antenna
+.PHONY: antenna-strict
+antenna-strict: $(TOP)/final.gds scripts/antenna/count.py
+	rm -rf $(ANTENNA) && mkdir -p $(ANTENNA)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA)/strict.drc
+	klayout -b -r $(ANTENNA)/strict.drc -rd input=$(TOP)/final.gds -rd topcell=ktp_top \
+	  -rd report=$(ANTENNA)/strict.lyrdb > $(ANTENNA)/strict.log 2>&1 || { tail -n 20 $(ANTENNA)/strict.log; exit 1; }
+	python3 scripts/antenna/count.py $(ANTENNA)/strict.lyrdb > $(ANTENNA)/count.txt; status=$$?; cat $(ANTENNA)/count.txt; exit $$status
+
 # Pictures of the placed top and of both levels' spare groups for the documents.
 # The congestion picture marks the global router's last overflow in the strip.
 images: $(TOP)/final.def
