@@ -131,8 +131,38 @@ ENGINE_LATENCY := $(TOP)/engine_latency_slow.tcl $(TOP)/engine_latency_fast.tcl
 $(ENGINE_LATENCY): $(TOP)/engine_latency_%.tcl: $(ENGINE)/final.v $(ENGINE)/final_%.spef $(ENGINE_SDC) flow/ktp_top/engine_latency.tcl
 	$(call layout,flow/ktp_top/engine_latency.tcl,$(TOP)/logs/engine_latency_$*.log,LATENCY_CORNER=$*)
 
-$(TOP)/clock.odb: $(TOP)/place.odb flow/ktp_top/clock.tcl flow/ktp_top/arrivals.tcl $(ENGINE)/views/ktp_engine_fast.lib $(ENGINE_LATENCY)
-	$(call layout,flow/ktp_top/clock.tcl,$(TOP)/logs/clock.log)
+CLOCK_INPUTS := $(TOP)/place.odb flow/ktp_top/clock.tcl flow/ktp_top/arrivals.tcl $(ENGINE)/views/ktp_engine_fast.lib $(ENGINE_LATENCY)
+
+# TRIAL PASS
+# The leaf trees grow from the clock step's estimate to the extraction by an amount
+# that moves with the placement. A trial pass of the clock, route and finish steps
+# in its own folder, timed flat like check-insertion, gives each half's engines the
+# offset that the estimate missed, and the clock step then balances with it.
+TRIAL := $(TOP)/trial
+$(TRIAL)/clock.odb: $(CLOCK_INPUTS)
+	mkdir -p $(TRIAL) && ln -sf ../place.odb $(patsubst $(TOP)/%,../%,$(ENGINE_LATENCY)) $(TRIAL)/
+	$(call layout,flow/ktp_top/clock.tcl,$(TRIAL)/logs/clock.log,TOP_BUILD=$(TRIAL))
+
+$(TRIAL)/route.odb: $(TRIAL)/clock.odb flow/ktp_top/route.tcl
+	$(call layout,flow/ktp_top/route.tcl,$(TRIAL)/logs/route.log,TOP_BUILD=$(TRIAL))
+
+$(TRIAL)/final.v $(TRIAL)/final_slow.spef $(TRIAL)/final_fast.spef &: $(TRIAL)/route.odb flow/ktp_top/finish.tcl
+	$(call layout,flow/ktp_top/finish.tcl,$(TRIAL)/logs/finish.log,TOP_BUILD=$(TRIAL))
+
+# The offset window is opened wide, because the trial only measures.
+$(TRIAL)/insertion_slow.txt $(TRIAL)/insertion_fast.txt: $(TRIAL)/insertion_%.txt: $(TRIAL)/final.v $(TRIAL)/final_%.spef \
+  $(ENGINE)/final.v $(ENGINE)/final_%.spef $(TOP_SDC) scripts/xcheck/insertion.tcl
+	$(call flat_session,$*,$(TOP_SDC),scripts/xcheck/insertion.tcl,$(TRIAL)/logs/insertion_$*.log,\
+	  INSERTION_MODE=func INSERTION_OUTPUT=$@ INSERTION_TOP_NETLIST=$(TRIAL)/final.v \
+	  INSERTION_TOP_SPEF=$(TRIAL)/final_$*.spef INSERTION_OFFSET_SHARE=1.0 INSERTION_SRAM_SHARE=1.0) \
+	  || { tail -n 20 $(TRIAL)/logs/insertion_$*.log; exit 1; }
+
+$(TOP)/offset_correction.tcl: $(TRIAL)/insertion_slow.txt $(TRIAL)/insertion_fast.txt scripts/clock/offset_correction.py
+	python3 scripts/clock/offset_correction.py --estimate $(TRIAL)/reports/balance_offsets.txt \
+	  --flat slow=$(TRIAL)/insertion_slow_timing.txt --flat fast=$(TRIAL)/insertion_fast_timing.txt --out $@
+
+$(TOP)/clock.odb: $(CLOCK_INPUTS) $(TOP)/offset_correction.tcl
+	$(call layout,flow/ktp_top/clock.tcl,$(TOP)/logs/clock.log,CLOCK_CORRECTION=$(TOP)/offset_correction.tcl)
 
 $(TOP)/route.odb: $(TOP)/clock.odb flow/ktp_top/route.tcl
 	$(call layout,flow/ktp_top/route.tcl,$(TOP)/logs/route.log)

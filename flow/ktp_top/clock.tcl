@@ -228,11 +228,21 @@ proc top_mean {top} {
   expr {$sum / $count}
 }
 
+# What a trial pass of the clock, route and finish steps showed, flat, beyond this
+# estimate, for each half's engines at each corner (offset_correction.py). The trial
+# pass itself runs without it.
+set offset_correction {slow {west 0.0 east 0.0} fast {west 0.0 east 0.0}}
+if {[info exists ::env(CLOCK_CORRECTION)]} {
+  source $::env(CLOCK_CORRECTION)
+  puts "balance: offsets corrected by the trial pass, $offset_correction"
+}
+
 proc engine_offsets {side corner top} {
   set offsets {}
   foreach pin [dict get $::engine_pins $side] {
     set latency [engine_clock_latency $corner [engine_pin_slew $pin $corner]]
-    lappend offsets [expr {[pin_arrival $pin $corner late] + $latency - [top_mean $top]}]
+    lappend offsets [expr {[pin_arrival $pin $corner late] + $latency - [top_mean $top] \
+      + [dict get $::offset_correction $corner $side]}]
   }
   return $offsets
 }
@@ -317,13 +327,20 @@ for {set pass 0} {$pass < 2} {incr pass} {
   set error [balance_error]
   puts "balance: worst [format %.3f $error] ns after sizing pass $pass"
 }
+file mkdir $build/reports
+set estimate [open $build/reports/balance_offsets.txt w]
 foreach corner $corners {
   set top [top_halves $corner]
   foreach side {west east} {
-    puts "balance: $corner, $side engines [join [lmap offset [engine_offsets $side $corner $top] {format %+.3f $offset}]] ns\
+    set offsets [engine_offsets $side $corner $top]
+    puts "balance: $corner, $side engines [join [lmap offset $offsets {format %+.3f $offset}]] ns\
       from the top's flops, $side half [format %+.3f [expr {[dict get $top $side] - [top_mean $top]}]] ns"
+    foreach pin [dict get $engine_pins $side] offset $offsets {
+      puts $estimate "$corner $side [lindex [split $pin /] 0] [format %.4f $offset]"
+    }
   }
 }
+close $estimate
 puts "balance: [llength $chain] delay buffers, [join [lmap cell $chain {get_property $cell ref_name}]]"
 
 # SRAM CLOCK PINS

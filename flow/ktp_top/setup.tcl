@@ -8,6 +8,11 @@ set grade [expr {[info exists ::env(FLOW_GRADE)] ? $::env(FLOW_GRADE) : ""}]
 set level ktp_top[expr {$grade eq "" ? "" : "_$grade"}]
 set block_name ktp_top
 set build build/$level
+# The clock step's trial pass runs the clock, route and finish steps in a folder of
+# its own (TOP_BUILD), from the same placement.
+if {[info exists ::env(TOP_BUILD)]} {
+  set build $::env(TOP_BUILD)
+}
 set netlist $build/synth/ktp_top.v
 set constraints constraints/${level}_func.sdc
 set buffer_master RM_IHPSG13_1P_512x64_c2_bm_bist
