@@ -105,6 +105,51 @@ Lines from the reports::
    fast offset window -0.030 to +0.030 worst u_engine0 -0.001 within
    PASS: skew within 0.6 ns and insertion within 5.1 ns at slow, fast
 
+Trial pass, on the balanced scan chains
+---------------------------------------
+
+The figures above were made on release 3.0's placement.
+The balanced scan chains of release 3.1 change the top's placement, and on that placement the step's prediction missed by more: the first build of both changes together read the 115 MHz engines at -0.037 to -0.020 ns flat at the slow corner (west engines -0.037, east -0.021) where the step had predicted -0.006 to -0.003 ns.
+The leaf trees' growth moves with the placement, so one fixed figure cannot hold it.
+
+The top's clock step now runs twice from the same placement.
+A trial pass (``build/ktp_top/trial``) runs the clock, route and finish steps as above, and the flat session of ``check-insertion`` times it with the offset window opened.
+``scripts/clock/offset_correction.py`` takes, for each half's engines and each corner, the mean difference between the flat offset and the step's own prediction, and the real clock step adds it to its reading.
+The leaf trees below the leaf roots are the same in both passes, because the tree is built from the same placement before the balance, so the difference carries over.
+
+.. list-table:: First build of both changes, 115 MHz (ns)
+   :header-rows: 1
+
+   * - corner and half
+     - trial: step's prediction
+     - trial: flat
+     - correction
+     - final: flat
+   * - slow, west
+     - -0.006
+     - -0.037
+     - -0.031
+     - -0.009
+   * - slow, east
+     - -0.003 to -0.005
+     - -0.020 to -0.022
+     - -0.017
+     - -0.004 to -0.003
+   * - fast, west
+     - +0.003
+     - -0.009
+     - -0.012
+     - +0.002
+   * - fast, east
+     - +0.004 to +0.006
+     - -0.003 to -0.004
+     - -0.008
+     - -0.001 to +0.000
+
+At 130 MHz the trial read -0.030 to -0.023 ns at the slow corner, and the correction (-0.014 west, -0.018 east) moved the step's reading to -0.027 to -0.023 ns.
+The balance then has no step fine enough to act: the smallest is a delay buffer of about 0.05 to 0.11 ns or a smaller engine driver of about 0.12 ns, so the final pass came out as the trial, at -0.030 to -0.023 ns, inside the 0.03 ns share by less than a picosecond.
+The release run gives the final figures of both grades (runs/release-3.1.rst).
+
 Before and after
 ----------------
 
