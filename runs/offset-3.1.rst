@@ -147,7 +147,7 @@ The leaf trees below the leaf roots are the same in both passes, because the tre
      - -0.001 to +0.000
 
 At 130 MHz the trial read -0.030 to -0.023 ns at the slow corner, and the correction (-0.014 west, -0.018 east) moved the step's reading to -0.027 to -0.023 ns.
-The balance then has no step fine enough to act: the smallest is a delay buffer of about 0.05 to 0.11 ns or a smaller engine driver of about 0.12 ns, so the final pass came out as the trial, at -0.030 to -0.023 ns, inside the 0.03 ns share by less than a picosecond.
+The balance then has no step fine enough to act: the smallest is a delay buffer of about 0.05 to 0.11 ns or a smaller engine driver of about 0.12 ns, so the final pass came out as the trial, at -0.030 to -0.023 ns, at the edge of the 0.03 ns share (the check reads it as within).
 The release run gives the final figures of both grades (runs/release-3.1.rst).
 
 Before and after
