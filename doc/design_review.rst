@@ -319,6 +319,47 @@ The status column names the run that shows each fix: the release run ``release-3
      - A second configuration of each level sets the sign-off's own window, and the block sums the top's own cells and four engines of the same window.
      - The eight window configurations and ``make power-windows``, run on both releases (runs/power-2.1.rst, runs/power-3.0.rst).
 
+Release 3.1 change plan
+-----------------------
+
+The plan for release 3.1 (scan chains balanced across the levels, the 115 MHz engine-to-top clock offset closed at its cause, tests for the top's gate enables and an ECO rehearsal on the 130 MHz grade, from release 3.0's RTL and engines) was read against the requirements, the sign-off command's notes on logic, function and levels, release 3.0's project and the kit's memory model before the work started.
+The status column names the run that shows each fix, the release run ``release-3.1`` (runs/release-3.1.rst) unless it says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by, and status
+   * - Q1
+     - high
+     - A top segment stitched ahead of an engine chain drives the engine's ``scan_in`` pin from a top flop, so 16 engine pin points differ from the RTL and from release 3.0 at each top, and the comparisons fail.
+     - Each top segment goes behind its engine chain (the engine's ``scan_out``, the segment, then the port) and ends on a flop known after reset, so every engine pin stays driven as in the RTL. The crossings needed no lockup latch.
+     - The sign-off's ``equiv`` and ``rtl`` at both tops, ``make compare-release`` against release 3.0 at both grades, and ``check-scan``.
+   * - Q2
+     - high
+     - Mutant 18 (the noise table's read capture enable stuck at 1) changes no output with the kit's memory model, so a planted fault of it could never fail a run, and the README's reason for it was wrong.
+     - No planted fault for it. Its answer is the written trace, and the README's reason and its "visible difference" were checked against it. The two other named enables have planted faults that the new output bench catches.
+     - The output bench and its planted faults at both tops, and the mutants check with three further seeds (doc/verification.rst).
+   * - Q3
+     - high
+     - Regenerating the fitted wire model changes a file that every engine stage sources, so the engines could not stay release 3.0's.
+     - The engines' inputs, the common flow files among them, stay byte for byte. A change the top needs goes into its own scripts.
+     - Digests of the engines' GDS, netlist, LEF and Liberty against release 3.0's build.
+   * - Q4
+     - medium
+     - Every rehearsal target was fixed to the 115 MHz grade, so a 130 MHz rehearsal would have signed off the 115 MHz one again under the wrong name.
+     - Every rehearsal target follows ``GRADE``, the grade's rehearsal builds in its own folder, and each rehearsal records its own rows.
+     - ``make rehearsal GRADE=130`` with ``--record``, then ``ktp_top_130_eco`` under ``--release``.
+   * - Q5
+     - low
+     - With the new locked file the README's counts of missing files at the older commits would be wrong.
+     - The lock check is run alone at each commit that the releases table names, and its count is given there.
+     - The lock runs at 35ef1a2, 7a1cde5, 3926853, 8da5b9a, 3bca473, 1c51e8c and 94c69b5 (README, section Releases).
+
 Checked and sound
 -----------------
 
