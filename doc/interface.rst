@@ -63,6 +63,7 @@ A reset of ``presetn`` alone:
 
 - clears the APB slave and the interrupt output. ``apb_pready`` is low while ``presetn`` is low.
 - a core-side write that was handed to the core before ``presetn`` fell completes in full, and one that was not is dropped. A word is never written in part.
+- the write that completes uses the address and data of its own transfer. What ``apb_paddr``, ``apb_pwrite`` and ``apb_pwdata`` carry after ``presetn`` falls, with ``apb_psel`` low, never reaches the core, so no other word or register changes.
 - the core keeps running. Frames, reports and innovations continue.
 
 After either reset ends, an access may start in the first cycle. The APB slave inserts wait states until any handshake left from before the reset has closed.
@@ -272,6 +273,38 @@ APB and test ports
 
 In test mode the reset synchronizers and clock gates are bypassed so that scan controls every flop.
 ``scan_out`` is tied low until the chains are stitched.
+
+Data outputs between transfers
+------------------------------
+
+The data outputs ``asc_innov_data``, ``obj_data`` and ``apb_prdata`` come from registers behind clock gates, which are clocked only at an edge that loads a new word.
+In every other cycle each of them keeps its value, whatever its valid or transfer does.
+Release 3.0's RTL already behaves this way, and the rules below hold in every cycle of functional mode (``scan_en`` and ``test_mode`` low) from power-up on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 30 24
+
+   * - output
+     - changes only at
+     - keeps its value
+     - before its first load
+   * - ``asc_innov_data``
+     - a ``clk`` edge that ends a cycle in which ``asc_innov_valid`` was low or a beat was transferred, and after which ``asc_innov_valid`` is high
+     - in every cycle with ``asc_innov_valid`` low, where it shows the last beat presented, and while a beat waits for ``asc_innov_ready``
+     - unknown from power-up, and not cleared by ``rst_n``
+   * - ``obj_data``
+     - a ``clk`` edge that ends a cycle in which ``obj_valid`` was low or a report was transferred, and after which ``obj_valid`` is high
+     - in every cycle with ``obj_valid`` low, where it shows the last report presented, and while a report waits for ``obj_ready``
+     - unknown from power-up, and not cleared by ``rst_n``
+   * - ``apb_prdata``
+     - the ``pclk`` edge at which ``apb_pready`` rises with ``apb_pslverr`` low, for reads and writes alike
+     - in idle, setup and wait cycles, and at a completion with ``apb_pslverr`` high
+     - 0 from the fall of ``presetn`` until the first completion without an error
+
+Note that ``rst_n`` clears ``asc_innov_valid`` and ``obj_valid`` but not the data registers, so a beat or report lost to the reset stays on the data outputs until the next one is presented.
+On a read, ``apb_prdata`` carries the register or table word. On a write its value is not defined, but it still changes only at that write's completion.
+In scan shift or test mode every gate is open, and after a scan the outputs show what the chains left until their next load.
 
 Engine ports (``ktp_engine``)
 -----------------------------
@@ -543,8 +576,8 @@ A run that only passes through a case, with no check that a different outcome wo
      - An access that the core finished before its logic reset can end with or without an error. Any other ends with ``apb_pslverr`` high. A table write that reached the SRAM wrapper is written whole, also under an error, and a response without an error means that the access was done.
      - reset_core (``rst_n`` in each ``clk`` cycle of a table write and of a ``STATUS`` read, with the word old or new, new after a response without an error, and the neighbouring word unchanged) and ``ktp_apb_tb`` (each offset into a waiting table read). Both check the end of the access only against a looser bound than 4 ``pclk`` cycles.
    * - ``presetn`` falling during a core-side write
-     - A write that the core has taken completes in full, and one that it has not taken is dropped. An access in the first cycle after ``presetn`` waits until the handshake left from before has closed.
-     - reset_apb (``presetn`` in each ``pclk`` cycle of a table write, with the word read back in the first cycle after the release and its neighbour) and ``ktp_apb_tb``. The read-back accepts either word, so a read that did not wait for the old handshake could still pass.
+     - A write that the core has taken completes in full with its own address and data, and one that it has not taken is dropped. APB inputs driven after ``presetn`` falls never reach that write. An access in the first cycle after ``presetn`` waits until the handshake left from before has closed.
+     - reset_apb (``presetn`` in each ``pclk`` cycle of a table write, with the word read back in the first cycle after the release and its neighbour) and ``ktp_apb_tb``. The read-back accepts either word, so a read that did not wait for the old handshake could still pass. No run changes ``apb_paddr`` or ``apb_pwdata`` while ``presetn`` is low.
    * - APB access right behind the previous core-side access
      - The access waits until the previous handshake has closed, so two accesses never overlap in the core.
      - apb (256 table writes and 256 reads with no idle cycle between them, every word checked).
