@@ -554,6 +554,13 @@ unit: $(UNIT)/fma_vectors $(UNIT)/divsqrt_vectors
 	$(call unit_sim,tests/unit/ktp_engine_tb.f,ktp_engine_tb,+case=tests/cases/init_drop +not_yet=2,$(UNIT)/engine_init_drop.log,model/ktp_fp.c)
 	$(call unit_sim,tests/unit/ktp_engine_tb.f,ktp_engine_tb,+case=tests/cases/gate_zero_class,$(UNIT)/engine_gate_zero_class.log,model/ktp_fp.c)
 
+# APB ADDRESS MAP
+# The top's own bench of every APB word address, also an extra bench of both top
+# configurations.
+.PHONY: bench-apb-map
+bench-apb-map:
+	$(call unit_sim,tests/outputs/ktp_apb_map_tb.f,ktp_apb_map_tb,,$(UNIT)/apb_map.log)
+
 # FIRST GATED UNIT
 # The collector, the first unit whose registers sit behind clock gates, in both
 # simulators, synthesized alone and proved equal to its RTL.

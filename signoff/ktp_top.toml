@@ -123,6 +123,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's flops are swapped for scan flops after the floorplan and stitched after placement into a segment behind each engine chain, which then reaches scan_out 0 to 15, and into chains 16 to 19; the RTL wires scan_out 0 to 15 straight from the engines and ties 16 to 19 low"
 
+# APB ADDRESS MAP BENCH
+[[extra_bench]]
+top = "ktp_apb_map_tb"
+files = ["tests/outputs/ktp_apb_map_tb.sv"]
+plusargs = ["+test=map"]
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
