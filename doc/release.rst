@@ -88,13 +88,13 @@ For the integrator
 - The die, outline, macro places and all pins of both levels at both grades are equal to release 2.1's (``make check-pins`` against its views).
 - The clock gates sit inside the hardened views; nothing of them shows at the pins, and no clock gate or test-enable port was added. ``scan_en`` or ``test_mode`` high opens every gate.
 - The insertion delay rose by about 0.3 ns at 115 MHz and 0.2 ns at 130 MHz, and the APB registers' mean arrival by 0.37 ns at 115 MHz; the new tables are doc/insertion_delay.rst and doc/port_timing.rst, and the ``_130`` files for the grade.
-- The APB read data of a noise-table write transfer now reads the last word read from the table; APB leaves it undefined.
+- The APB read data of a noise-table write transfer is the last word read from the table, as in release 2.1 with the kit's memory model. APB leaves it undefined.
 
 Open items
 ~~~~~~~~~~
 
 - The equivalence checker cannot compare the gated netlists with release 2.1's (NOT-EQUIVALENT, registers unpaired by name and differences where a valid is low); the same function rests on the locked benches, the model and each level's own equivalence with its RTL.
-- A new top mutant survives at both grades, the noise table's read-capture gate held open, which no defined port behaviour shows.
+- A new top mutant survives at both grades, the noise table's read-capture gate held open, which changes no output with the kit's memory model. Sign-off's proof cuts the macro out and cannot decide it.
 - The 115 MHz engine-to-top offset needed a wider share than the first 3.0 split; its likely cause in the top's clock step is not fixed.
 - Not run: the rehearsal on the 130 MHz grade, the stricter antenna deck on 3.0's tops, density rules and metal fill, the unit benches on netlists.
 

@@ -76,8 +76,8 @@ In release-3.0:
 
 ## Open items and what was not run
 
-- A top mutant new in 3.0 survives at both grades: the noise table's read-capture gate enabled in every cycle (`read_delayed` stuck at 1). The capture flop then loads every cycle, as in release 2.1, and every reader still samples it in the cycle that holds its word; only the APB read data of a table write, which APB leaves undefined, could show it, so no test on the ports catches it.
-- The APB read data of a noise-table write transfer is now the last word read from the table, where release 2.1 gave the macro's output of that cycle; APB leaves it undefined, and the bench reads read data only on reads.
+- A top mutant new in 3.0 survives at both grades: the noise table's read-capture gate enabled in every cycle (`read_delayed` stuck at 1). With the kit's memory model it changes no output. The model loads its output register only on a read, the wrapper drives the read enable low on every write, and the capture register loads one edge after each read, so an open gate only reloads the word that the capture already holds. Sign-off's proof cuts the macro out and cannot use that behaviour, so the mutant stays a survivor, and no planted fault or port test can show it (the cycle-by-cycle trace is in the verification plan, section Coverage and mutants).
+- The APB read data of a noise-table write transfer is the last word read from the table, in 3.0 as in release 2.1, because the kit's model keeps that word at the macro's output through writes. APB leaves it undefined, and the bench reads read data only on reads.
 - The equivalence checker cannot fold the clock gates into release 2.1's load enables: `make compare-release` and `make compare-release-engine` against release 2.1's netlists end NOT-EQUIVALENT, with registers that do not pair by name and differences in cycles where a valid or enable is low (runs/release-3.0.rst, section Equivalence). The same function rests on the locked benches, the model, each level's own equivalence with the 3.0 RTL and the unit benches.
 - At 115 MHz the engines' flops arrive up to 0.072 ns before the top's at the slow corner, so the 115 MHz skew split gives the offset 0.08 ns and the top's spread and the SRAM pins 0.19 and 0.18 ns; the likely cause lies in the top's clock step and was not fixed. The engine spread (0.145 against 0.15 ns at 115 MHz) and the 130 MHz SRAM share (0.184 against 0.20 ns) are tight.
 - At 130 MHz a top mutant survives that the 115 MHz run catches: with `!table_target` stuck at 1 in the bridge's acknowledge, a noise-table access through the APB is acknowledged at its start. The bench's table answers before the acknowledge crosses to `pclk` at 7.692 ns, and the bench is locked, so the test of it is a unit bench of the bridge (tests/unit/README.rst).
