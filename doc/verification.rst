@@ -81,6 +81,230 @@ Mutants are run from the first landing whose testbench passes, and a surviving m
 Coverage is judged from RTL freeze on.
 CI also runs the flow through global placement of ``ktp_engine``, proves the last netlist of that flow equal to the RTL, and runs the early sign-off check on every level.
 
+Gate enables stuck at 1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A clock gate whose enable is stuck at 1 clocks its register in every cycle.
+Where that register drives a data output, the rules of the interface specification, section Data outputs between transfers, make the fault visible, because the output must keep its value between transfers.
+The two enables that the review of release 3.0 named are planted as RTL faults in ``tests/faults/``, each holding the gate's enable at 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 50
+
+   * - enable
+     - patch
+     - what shows at the ports
+   * - distributor, innovation output register (``u_innov_data_gate``)
+     - ``open_innov_data_gate_rtl.patch``
+     - ``asc_innov_data`` takes the arbiter's head word in cycles with ``asc_innov_valid`` low, and a beat that waits for ``asc_innov_ready`` changes
+   * - APB slave, request registers (``u_request_gate``)
+     - ``open_request_gate_rtl.patch``
+     - the registers follow the bus after ``presetn`` falls, so a table write that the core has taken, but that has not yet reached the table, writes the later bus address and data
+
+The outputs bench (``make bench-outputs``, described in the Output testbench notes) fails on each patch at both grades, and passes on the RTL as it stands:
+
+- innovation patch: ``asc_innov_data changed from 02c63f474b84 to xxXxxxxxxxxx with valid 0 after valid 1, ready 1`` (115 MHz, cycle 7008). The locked bench also fails random_ready on it in the four-state simulator (``repeated innovation of track 4 in frame 1``).
+- request patch: ``decoy word after presetn at 48.1 ns: noise word 206 reads 702a45f2, expected 493250c9`` at 115 MHz, and the same check at 41.6 ns at 130 MHz. The bench's ``presetn`` sweep puts a decoy address and data on the bus at the fall, and the faulty registers take them within one ``pclk`` cycle after the request rises, before the table grants the write. The locked bench's reset_apb keeps the bus unchanged during ``presetn`` and cannot see this fault.
+
+Before that bench existed, a copy of the locked bench with a monitor of the three data outputs and a sweep of ``presetn`` in 0.5 ns steps gave the same picture: the request patch wrote the decoy data at 24 of 120 offsets (45.5 ns and 48.5 to 59.5 ns from the setup phase).
+
+The third enable of that review, ``read_delayed`` of the noise table's read capture (mutant 18 of the 3.0 draw), has no planted fault, because with the kit's memory model its stuck-at-1 changes no output, and a planted fault must turn a passing run into a failing one.
+The trace below follows one table read granted in cycle 0 with address A, where W is the word of the read before it.
+A value in cycle n is the one after the edge that starts cycle n.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 42 24 24
+
+   * - cycle
+     - wrapper and memory model
+     - capture as built
+     - capture, enable at 1
+   * - 0
+     - the arbiter grants the read, request high, write low
+     - W
+     - W
+   * - 1
+     - ``read_q`` high, ``write_q`` low, ``address_q`` A. The model's output register still holds W
+     - W (``read_delayed`` low)
+     - W, reloaded from the output
+   * - 2
+     - the model saw its memory and read enables high and write enable low, and loaded word A (D) into its output register. ``read_delayed`` high
+     - W
+     - W, reloaded from cycle 1's output
+   * - 3
+     - the reader (engine answer or bridge) samples ``read_data``
+     - D
+     - D
+   * - 4 until the next read's cycle 2
+     - the output register keeps D. A write in between has ``read_q`` low, and the model writes its array without touching its output register
+     - D
+     - D, reloaded
+
+The two captures hold the same word in every cycle, for back-to-back reads too, so nothing downstream differs.
+In four-state simulation both start unknown, and the open gate copies one unknown into the other.
+Only a two-state start with random values (Verilator's random reset in reset_core, reset_apb and reset_both) gives the two flops different values until the first table read. That value can reach the ports only as ``apb_prdata`` of a table write, which the interface leaves undefined.
+Sign-off's proof cuts the macro out, so its output is free there and the proof cannot decide the mutant, which stays a survivor of the draw.
+The trace rests on the kit's behavioural model. Whether the macro itself keeps its output through a write was not checked.
+
+The same trace settles the APB read data of a noise-table write transfer.
+The bridge takes the capture's word in the write's grant cycle. In 3.0 that is the word of the last read granted three or more cycles before, and release 2.1's capture, which loaded every cycle, held the model's output one edge late, which is the same word.
+So the read data of a table write did not change in 3.0, and the "one visible difference" in the run record dev-3.0 (section RTL) does not exist with the kit's model.
+
+Draws with further seeds
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's mutants check was run on this release's RTL at both tops with seeds 2, 3 and 4, and 5 at 130 MHz (``signoff run CONFIG --only mutants --seed N -j 4``), one run at a time.
+The seed-2 and seed-3 draws of ``ktp_top`` ran the locked bench alone. The later draws also ran the APB address-map bench (``tests/outputs/ktp_apb_map_tb.sv``), which is an ``[[extra_bench]]`` at both grades. None ran the outputs bench.
+The bars are 26 of 30 over all modules and 14 of 20 in control logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 30 16 16 14
+
+   * - level
+     - seed
+     - run folder
+     - all
+     - control
+     - result
+   * - ``ktp_top``
+     - 2
+     - ``build/mutants_top_s2``
+     - 24 of 30
+     - 20 of 20
+     - FAIL
+   * - ``ktp_top``
+     - 3
+     - ``build/mutants_top_s3``
+     - 27 of 30
+     - 15 of 20
+     - PASS
+   * - ``ktp_top``
+     - 4
+     - ``build/mutants_top_s4``
+     - 30 of 30
+     - 19 of 20
+     - PASS
+   * - ``ktp_top_130``
+     - 2
+     - ``build/mutants_top130_s2``
+     - 26 of 30 (25 by the locked bench)
+     - 20 of 20
+     - PASS
+   * - ``ktp_top_130``
+     - 3
+     - ``build/mutants_top130_s3``
+     - 27 of 30
+     - 15 of 20
+     - PASS
+   * - ``ktp_top_130``
+     - 4
+     - ``build/mutants_top130_s4``
+     - not run
+     - not run
+     - ERROR
+   * - ``ktp_top_130``
+     - 5
+     - ``build/mutants_top130_s5``
+     - 24 of 30
+     - 17 of 20
+     - FAIL
+
+The seed-4 draw at 130 MHz stopped before any mutant, because its run of reset_apb with no mutant on failed (``report with unknown frame tag c1ec``, then ``repeated report of track 96 in frame 0``).
+That run is deterministic for its binary. Of ten other Verilator seeds on the same binary, eight pass and two fail with ``ERR_COUNT: read 00ad39c4 at 020, expected 00000000`` (seed 12) and ``read 001ba5d3`` (seed 16).
+The likely cause is the random start of the two-state runs. ``logic_rst_q`` in the reset sequence has no reset of its own, and when it starts at 0 the core reset never falls, so a flop with an asynchronous reset whose clock gate stays closed through the reset (``ERR_COUNT`` behind ``u_error_gate``) keeps its start value. Silicon and the four-state simulator clear such a flop on the reset level.
+Each draw builds its own binary with its own start values, so whether a draw meets this depends on its seed. It was not traced further, and the RTL and the locked bench stay as they are in this release. Seed 5 was run at 130 MHz in its place.
+
+A unit bench that catches a mutant does not count in the draw, because sign-off runs only the top's benches.
+Each unit bench run below was made on a copy of the RTL with the mutant's change written by hand, and each unit bench passes on the RTL as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - draw
+     - survivor
+     - answer
+   * - seed 2, mutant 3
+     - ``ktp_divsqrt_digit`` line 32, ``subtrahend_3_extra[24]`` of the first digit stuck at 0
+     - None. The divider's unit bench passes on it (104,177 operations), and the proof did not finish, so it may be redundant in the first digit.
+   * - seed 2, mutant 5
+     - ``ktp_apb`` line 66, ``apb_paddr[9]`` stuck at 0 in the APB-side decode, so 0x200 and 0x204 answer as ``ID`` and ``CORE_STATUS``
+     - The address-map bench (``first pass: unlisted address 00000200 answered without an error``), counted in the 130 MHz seed-2 draw.
+   * - seed 2, mutant 18
+     - ``ktp_collect`` line 206, the load of ``end_index`` inverted
+     - ``ktp_collect_tb`` (``frame 0 shows no wait with 27 of its reports out``). No top bench.
+   * - seed 2, mutant 19
+     - ``ktp_regs`` line 156, ``report_seen`` never set, so ``FRAME_CYCLES`` takes the stop time instead of the last report's time
+     - ``ktp_apb_tb`` (``FRAME_CYCLES reads 00780078, expected about 90 cycles in both fields``). At 130 MHz the locked bench's init_drop catches it, and at 115 MHz no top run does.
+   * - seed 2, mutant 26
+     - ``ktp_divsqrt_round`` line 37, ``exponent == 0`` stuck at 0, so a result in [2^-127, 2^-126) that rounds up to 2^-126 is flushed
+     - ``ktp_divsqrt_tb`` (3,822 errors in 104,177 operations). No top bench.
+   * - seed 2, mutant 30
+     - ``ktp_top`` line 64, ``scan_en`` stuck at 0 in the clock gates' test enable
+     - None. The net reaches only clock-gate test pins, and it differs only with ``scan_en`` high and ``test_mode`` low, which no mode uses, because scan shift holds ``test_mode`` high. This is sign-off's set-aside class for a gate's test pin with ``scan_en`` held by ``[[inserted]]``, but its analysis did not classify it.
+   * - seed 3, mutant 2
+     - ``ktp_fma`` line 48, ``c_exp == 8'hFF`` stuck at 0 in ``c_inf`` (engine 1)
+     - ``ktp_fma_tb`` (293 errors in 250,000 vectors). No top bench.
+   * - seed 3, mutant 3
+     - ``ktp_dist`` line 202, the present bit set with a measurement's first word
+     - None. ``ktp_dist_tb`` passes. A fetch that looks up between the two words of its track would return half a measurement, and no run aims at that cycle (interface specification, section Concurrent requests). A test must sweep one track's measurement across every cycle of that track's fetch retries and check the report against the model.
+   * - seed 3, mutant 14
+     - ``ktp_noise`` line 89, ``stage_bridge`` never reset
+     - None needed. Every use of ``stage_bridge`` is qualified by ``stage_valid``, which is reset, so no output can show it.
+   * - seed 3, mutant 90 (control)
+     - ``ktp_chan_recv`` line 82, entry 1 of the table's read-request buffer for engine 0 loaded on every push
+     - None. It shows only when engine 0 has two or more table reads waiting in that buffer, which no bench forces.
+   * - seed 3, mutant 92 (control)
+     - ``ktp_collect`` line 202, every report that leaves counted for every engine
+     - ``ktp_collect_tb`` (``a frame still shows waiting at the end``). No top bench.
+   * - seed 3, mutant 97 (control)
+     - ``ktp_engine_threads`` line 149, the retire or load condition stuck at 0 in the logic of ``thread_pc`` (engine 2)
+     - Not analysed.
+   * - seed 3, mutant 98 (control)
+     - ``ktp_reset_seq`` line 34, ``!test_mode`` stuck at 1 in a bank's memory enable (engine 1)
+     - None. It differs only with ``test_mode`` high, where the interface specifies nothing but scan.
+   * - seed 3, mutant 105 (control)
+     - ``ktp_engine`` line 470, bank 1 read whenever operand b could use it (engine 3)
+     - None. The extra reads look unused by every operand, which is sign-off's set-aside class for RAM reads that no output uses, but its analysis did not classify it and this was not checked further.
+   * - seed 4, mutant 96 (control)
+     - ``ktp_chan_recv`` line 82, entry 2 of engine 2's table-response buffer loaded on every push
+     - None. It shows only when two table responses wait in that buffer at once, which needs a second read of the same engine answered before the first response is taken, and no bench forces that.
+   * - seed 5 (130 MHz), mutant 2
+     - ``ktp_divsqrt`` line 257, ``arrival[3]`` stuck at 0 in the single-arrival test of ``DIV_TRIP``
+     - Not analysed.
+   * - seed 5 (130 MHz), mutant 6
+     - ``ktp_engine_operands`` line 125, ``a_zero`` stuck at 1 in the sign of operand a (engine 1)
+     - Not analysed.
+   * - seed 5 (130 MHz), mutant 9
+     - ``ktp_engine_threads`` line 187, bit 0 of ``META_DEACTIVATE`` inverted (engine 2)
+     - Not analysed.
+   * - seed 5 (130 MHz), mutant 10
+     - ``ktp_sram_2p512x32`` line 28, ``memory_enable`` stuck at 1 in bank 0's write strobe (engine 2)
+     - Not analysed. It can only show when ``rst_n`` meets a bank write of engine 2.
+   * - seed 5 (130 MHz), mutant 15
+     - a clock gate's test enable stuck at 1 at the frame sender of engine 3 in the distributor
+     - Not analysed. The gate is then always open, and the header word is read only with its valid.
+   * - seed 5 (130 MHz), mutant 19
+     - ``ktp_chan_send`` line 46, ``ready_seen`` stuck at 1 in the gate enable of the distributor's reply sender to engine 1
+     - Not analysed.
+   * - seed 5 (130 MHz), mutant 92 (control)
+     - ``ktp_engine_threads`` line 217, the track compare of ``activate`` stuck at 0 for track 28 (engine 3)
+     - Not analysed.
+   * - seed 5 (130 MHz), mutant 95 (control)
+     - ``ktp_dist`` line 224, ``error_duplicate`` never reset
+     - None needed. Without its reset the flop takes ``count_duplicate``, which the reset holds low, at the first ``clk`` edge of the reset, and ``ERR_COUNT`` stays in reset for longer.
+   * - seed 5 (130 MHz), mutant 109 (control)
+     - ``ktp_engine`` line 502, ``decoded.aux[1:0] == 2'd0`` stuck at 1 in ``report_owner`` (engine 3)
+     - Not analysed.
+
+The 130 MHz draws with seeds 2 and 3 left the same survivors as the 115 MHz draws of those seeds, less 5 (caught there by the address-map bench) and 19 (caught there by init_drop).
+The seed-2 draw of ``ktp_top`` was run again on a merge of these benches outside the repository, with the locked bench, the address-map bench and the outputs bench. It gave 25 of 30 and 20 of 20: the address-map bench caught 5, the outputs bench caught no further mutant, and the draw still misses the bar of 26.
+The seed-5 draw at 130 MHz misses it by two as well.
+Both misses stay open. The survivors that a top bench could catch next are 19 (``FRAME_CYCLES`` at 115 MHz), 18 (the collector's frame end), 26 (a divide that rounds up to 2^-126) and 3 of seed 3 (a fetch between the two words of a measurement).
+
 Own scripts
 -----------
 
