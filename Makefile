@@ -518,7 +518,7 @@ early: $(ENGINE)/place.def $(TOP)/synth/ktp_top.v views-engine $(ENGINE_DESIGN) 
 # Each step runs even after another failed, so that one run shows every miss.
 # A step written STEP@GRADE runs with GRADE set: the 130 MHz grade's engine through
 # placement and the early sign-off of both grade levels check the grade's constraints.
-CI_STEPS := unit bench-outputs unit-eco rtl-signoff place-engine check-floorplan equivalence early place-engine@130 early@130
+CI_STEPS := unit bench-outputs bench-apb-map unit-eco rtl-signoff place-engine check-floorplan equivalence early place-engine@130 early@130
 ci:
 	@$(call run_steps,$(CI_STEPS))
 

@@ -174,6 +174,18 @@ plusargs = ["+test=traffic +seed=1", "+test=traffic +seed=3 +verilator+rand+rese
 # copy. The make calls name their built inputs as old (-o), so that make checks
 # them as they are and rebuilds nothing.
 [[fault]]
+name = "innovation_output_gate_open"
+patch = "tests/faults/open_innov_data_gate_rtl.patch"
+command = "make bench-outputs GRADE=130"
+says = "asc_innov_data changed from"
+
+[[fault]]
+name = "request_gate_open"
+patch = "tests/faults/open_request_gate_rtl.patch"
+command = "make bench-outputs GRADE=130"
+says = "decoy word after presetn"
+
+[[fault]]
 name = "pslverr_without_reset_rtl"
 patch = "tests/faults/unreset_pslverr_rtl.patch"
 command = "make check-xprop-rtl GRADE=130"
