@@ -630,7 +630,8 @@ signoff-eco: finish-eco views-engine
 # The checks of the ECO'd top write their own folder, the spare check exempts the
 # spares that the ECO used, and the four-state run on RTL reads the patched copy.
 # Its clock arrivals are then compared with the released top's, which final-checks
-# wrote.
+# wrote. ECO_START_RELEASE names the release of that top in the comparison table.
+ECO_START_RELEASE ?= 3.1
 final-checks-eco: views-eco finish-eco views-engine
 	$(MAKE) --no-print-directory unit-eco
 	$(MAKE) --no-print-directory checks CHECK_TOP=$(ECO) CHECKS=build/checks_eco \
@@ -638,7 +639,7 @@ final-checks-eco: views-eco finish-eco views-engine
 	  SPARES_USED=$(ECO)/reports/spares_used.txt \
 	  HOLDAREA_STAGE=final FLOORPLAN_STAGE=final INSERTION_STAGE=final
 	python3 scripts/xcheck/insertion_diff.py --start build/checks/insertion --eco build/checks_eco/insertion \
-	  --table build/checks_eco/insertion/difference.rst
+	  --release $(ECO_START_RELEASE) --table build/checks_eco/insertion/difference.rst
 
 # make signoff runs the 115 MHz levels' steps and then each grade's, so that every
 # level that ships is signed off; with GRADE set it runs that grade's steps alone, as
