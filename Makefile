@@ -268,8 +268,11 @@ images-routing: $(TOP)/final.def
 # The metal-only ECO procedure, rehearsed on the released top. The patches of eco/
 # are applied to a copy of the sources, the copy is synthesized onto the spare
 # cells' functions, and the gates that the copy adds are mapped onto free spares of
-# the released top's routed database. The start stays as make builds it.
-ECO := build/ktp_top_eco
+# the released top's routed database. The start stays as make builds it. A grade
+# rehearses on its own top, in its own folder and under its own configuration.
+ECO_LEVEL := $(TOP_LEVEL)_eco
+ECO := build/$(ECO_LEVEL)
+ECO_CHECKS := $(CHECKS)_eco
 ECO_SOURCE := $(ECO)/source
 ECO_TREE := $(ECO)/tree
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -283,11 +286,12 @@ synth-eco: $(ECO)/synth/ktp_top.v
 eco-top: $(ECO)/route.odb
 finish-eco: $(ECO)/final.gds
 
-$(ECO)/design.json: $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f) scripts/eco_design.py
+$(ECO)/design.json: $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f) scripts/eco_design.py $(if $(GRADE),$(TOP_SDC) scripts/grade_design.py)
 	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
 	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE) < $$patch || exit 1; done
 	python3 scripts/eco_design.py $(ECO_SOURCE)/design.json --source $(ECO_SOURCE) --out $@
+	$(if $(GRADE),python3 scripts/grade_design.py $@ --sdc $(TOP_SDC) --out $@)
 
 $(ECO_RTL): $(ECO)/design.json
 
@@ -304,8 +308,8 @@ unit-eco: $(ECO)/design.json
 ECO_CELLS := sg13g2_inv_* sg13g2_nand2_* sg13g2_nor2_* sg13g2_a21oi_* sg13g2_o21ai_* sg13g2_mux2_* \
   sg13g2_xnor2_* sg13g2_buf_* sg13g2_dfrbpq_* sg13g2_tiehi sg13g2_tielo
 
-$(ECO)/synth/ktp_top.v: $(ECO)/design.json constraints/ktp_top_func.sdc tools/synth.tcl $(ENGINE)/views/ktp_engine_slow.lib
-	$(call synthesize,ktp_top,$(ECO_RTL),constraints/ktp_top_func.sdc,$(ECO_LIBERTY),$(CELL_LEF) $(foreach macro,$(TOP_MACROS),$(call sram_lef,$(macro))) $(ENGINE)/views/ktp_engine.lef,ktp_engine,$(ECO)/synth,$(ECO_CELLS))
+$(ECO)/synth/ktp_top.v: $(ECO)/design.json $(TOP_SDC) tools/synth.tcl $(ENGINE)/views/ktp_engine_slow.lib
+	$(call synthesize,ktp_top,$(ECO_RTL),$(TOP_SDC),$(ECO_LIBERTY),$(CELL_LEF) $(foreach macro,$(TOP_MACROS),$(call sram_lef,$(macro))) $(ENGINE)/views/ktp_engine.lef,ktp_engine,$(ECO)/synth,$(ECO_CELLS))
 
 # The points that differ in functional mode. The top's scan outputs differ only
 # because the copy's netlist has no chains.
@@ -319,13 +323,13 @@ $(ECO)/eco/edits.tcl: $(ECO)/eco/changed.txt scripts/eco_cones.py
 $(ECO)/route.odb: $(ECO)/eco/edits.tcl $(TOP)/final.odb flow/ktp_top/eco.tcl flow/common/eco.tcl flow/common/scan.tcl
 	$(call layout,flow/ktp_top/eco.tcl,$(ECO)/logs/eco.log)
 
-# The released finish and view scripts run unchanged in a folder whose build/ktp_top
-# is the ECO's folder.
+# The released finish and view scripts run unchanged in a folder whose top build
+# folder of the grade is the ECO's folder.
 $(ECO_TREE)/.tree: $(ECO)/route.odb
 	rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)/build
 	ln -s $(CURDIR)/flow $(CURDIR)/tools $(CURDIR)/constraints $(ECO_TREE)/
-	ln -s $(abspath $(ECO)) $(ECO_TREE)/build/ktp_top
-	ln -s $(abspath $(ENGINE)) $(ECO_TREE)/build/ktp_engine
+	ln -s $(abspath $(ECO)) $(ECO_TREE)/$(TOP)
+	ln -s $(abspath $(ENGINE)) $(ECO_TREE)/$(ENGINE)
 	touch $@
 
 $(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.sdc \
@@ -341,7 +345,7 @@ $(ECO)/final.gds: $(ECO)/final.def $(ENGINE)/final.gds flow/ktp_top/gds.py
 # Pictures of the change: new cells, and the clock nets whose wires moved.
 .PHONY: images-eco
 images-eco: $(ECO)/final.def $(ECO)/route.odb
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -gui flow/ktp_top/eco_images.tcl > $(ECO)/logs/images.log 2>&1 || { tail -n 20 $(ECO)/logs/images.log; exit 1; }
+	ECO_IMAGE_LEVEL=$(TOP_LEVEL) ECO_IMAGE_ENGINE=$(ENGINE_LEVEL) QT_QPA_PLATFORM=offscreen openroad -no_splash -gui flow/ktp_top/eco_images.tcl > $(ECO)/logs/images.log 2>&1 || { tail -n 20 $(ECO)/logs/images.log; exit 1; }
 	grep -E "^area|highlighted" $(ECO)/logs/images.log
 
 views-eco: $(addprefix $(ECO)/views/ktp_top,.gds .lef _slow.lib _typ.lib _fast.lib .v _slow.spef _fast.spef _func.sdc _shift.sdc)
@@ -355,7 +359,7 @@ $(ECO)/views/ktp_top_slow.spef $(ECO)/views/ktp_top_fast.spef: $(ECO)/views/ktp_
 $(ECO)/views/ktp_top_func.sdc: $(ECO)/final.sdc
 	mkdir -p $(@D) && cp $< $@
 
-ECO_VIEW_INPUTS := $(ECO)/final.odb $(ECO_TREE)/.tree flow/ktp_top/views.tcl constraints/ktp_top_func.sdc $(ENGINE)/views/ktp_engine.lef
+ECO_VIEW_INPUTS := $(ECO)/final.odb $(ECO_TREE)/.tree flow/ktp_top/views.tcl $(TOP_SDC) $(ENGINE)/views/ktp_engine.lef
 
 $(ECO)/views/ktp_top.lef $(ECO)/views/ktp_top_slow.lib &: $(ECO_VIEW_INPUTS) $(ECO)/final.def $(ENGINE)/views/ktp_engine_slow.lib
 	$(call layout,flow/ktp_top/views.tcl,$(abspath $(ECO))/logs/views_slow.log,cd $(ECO_TREE) && VIEW_CORNER=slow)
@@ -625,21 +629,22 @@ final-checks: views finish-top
 	  HOLDAREA_STAGE=final FLOORPLAN_STAGE=final INSERTION_STAGE=final
 
 signoff-eco: finish-eco views-engine
-	signoff run signoff/ktp_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/$(ECO_LEVEL).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # The checks of the ECO'd top write their own folder, the spare check exempts the
 # spares that the ECO used, and the four-state run on RTL reads the patched copy.
 # Its clock arrivals are then compared with the released top's, which final-checks
-# wrote. ECO_START_RELEASE names the release of that top in the comparison table.
+# of the same grade wrote. ECO_START_RELEASE names the release of that top in the
+# comparison table.
 ECO_START_RELEASE ?= 3.1
 final-checks-eco: views-eco finish-eco views-engine
 	$(MAKE) --no-print-directory unit-eco
-	$(MAKE) --no-print-directory checks CHECK_TOP=$(ECO) CHECKS=build/checks_eco \
+	$(MAKE) --no-print-directory checks CHECK_TOP=$(ECO) CHECKS=$(ECO_CHECKS) \
 	  XCHECK_NETLISTS="$(ECO)/final.v $(ENGINE)/final.v" XCHECK_RTL="$(ECO_RTL)" \
 	  SPARES_USED=$(ECO)/reports/spares_used.txt \
 	  HOLDAREA_STAGE=final FLOORPLAN_STAGE=final INSERTION_STAGE=final
-	python3 scripts/xcheck/insertion_diff.py --start build/checks/insertion --eco build/checks_eco/insertion \
-	  --release $(ECO_START_RELEASE) --table build/checks_eco/insertion/difference.rst
+	python3 scripts/xcheck/insertion_diff.py --start $(CHECKS)/insertion --eco $(ECO_CHECKS)/insertion \
+	  --release $(ECO_START_RELEASE) --table $(ECO_CHECKS)/insertion/difference.rst
 
 # make signoff runs the 115 MHz levels' steps and then each grade's, so that every
 # level that ships is signed off; with GRADE set it runs that grade's steps alone, as
@@ -670,7 +675,7 @@ passed=0; failed=0; \
 	test $$failed -eq 0
 endef
 
-# The metal-only ECO rehearsal on the signed-off top, after make signoff.
+# The metal-only ECO rehearsal on the signed-off top of the grade, after make signoff.
 REHEARSAL_STEPS := views-eco signoff-eco final-checks-eco
 rehearsal:
 	@$(call run_steps,$(REHEARSAL_STEPS))

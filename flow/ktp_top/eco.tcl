@@ -2,9 +2,9 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../common/scan.tcl
 source [file dirname [info script]]/../common/eco.tcl
 
-# The released top is the start, and the ECO writes its own folder.
+# The released top of the grade is the start, and the ECO writes its own folder.
 set start_build $build
-set build build/ktp_top_eco
+set build build/${level}_eco
 set edits $build/eco/edits.tcl
 file mkdir $build/reports
 

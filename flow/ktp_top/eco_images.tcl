@@ -7,15 +7,17 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 foreach master {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
   read_lef $kit/sg13g2_sram/lef/$master.lef
 }
-read_lef build/ktp_engine/views/ktp_engine.lef
-read_def build/ktp_top_eco/final.def
+set level $::env(ECO_IMAGE_LEVEL)
+set eco_build build/${level}_eco
+read_lef build/$::env(ECO_IMAGE_ENGINE)/views/ktp_engine.lef
+read_def $eco_build/final.def
 file mkdir doc/images
 
 # AREA
 # The used spares' bounding box with 30 um around it.
 set block [ord::get_db_block]
 set used {}
-set names [open build/ktp_top_eco/reports/spares_used.txt]
+set names [open $eco_build/reports/spares_used.txt]
 while {[gets $names name] >= 0} {
   if {$name ne ""} {
     lappend used $name
@@ -30,7 +32,7 @@ foreach name $used {
   lappend ys [$box yMin] [$box yMax]
 }
 if {![llength $xs]} {
-  puts "no used spare in build/ktp_top_eco/reports/spares_used.txt"
+  puts "no used spare in $eco_build/reports/spares_used.txt"
   exit 1
 }
 set margin [ord::microns_to_dbu 30]
@@ -45,12 +47,12 @@ foreach name $used {
   select -type Inst -name $name -highlight 0
 }
 save_image -area $area -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Instances/Physical/* false} [file normalize doc/images/ktp_top_eco.png]
+  -display_option {Instances/Physical/* false} [file normalize doc/images/${level}_eco.png]
 gui::clear_highlights -1
 gui::clear_selections
 
 # CLOCK NETS WITH MOVED WIRES
-set report [open build/ktp_top_eco/reports/eco.txt]
+set report [open $eco_build/reports/eco.txt]
 set moved 0
 while {[gets $report line] >= 0} {
   if {[lindex $line 0] eq "~"} {
@@ -62,5 +64,5 @@ close $report
 puts "clock nets with moved wires highlighted: $moved"
 save_image -area $area -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} -display_option {Instances/Physical/* false} \
-  -display_option {Instances/StdCells/* false} [file normalize doc/images/ktp_top_eco_clock.png]
+  -display_option {Instances/StdCells/* false} [file normalize doc/images/${level}_eco_clock.png]
 exit
