@@ -610,6 +610,25 @@ proc eco_map_spares {} {
 # REPAIR WITH SPARES
 # A buffer or delay spare goes in ahead of some loads of a net, a diode spare onto a
 # net. The spare's tie is cut, so no cell is added.
+
+# Repair follows an extraction, and the timer refuses a new pin on a net whose
+# extracted parasitics lack it, since it would then estimate that net's wires. The
+# net's pins therefore move to a new net first, which the router wires and the next
+# extraction covers. The old net is removed with its wires.
+proc eco_fresh_net {net} {
+  set fresh [odb::dbNet_create [ord::get_db_block] "eco_[$net getName]"]
+  foreach iterm [$net getITerms] {
+    eco_move_iterm $iterm $fresh
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $fresh
+  }
+  odb::dbNet_destroy $net
+  lappend ::eco_touched_nets [$fresh getName]
+  return $fresh
+}
+
 proc eco_spare_insert {family net loads} {
   set xs {}
   set ys {}
@@ -621,6 +640,8 @@ proc eco_spare_insert {family net loads} {
   set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   set spare [eco_take_nearest $family $x $y "the loads of [$net getName]"]
+  set repaired [$net getName]
+  set net [eco_fresh_net $net]
   set output [odb::dbNet_create [ord::get_db_block] "eco_[$spare getName]"]
   $spare setDoNotTouch 0
   eco_connect_spare_pin $spare A $net
@@ -629,7 +650,7 @@ proc eco_spare_insert {family net loads} {
     eco_move_iterm $load $output
   }
   $spare setDoNotTouch 1
-  lappend ::eco_used_spares [list [$spare getName] "repair of [$net getName]" [[$spare getMaster] getName]]
+  lappend ::eco_used_spares [list [$spare getName] "repair of $repaired" [[$spare getMaster] getName]]
   return $spare
 }
 
@@ -642,10 +663,12 @@ proc eco_spare_diode {net} {
   }
   lassign [instance_center [[lindex $loads 0] getInst]] x y
   set spare [eco_take_nearest sg13g2_antennanp $x $y "the antenna of [$net getName]"]
+  set repaired [$net getName]
+  set net [eco_fresh_net $net]
   $spare setDoNotTouch 0
   eco_connect_spare_pin $spare A $net
   $spare setDoNotTouch 1
-  lappend ::eco_used_spares [list [$spare getName] "antenna of [$net getName]" [[$spare getMaster] getName]]
+  lappend ::eco_used_spares [list [$spare getName] "antenna of $repaired" [[$spare getMaster] getName]]
 }
 
 # Every cell's master, place and orientation, to show that nothing moved.
