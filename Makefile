@@ -480,8 +480,9 @@ power-windows: $(ENGINE_DESIGN) $(TOP_DESIGN)
 	done; \
 	test $$failed -eq 0
 
-# Share of the clock edges at which each monitored register group loads, over the
-# whole workload and over its frame window, at the grade's period.
+# Share of the clock edges at which the clock gate of each register group passes
+# the clock, over the whole workload and over its frame window, at the grade's
+# period. The breakdown's load columns are these shares.
 window_ns = $(shell python3 -c "import tomllib; print(tomllib.load(open('signoff/$(1).toml', 'rb'))['power']['$(2)'])")
 core_period_ns = $(shell python3 -c "import json; print(json.load(open('$(1)'))['clocks'][0]['period_ns'])")
 power-loads: $(ENGINE_DESIGN)

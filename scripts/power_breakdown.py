@@ -178,17 +178,19 @@ def read_loads(path, scope):
         place = fields[1]
         if not place.startswith(scope + "."):
             continue
-        place = place[len(scope) + 1:].rsplit(".", 1)[0]
+        place = place[len(scope) + 1:].rpartition(".")[0]
         if scope == "ktp_tb.dut" and place.startswith("u_engine"):
             continue
-        # A clock gate's enable is the load of the register that it clocks.
-        place = re.sub(r"\.u_gate$", "", place) if fields[2] == "value" else place
-        group = re.sub(r"\[\d+\]", "[*]", f"{place}.{fields[2]}")
+        # A monitor bound into the level's own module names the register alone.
+        group = re.sub(r"\[\d+\]", "[*]", f"{place}.{fields[2]}" if place else fields[2])
         entry = counts.setdefault(group, [0, 0, 0, 0])
         for index in range(4):
             entry[index] += int(fields[3 + index])
     if not counts:
         fail(f"{path}: no LOAD line under {scope}")
+    idle = sorted(group for group, entry in counts.items() if not entry[1])
+    if idle:
+        fail(f"{path}: the monitor of {', '.join(idle)} counted no clock edge")
     return {group: (100 * entry[0] / entry[1], 100 * entry[2] / entry[3] if entry[3] else None) for group, entry in counts.items()}
 
 

@@ -1,7 +1,7 @@
-// Counts the clock edges at which one register group of the RTL loads, over the whole run and over a window.
+// Counts the clock edges at which a clock gate of the RTL passes the clock, for each register group behind it.
 module ktp_load_monitor #(
-  parameter string REGISTER = "",
-  parameter int    COPIES   = 1
+  parameter string REGISTERS = "",  // names of the register groups, separated by spaces
+  parameter int    COPIES    = 1
 ) (
   input logic              clk,
   input logic [COPIES-1:0] load
@@ -30,8 +30,19 @@ module ktp_load_monitor #(
     end
   end
 
+  // One line for each register group
   final begin
-    $display("LOAD %m %s %0d %0d %0d %0d", REGISTER, loads, edges, window_loads, window_edges);
+    int start;
+    start = 0;
+    for (int index = 0; index <= REGISTERS.len(); index++) begin
+      if (index == REGISTERS.len() || REGISTERS[index] == " ") begin
+        if (index > start) begin
+          $display("LOAD %m %s %0d %0d %0d %0d", REGISTERS.substr(start, index - 1), loads, edges, window_loads,
+                   window_edges);
+        end
+        start = index + 1;
+      end
+    end
   end
 
 endmodule
