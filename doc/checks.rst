@@ -183,7 +183,7 @@ The stage is set by ``SPARES_STAGE`` (by default ``final``).
 The ECO'd top has no placement of its own, so its spares are compared with the released top's placed DEF (``SPARES_PLACED_TOP``).
 ``SPARES_USED`` names a list of the spares that the ECO used, one name a line, with blank lines and lines that start with ``#`` ignored.
 The listed spares are exempt from the tie and open-output rules, a used flop still keeps its clock and scan enable, and every listed spare is still counted and held to its place. A name in the list that is not a spare fails the check.
-``make final-checks-eco`` names the list that the ECO step writes, ``build/ktp_top_eco/reports/spares_used.txt``. The list applies to the top only.
+``make final-checks-eco`` names the list that the ECO step writes, ``build/ktp_top_eco/reports/spares_used.txt`` (``build/ktp_top_130_eco/`` in the 130 MHz grade). The list applies to the top only.
 
 The planted fault moves ``spare_07_nand1`` of the top's final DEF by one site, and the check prints
 
@@ -199,13 +199,15 @@ The ECO'd top
 The metal-only ECO rehearsal changes the released top (ECO patches), so ``make final-checks-eco`` runs the same checks on the ECO'd top.
 It first runs the registers' unit bench on the patched copy (``make unit-eco``), then ``make checks`` with the ECO's final netlist in place of the top's, the patched copy's RTL for the four-state run, the list of spares that the ECO used for the spare check, and ``build/checks_eco/`` as its folder.
 The engine is read as released, since no engine ECO runs.
+With ``GRADE=130`` the same steps run on the grade's ECO'd top against the grade's engine, with the grade's constraints and skew shares, and write ``build/checks_130_eco/``.
 
-``scripts/xcheck/insertion_diff.py`` then compares the flat timing sessions of the released top (``build/checks/insertion/``) with those of the ECO'd top (``build/checks_eco/insertion/``).
-It writes one row for each engine clock port and SRAM clock pin, the flat skew, the insertion delay, the ``pclk`` figures, the mean top flop arrival, each engine's offset and the worst flat slacks of both modes, at each corner, with both values and their difference, to ``build/checks_eco/insertion/difference.rst``.
+``scripts/xcheck/insertion_diff.py`` then compares the flat timing sessions of the released top of the same grade (``build/checks/insertion/`` or ``build/checks_130/insertion/``, which ``make final-checks`` writes) with those of the ECO'd top (``build/checks_eco/insertion/`` or ``build/checks_130_eco/insertion/``).
+It writes one row for each engine clock port and SRAM clock pin, the flat skew, the insertion delay, the ``pclk`` figures, the mean top flop arrival, each engine's offset and the worst flat slacks of both modes, at each corner, with both values and their difference, to ``difference.rst`` in the ECO's insertion folder.
+The released top's column is headed by its release, which ``ECO_START_RELEASE`` gives (3.1 by default), and the script fails without one.
 It lists every clock pin that moved by more than 1 ps, each of which needs a reason from the patch.
 The flat timing script also writes the late and early arrival and the clock net of every sink (``CORNER_sinks.txt``), so the comparison adds a second table: for each clock net, how many flop and SRAM clock pins moved by more than 1 ps and the largest move.
 It sets no other limit, since the limits are judged by the checks themselves, and it fails if either run names other pins, sinks or figures, has a line it cannot read, or lacks a file.
-It was seen to fail on an ECO folder with one SRAM clock pin removed from the fast arrivals, on one with the slow scan-shift timing removed, on one with a sink line removed, and on one with a sink line that has an extra word.
+It was seen to fail on an ECO folder with one SRAM clock pin removed from the fast arrivals, on one with the slow scan-shift timing removed, on one with a sink line removed, on one with a sink line that has an extra word, and on an empty release name.
 
 Flat timing by path class
 -------------------------
