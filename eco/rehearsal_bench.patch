@@ -39,14 +39,14 @@ Rehearsal of a metal-only ECO on release 2.0's top, not a release change: bench 
 +After ``rst_n`` alone, reset_core reads ``IRQ`` after the first empty frame, which must set frame done alone, clears frame done, and sends a second empty frame, which must again set frame done alone.
 +It then sweeps a write to ``IRQ`` across the end of an empty frame, with ``CTRL.irq`` set.
 +An empty frame ends about 415 clk cycles after its trailer, when the trailer comes 400 cycles after the header.
-+The trailer is offered a chosen number of clk cycles after a ``pclk`` edge, and the write starts 185 ``pclk`` edges after the same edge, so that the frame's end and the write meet in the core at a distance set to the clk cycle.
++The trailer is offered a chosen number of clk cycles after a ``pclk`` edge, and the write starts the number of ``pclk`` edges nearest to 425 clk cycles after the same edge (185 at 115 MHz, 163 at 130 MHz), so that the frame's end and the write meet in the core at a distance set to the clk cycle.
 +Each trial starts with frame done set and frame missed clear, and ``IRQ`` and ``apb_irq`` are read once ``FRAME_COUNT`` has counted the frame.
 +With a write of 1, a frame that ends before the write must leave ``IRQ[1:0]`` at 10, one that ends after it 01, and one that ends in the cycle of the write 11, because frame done was still set in that cycle.
 +With a write of 3, the same frames must leave 00, 01 and 11, because frame missed is not cleared in the cycle that a frame ends with frame done set.
 +The offset steps down from 20, where the first trial must give 01, until a frame ends first, and the sweep passes only if some trial gave 11.
-+If none did, it moves the write by one ``pclk`` edge and sweeps again, up to eight times, starting 8 above the last offset.
++If none did, it moves the write by one ``pclk`` edge and sweeps again, up to 16 times, starting 8 above the last offset.
 +Between trials the bench sends a frame with no write where frame done is clear, which must set frame done and keep frame missed, and clears frame missed by a write of 2.
-+On the RTL of the rehearsal, both sweeps meet the cycle of the write at the first edge count, the write of 1 at offsets 10 to 8 and the write of 3 at 10 and 9, in 14 and 13 trials.
++On the RTL of the rehearsal at 115 MHz, both sweeps meet the cycle of the write at the first edge count, the write of 1 at offsets 10 to 8 and the write of 3 at 10 and 9, in 14 and 13 trials. At 130 MHz both meet it at the sixth count (168 edges, offset 22), in 40 trials each.
 +The sweeps add about 27,000 clk cycles to reset_core.
 +
  Reset runs
@@ -158,8 +158,8 @@ Rehearsal of a metal-only ECO on release 2.0's top, not a release change: bench 
 +  // must follow IRQ[0] alone.
 +  int bench_frames = 0;                        // frames the bench sent after the core reset
 +
-+  localparam int IRQ_SWEEP_EDGES = 185;         // about 425 clk cycles
-+  localparam int IRQ_SWEEP_STEPS = 8;
++  localparam int IRQ_SWEEP_CYCLES = 425;        // clk cycles from the trailer's pclk edge to the write
++  localparam int IRQ_SWEEP_STEPS = 16;
 +  localparam int IRQ_SWEEP_START = 20;
 +  localparam int BENCH_FRAME_WAIT = 400;        // from the header to the pclk edge, so the threads are waiting
 +
@@ -240,7 +240,7 @@ Rehearsal of a metal-only ECO on release 2.0's top, not a release change: bench 
 +    hits = 0;
 +    trials = 0;
 +    for (int step = 0; step < IRQ_SWEEP_STEPS && hits == 0; step++) begin
-+      edges = IRQ_SWEEP_EDGES + step;
++      edges = int'(IRQ_SWEEP_CYCLES * clk_period_ns / pclk_period_ns) + step;
 +      offset = start;
 +      flags = 2'b01;
 +      outcomes = "";
