@@ -123,7 +123,7 @@ reason = "apb_paddr[1:0] is ignored because every register is a whole word, and 
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's flops are swapped for scan flops after the floorplan and stitched into chains 16 to 19 after placement; the RTL ties those scan outputs low"
+reason = "the top's flops are swapped for scan flops after the floorplan and stitched after placement into a segment behind each engine chain, which then reaches scan_out 0 to 15, and into chains 16 to 19; the RTL wires scan_out 0 to 15 straight from the engines and ties 16 to 19 low"
 
 # CROSSINGS
 [[crossing]]
