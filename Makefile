@@ -243,8 +243,8 @@ antenna-strict: $(TOP)/final.gds scripts/antenna/count.py
 	rm -rf $(ANTENNA) && mkdir -p $(ANTENNA)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA)/strict.drc
-	klayout -b -r $(ANTENNA)/strict.drc -rd input=$(TOP)/final.gds -rd topcell=ktp_top -rd threads=$(THREADS) \
-	  -rd report=$(ANTENNA)/strict.lyrdb > $(ANTENNA)/strict.log 2>&1 || { tail -n 20 $(ANTENNA)/strict.log; exit 1; }
+	klayout -b -r $(ANTENNA)/strict.drc -rd input=$(abspath $(TOP)/final.gds) -rd topcell=ktp_top -rd threads=$(THREADS) \
+	  -rd report=$(abspath $(ANTENNA)/strict.lyrdb) > $(ANTENNA)/strict.log 2>&1 || { tail -n 20 $(ANTENNA)/strict.log; exit 1; }
 	python3 scripts/antenna/count.py $(ANTENNA)/strict.lyrdb > $(ANTENNA)/count.txt; status=$$?; cat $(ANTENNA)/count.txt; exit $$status
 
 # Pictures of the placed top and of both levels' spare groups for the documents.
