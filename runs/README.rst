@@ -427,6 +427,36 @@ One row per run that reached a stage. Slack is at the slow corner (1.08 V, 125 C
      - release 3.0's
      - release 3.0's
      - `offset-3.1`_
+   * - rehearsal-130
+     - ``ktp_engine_130``
+     - the grade's engine rebuilt at b487254 and signed off whole for the top's levels check: SIGNOFF PASS, 31 passed
+     - +0.175
+     - 0
+     - +0.097
+     - not read
+     - 0 router, 0 DRC, LVS clean
+     - cells 440,632
+     - `rehearsal-130`_
+   * - rehearsal-130
+     - ``ktp_top_130_eco``
+     - ``make rehearsal GRADE=130 SIGNOFF_FLAGS=--record`` on the grade's top, third attempt: SIGNOFF PASS, 31 passed, own checks passed; 9 gates and one register on 10 spares and one repair buffer, nothing added, removed, resized or moved
+     - +0.226
+     - 0
+     - +0.103
+     - not read (incremental route)
+     - 0 router, 0 DRC, LVS clean
+     - the grade's top's
+     - `rehearsal-130`_
+   * - loads-3.0
+     - both levels, both grades
+     - the load monitor on release 3.0's clock gate enables: ``make power-loads`` at both grades; no power run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `loads-3.0`_
 
 .. _r01-place: r01-place.rst
 .. _engine-r02-clock: engine-r02-clock.rst
@@ -447,4 +477,9 @@ One row per run that reached a stage. Slack is at the slow corner (1.08 V, 125 C
 .. _dev-3.0: dev-3.0.rst
 .. _release-3.0: release-3.0.rst
 .. _power-3.0: power-3.0.rst
+<<<<<<< HEAD
 .. _offset-3.1: offset-3.1.rst
+=======
+.. _rehearsal-130: rehearsal-130.rst
+.. _loads-3.0: loads-3.0.rst
+>>>>>>> 67996d1 (Runs: the 130 MHz rehearsal to SIGNOFF PASS (rehearsal-130) and the load shares on 3.0's gate enables (loads-3.0), with their rows and the README's status)

@@ -56,7 +56,7 @@ Slack is at the slow corner (1.08 V, 125 C) with 5% derate and 0.25 ns setup unc
 | the same function as release 2.1 | every point equal | the locked benches pass unchanged at every level and grade, and each final netlist is proved equal to the 3.0 RTL; the equivalence checker cannot compare the gated netlists with release 2.1's (see below) | the same | sign-off (bench, equiv); `make compare-release` |
 | `FRAME_CYCLES` when two frames end in one cycle (review row R23) | the later frame's time as last, the larger as worst | in the RTL since release 2.0 | the same RTL | bench `+test=init_drop`; `make unit` |
 | multiply-add rate | one a cycle per engine | the unit takes a new operation every cycle | the same RTL | `make unit` |
-| metal-only ECO rehearsal | base layers, placement, clock tree, pins and outline kept | rehearsed on 3.0's top: 10 gates and one register on 11 spares, no cell added, removed, resized or moved, every clock pin within 1 ps | not rehearsed on the grade | `make rehearsal` |
+| metal-only ECO rehearsal | base layers, placement, clock tree, pins and outline kept | rehearsed on 3.0's top: 10 gates and one register on 11 spares, no cell added, removed, resized or moved, every clock pin within 1 ps | rehearsed on the grade's top outside a release run (runs/rehearsal-130.rst): 9 gates and one register on spares and one spare buffer for fanout, no cell added, removed, resized or moved, SIGNOFF PASS (31 passed), no engine clock port or SRAM clock pin moved | `make rehearsal`, `make rehearsal GRADE=130` |
 
 Power is the sign-off's own check on the locked bench's workload. The frame window runs from the first frame header to the last report, the idle window from there to the end of the workload; the block's figure of a window is the top's own cells plus four engines of the same window, since the top's sign-off adds each engine at its whole-run figure (runs/power-2.1.rst). Release 2.1's README and release notes called its block figure, 151.34 mW (184.88 at 130 MHz), "the top's own"; that was wrong, and runs/release-2.1.rst has the correction.
 The engine came out above the 17,000-cell estimate at the smallest accepted thread count, so `THREADS` stays at 8 in both grades.
@@ -83,12 +83,12 @@ In release-3.0:
 - At 130 MHz a top mutant survives that the 115 MHz run catches: with `!table_target` stuck at 1 in the bridge's acknowledge, a noise-table access through the APB is acknowledged at its start. The bench's table answers before the acknowledge crosses to `pclk` at 7.692 ns, and the bench is locked, so the test of it is a unit bench of the bridge (tests/unit/README.rst).
 - The grade's setup margins are small where the design says they must be: flat, the bank read path keeps +0.145 ns and the top's logic +0.095 ns (doc/path_classes_130.rst).
 - The shift constraints are the same in both grades, so scan shift keeps the 115 MHz bounds on the clock crossings and resets in shift mode.
-- The rehearsal's change needed no repair round, so the repair with spare buffers, delay cells and diodes has not run on a real miss, and no ECO was rehearsed on the grade.
+- The rehearsal's change needs no repair round at 115 MHz and one spare buffer for fanout at 130 MHz (runs/rehearsal-130.rst), so the repair with delay cells and diodes has not run on a real miss.
 - The patch script reuses routed nets only where decision diagrams or every input combination prove the same function, and searches only one gate over the old net at a changed point, so it is no general resynthesis.
 - One mutant of the top (the divider's rounding overflow) is proved equivalent in 16 to 44 s against the proof's 38 s limit and counts as a survivor on the loaded machine.
 - The top's timing model asks for up to 19 ps less input hold on the APB inputs than the layout does in the 115 MHz grade, and 20 ps in the 130 MHz grade (doc/port_timing.rst, doc/port_timing_130.rst), so chip timing should keep that margin.
 - Two gate enables of the top (the distributor's innovation output register and the APB slave's request registers) were named by a review as places where a stuck-at-1 fault might not be seen by the locked bench; no test was written for them.
-- The load monitor of the power breakdown keeps release 2.1's load conditions (runs/power-3.0.rst).
+- The load monitor now counts release 3.0's clock gate enables (runs/loads-3.0.rst), but the power breakdown has not been made again, so the load columns of runs/power-3.0.rst still show release 2.1's load conditions.
 - Not run: the kit's density rules and metal fill at any level, which the integration notes leave to chip assembly, the stricter antenna deck on either top's merged GDS in 3.0, and the unit benches on netlists.
 
 ## Building
@@ -101,7 +101,7 @@ CI (`.ci/run`) installs `make`, `gcc`, `libc6-dev`, `python3` and `python3-docut
 | `make ci` | the test command: unit benches and the model's tests, the registers' unit bench on the rehearsal's copy, bench, mutants and coverage of both levels and of the rehearsal's patched copy on the RTL, the engine through placement, the floorplan and scan checks, the equivalence proof of the placed engine netlist, early sign-off of both levels, and the 130 MHz grade's engine through placement and early sign-off of both grade levels (CI passed in a fresh clone at 788c39a with an empty `HOME`: 9 passed, 0 failed) |
 | `make signoff` | every level that ships, the 115 MHz levels first and then the 130 MHz grade's: GDS and hand-off views, the whole sign-off run of each level and the own checks on the final netlists. `SIGNOFF_FLAGS` go to every level and `GRADE_SIGNOFF_FLAGS` to the grade's alone; `--record` writes the rows of runs/signoff.csv, and `--release` applies the release bars |
 | `make grade-130`, or any target with `GRADE=130` | the 130 MHz grade alone, under `build/ktp_engine_130/` and `build/ktp_top_130/`, with its checks under `build/checks_130/` |
-| `make rehearsal` | after `make signoff`: the metal-only ECO rehearsal on the signed-off top (the patches of eco/ on a copy, synthesis onto the spares' functions, the mapping onto spares), its views, its whole sign-off run and the own checks with the clock comparison |
+| `make rehearsal` | after `make signoff`: the metal-only ECO rehearsal on the signed-off top (the patches of eco/ on a copy, synthesis onto the spares' functions, the mapping onto spares), its views, its whole sign-off run and the own checks with the clock comparison. With `GRADE=130` it rehearses on the grade's top, in `build/ktp_top_130_eco/` under `signoff/ktp_top_130_eco.toml`, and compares with `build/checks_130/` |
 | `make compare-release RELEASE_NETLIST=FILE`, `make compare-release-engine RELEASE_ENGINE_NETLIST=FILE` | proves the top's, or the engine's, final netlist equal to another release's in functional mode; the top's comparison takes the engines as black boxes |
 | `make check-pins GRADE=130` | compares the grade's abstracts with the 115 MHz levels' pin by pin; with `PINS_REFERENCE_ENGINE=LEF PINS_REFERENCE_TOP=LEF`, at either grade, with another build's (required at 115 MHz) |
 | `make power-windows`, `make power-loads`, `make power-breakdown` | after `make signoff`: the sign-off's power check of each level over the workload's frame and idle windows (`signoff/LEVEL_frame.toml`, `_idle.toml`), the load shares of the register groups, and the tables by group with the block's sum (runs/power-2.1.rst says how it is summed) |
