@@ -477,9 +477,6 @@ One row per run that reached a stage. Slack is at the slow corner (1.08 V, 125 C
 .. _dev-3.0: dev-3.0.rst
 .. _release-3.0: release-3.0.rst
 .. _power-3.0: power-3.0.rst
-<<<<<<< HEAD
 .. _offset-3.1: offset-3.1.rst
-=======
 .. _rehearsal-130: rehearsal-130.rst
 .. _loads-3.0: loads-3.0.rst
->>>>>>> 67996d1 (Runs: the 130 MHz rehearsal to SIGNOFF PASS (rehearsal-130) and the load shares on 3.0's gate enables (loads-3.0), with their rows and the README's status)
