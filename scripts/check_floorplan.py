@@ -217,13 +217,33 @@ def engine_chain_links(netlist, engines):
             for instance, pin in netlist.reached(net):
                 if instance in engines:
                     links[(instance, pin)] = port
+    segments = {}
     for engine in engines:
         for (instance, pin), net in netlist.driven.items():
             if instance == engine and pin.startswith("scan_out["):
-                for other, port in netlist.reached(net):
-                    if other == "PIN":
-                        links[(engine, pin)] = port
-    return links
+                port, segment = trace_segment(netlist, net)
+                if port:
+                    links[(engine, pin)] = port
+                    segments[(engine, pin)] = segment
+    return links, segments
+
+
+# The top's segment behind an engine chain: its flops from the engine's scan output
+# to the scan_out port, or no port where the walk stops elsewhere.
+def trace_segment(netlist, net):
+    order = []
+    while net is not None:
+        terminals = netlist.reached(net)
+        ports = [port for other, port in terminals if other == "PIN" and port.startswith("scan_out[")]
+        if ports:
+            return (ports[0], order) if len(ports) == 1 else (None, order)
+        following = [instance for instance, pin in terminals
+                     if pin == "SCD" and netlist.master(instance).startswith("sg13g2_sdf")]
+        if len(following) != 1 or following[0] in order:
+            return None, order
+        order.append(following[0])
+        net = netlist.driven.get((following[0], "Q"))
+    return None, order
 
 
 # CHECKS
@@ -279,17 +299,22 @@ def check_level(level, def_path, extra_lefs):
         if order:
             failures.check("first_stage" not in order[-1], f"chain {chain} does not end on a synchronizer first stage ({order[-1]})")
         stitched += order
-    failures.check(len(stitched) == len(set(stitched)) == len(scan_flops),
-                   f"every scan flop is in exactly one chain ({len(set(stitched))} of {len(scan_flops)})")
     if target.get("engine_chains"):
         engines = [name for name in components if components[name][0] == "ktp_engine"]
-        links = engine_chain_links(netlist, engines)
+        links, segments = engine_chain_links(netlist, engines)
         for number, engine in enumerate(sorted(engines)):
             for local in range(target["engine_chains"]):
                 chain = number * target["engine_chains"] + local
                 failures.check(links.get((engine, f"scan_in[{local}]")) == f"scan_in[{chain}]"
                                and links.get((engine, f"scan_out[{local}]")) == f"scan_out[{chain}]",
                                f"chain {chain} passes through {engine}")
+                segment = segments.get((engine, f"scan_out[{local}]"), [])
+                if segment:
+                    failures.check("first_stage" not in segment[-1],
+                                   f"chain {chain} does not end on a synchronizer first stage ({segment[-1]})")
+                stitched += segment
+    failures.check(len(stitched) == len(set(stitched)) == len(scan_flops),
+                   f"every scan flop is in exactly one chain ({len(set(stitched))} of {len(scan_flops)})")
     return failures.items
 
 
