@@ -325,11 +325,14 @@ $(ECO)/route.odb: $(ECO)/eco/edits.tcl $(TOP)/final.odb flow/ktp_top/eco.tcl flo
 
 # The released finish and view scripts run unchanged in a folder whose top build
 # folder of the grade is the ECO's folder.
-$(ECO_TREE)/.tree: $(ECO)/route.odb
+# The finish step's arrival report reads the engine's latency tables from the top's
+# folder, which is the ECO's folder in this tree.
+$(ECO_TREE)/.tree: $(ECO)/route.odb $(ENGINE_LATENCY)
 	rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)/build
 	ln -s $(CURDIR)/flow $(CURDIR)/tools $(CURDIR)/constraints $(ECO_TREE)/
 	ln -s $(abspath $(ECO)) $(ECO_TREE)/$(TOP)
 	ln -s $(abspath $(ENGINE)) $(ECO_TREE)/$(ENGINE)
+	ln -sf $(abspath $(ENGINE_LATENCY)) $(ECO)/
 	touch $@
 
 $(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.sdc \
