@@ -269,6 +269,8 @@ The sign-off configurations hold these as planted faults, which every whole sign
      - one spare gate moved by a site in the top's final DEF
    * - ``check-pins``
      - one pin of the grade's top abstract moved by a track (the grade's top configuration)
+   * - ``make bench-outputs`` (the outputs bench, both tops)
+     - the distributor's innovation output gate, and the APB slave's request gate, held open in every cycle in the RTL
 
 The SRAM clock window of ``check-insertion`` was also seen to fail on the earlier top layout, whose measurement buffer clock arrived 0.010 ns after the mean at the slow corner.
 ``check-port-view`` was seen to fail on a view without a section, with a corner missing, or missing altogether, outside the planted faults.

@@ -16,8 +16,8 @@ Both have the same die, pin names, layers, pin shapes and places, and the same f
    :widths: 28 36 36
 
    * - item
-     - 115 MHz grade (release 3.0; before it release 2.0)
-     - 130 MHz grade (release 3.0; before it release 2.1)
+     - 115 MHz grade (release 3.1; before it releases 3.0 and 2.0)
+     - 130 MHz grade (release 3.1; before it releases 3.0 and 2.1)
    * - levels, as signed off
      - ``ktp_top`` with four ``ktp_engine``
      - ``ktp_top_130`` with four ``ktp_engine_130``
@@ -39,7 +39,20 @@ Both have the same die, pin names, layers, pin shapes and places, and the same f
 
 The cells keep the names ``ktp_top`` and ``ktp_engine`` in both grades, so a chip takes every view of one grade and never mixes them. The 130 MHz top's GDS holds the 130 MHz engine.
 The associator's 5.6 ns, the object list's 3.3 ns and the APB's 9 ns are the same in both grades, and ``pclk`` and scan shift run at the same rates.
-The figures below are the 115 MHz grade's, and the 130 MHz grade's are in the records of runs ``release-3.0`` and ``release-2.1`` (see the runs table).
+The figures below are the 115 MHz grade's, and the 130 MHz grade's are in the records of runs ``release-3.1``, ``release-3.0`` and ``release-2.1`` (see the runs table).
+
+Release 3.1
+-----------
+
+Release 3.1 rebuilds both tops from release 3.0's RTL around release 3.0's engines, whose views are unchanged byte for byte, in the same die, outline, macro places and pins (``make check-pins`` against release 3.0's views at both grades).
+A chip takes it in place of 3.0 without a change to its floorplan, but its test patterns must be generated again, because the scan chains changed (section Scan and test).
+Its figures, from run ``release-3.1``, replace those of section Release 3.0 wherever they differ.
+
+- The 19 core chains hold 1,247 or 1,248 flops: chains 0 to 15 run through an engine and then through a segment of top flops to the port. A pattern takes 62.4 us at 20 MHz.
+- Insertion from ``clk``, slow / fast: 2.616 / 1.106 ns at 115 MHz and 2.260 / 0.957 ns at 130 MHz; engine clock ports 1.170 to 1.175 / 0.477 to 0.480 ns (115 MHz); flat skew 0.170 / 0.084 ns and 0.309 / 0.143 ns. The engines' flops now arrive within 0.03 ns of the top's at both grades and corners.
+- Mean clock arrival at the top's registers, slow / fast: ``clk`` 2.303 / 0.972 ns and ``pclk`` 1.225 / 0.494 ns at 115 MHz, ``clk`` 1.957 / 0.821 ns and ``pclk`` 1.207 / 0.487 ns at 130 MHz (the sign-off's figures).
+- Static IR drop: 0.060% top at 115 MHz and 0.070% at 130 MHz; the engines' are release 3.0's.
+- Power: the top's own cells draw 8.35 mW (115 MHz) and 8.33 mW (130 MHz) in the frame window and 6.33 and 6.05 mW idle; the block draws 75.23 and 85.26 mW in frames and 14.33 and 15.67 mW idle (runs/release-3.1.rst). The engines' figures are release 3.0's.
 
 Release 3.0
 -----------
@@ -52,7 +65,7 @@ Its figures, from run ``release-3.0``, replace those of the sections below where
 - Insertion from ``clk``, slow / fast: 2.423 / 1.026 ns at 115 MHz and 2.227 / 0.932 ns at 130 MHz (limit 5.1 ns); engine clock ports 0.894 to 0.903 / 0.360 to 0.365 ns (115 MHz); flat skew 0.253 / 0.126 ns and 0.268 / 0.116 ns. The tables are doc/insertion_delay.rst and doc/insertion_delay_130.rst.
 - Mean clock arrival at the top's registers, slow / fast: ``clk`` 2.105 / 0.886 ns and ``pclk`` 1.223 / 0.493 ns at 115 MHz, ``clk`` 1.941 / 0.812 ns and ``pclk`` 1.063 / 0.429 ns at 130 MHz (the sign-off's figures, from which the port budgets count). The port timing of the top's views against the layout is in doc/port_timing.rst and doc/port_timing_130.rst: the views ask for up to 19 ps (115 MHz) and 20 ps (130 MHz) less input hold on the APB inputs than the layout does, so chip timing should keep that margin.
 - Static IR drop: 0.022% engine and 0.062% top at 115 MHz, 0.021% and 0.064% at 130 MHz, against 1.5% a level.
-- The APB read data of a noise-table write transfer now reads the last word read from the table; APB leaves it undefined.
+- The APB read data of a noise-table write transfer is the last word read from the table, as in release 2.1 with the kit's memory model; APB leaves it undefined.
 
 Power of each view and window, by the sign-off's own power check on the locked bench's workload (mW). The top's sign-off adds each engine at its whole-run figure; the block of a window is the top's own cells plus four engines of that window.
 
@@ -324,7 +337,7 @@ Scan and test
 ~~~~~~~~~~~~~
 
 The block has 20 scan chains. No chain mixes clock domains, and each ends on a flop whose value is known after reset.
-The lengths are those traced by ``make check-scan`` in the final netlists:
+The lengths are those traced by ``make check-scan`` in the final netlists of release 3.1 (run release-3.1), the same at both grades:
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,113 @@
 Hefeia-KTP release notes
 ========================
 
+Release 3.1
+-----------
+
+Release 3.1 rebuilds ``ktp_top`` and ``ktp_top_130`` from release 3.0's RTL around release 3.0's engines, in the same die, outline, macro places and pins, with the function unchanged.
+The engines ``ktp_engine`` and ``ktp_engine_130`` are release 3.0's, byte for byte.
+All four levels were built from commit 236a6d7 by one ``make signoff THREADS=4 SIGNOFF_FLAGS=--record`` from a clean checkout with an empty ``build/``, judged again by ``signoff run --release``, and the metal-only ECO was rehearsed on both new tops (run ``release-3.1`` in the runs table).
+Release 3.0 stays buildable at commit 94c69b5.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- Scan shift took 2,309 shifts a pattern, set by the top's three chains, while the engine chains of 1,048 to 1,050 flops stood idle for more than half of it. A segment of 198 to 200 top flops now follows each engine chain from the engine's ``scan_out`` pin to the port, and the top's three chains take the rest, so every core chain holds 1,247 or 1,248 flops and a pattern takes 62.4 us at 20 MHz in place of 115.5 us. Patterns generated for release 3.0 do not fit 3.1 (integration notes, section Scan and test).
+- The chains that leave an engine cross from the engine's tree into the top's. They are timed flat in scan shift as a path class of their own, which keeps at least 0.23 ns of hold, so no lockup latch was added.
+- The top's clock step balanced the engine pins on its placement estimate with a fixed aim, and at 115 MHz the engines' flops came out up to 0.072 ns early. It now reads late arrivals and the engine's own mean latency, and takes what a trial pass of the clock, route and finish steps shows flat (runs/offset-3.1.rst). The skew split is one derivation for both grades again, with 0.03 ns for the offset (design specification, section Skew).
+- The interface document states what each gate-enabled top output does between transfers, and two benches outside the lock check it at both grades; the two gate enables that a review named have planted faults that the outputs bench catches.
+- Every rehearsal target follows ``GRADE``, so the 130 MHz top has its own rehearsal, ``ktp_top_130_eco``.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - whole run
+     - ``--release``
+     - own checks
+   * - ``ktp_engine``
+     - SIGNOFF PASS, 30 passed, rows recorded
+     - SIGNOFF PASS, 31 passed
+     - pass
+   * - ``ktp_top``
+     - SIGNOFF PASS, 31 passed, rows recorded
+     - SIGNOFF PASS, 32 passed
+     - pass
+   * - ``ktp_engine_130``
+     - SIGNOFF PASS, 30 passed, rows recorded
+     - SIGNOFF PASS, 31 passed
+     - pass
+   * - ``ktp_top_130``
+     - SIGNOFF PASS, 31 passed, rows recorded
+     - @@T130RV
+     - pass
+   * - ``ktp_top_eco`` (rehearsal)
+     - SIGNOFF PASS, 31 passed, rows recorded
+     - SIGNOFF PASS, 32 passed
+     - pass
+   * - ``ktp_top_130_eco`` (rehearsal)
+     - @@E130V
+     - @@E130RV
+     - @@E130C
+
+Figures against release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 3.0, 115 MHz
+     - 3.1, 115 MHz
+     - 3.0, 130 MHz
+     - 3.1, 130 MHz
+   * - top setup, sign-off (ns)
+     - +0.885
+     - +1.104
+     - +0.227
+     - +0.241
+   * - top hold, sign-off (ns)
+     - +0.109
+     - +0.107
+     - +0.103
+     - +0.090
+   * - engine-to-top offset, slow, flat (ns)
+     - -0.072 to -0.060
+     - -0.009 to -0.003
+     - -0.003 to +0.003
+     - -0.030 to -0.023
+   * - flat skew, slow (ns)
+     - 0.253
+     - 0.170
+     - 0.268
+     - 0.309
+   * - longest core scan chain (flops)
+     - 2,309
+     - 1,248
+     - 2,309
+     - 1,248
+   * - the top's own cells, frame window (mW)
+     - 7.38
+     - 8.35
+     - 8.13
+     - 8.33
+   * - block idle (mW)
+     - 13.36
+     - 14.33
+     - 15.47
+     - 15.67
+
+Known limits
+~~~~~~~~~~~~
+
+- Patterns generated for release 3.0 do not fit 3.1.
+- At 130 MHz the offset sits at the edge of its 0.03 ns share and the top's flat setup margin is +0.003 ns.
+- Two draws of the mutants check with further seeds miss the bar, and the read-capture mutant of the noise table stays a survivor that no output shows with the kit's memory model.
+- The top's own cells draw about 1 mW more than in 3.0 at 115 MHz.
+
 Release 3.0
 -----------
 

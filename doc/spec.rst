@@ -435,7 +435,7 @@ The engine's ``scan_in`` pins stay on the top's ports as in the RTL, so the equi
 
 A chain may now cross from an engine into the top.
 Both levels are clocked by ``clk``, so no chain mixes clock domains, but the crossing launches in the engine's tree and captures in the top's, two trees built in different runs.
-Its hold margin is the engine's clock-to-scan-output delay less the top's clock lead, and the flat shift timing shows it to be large (0.77 ns at the slow corner and 0.24 ns at the fast corner at 115 MHz, ``check-insertion``), so no lockup latch is used.
+Its hold margin is the engine's clock-to-scan-output delay less the top's clock lead, and the flat shift timing of release 3.1 shows it to be large (0.85 ns at the slow corner and 0.24 ns at the fast corner at 115 MHz, ``check-paths``), so no lockup latch is used.
 The crossings are a path class of their own in ``check-paths``, judged at both corners.
 
 Pattern generation must treat chains 0 to 15 as one chain each: the engine's flops in the engine's own order, then the segment's flops.

@@ -457,6 +457,56 @@ One row per run that reached a stage. Slack is at the slow corner (1.08 V, 125 C
      - not run
      - not run
      - `loads-3.0`_
+   * - release-3.1 attempt 1
+     - ``ktp_engine``
+     - clean ``make signoff`` at b7777f5, stopped after the engine's sign-off: SIGNOFF FAIL on ``faults``, whose clean run of ``check-floorplan`` did not follow the engine chains through the top's segments
+     - +0.885
+     - 0
+     - +0.040
+     - not read
+     - 0 router, 0 DRC, LVS clean
+     - release 3.0's engine
+     - `release-3.1`_
+   * - release-3.1
+     - ``ktp_engine``, ``ktp_top``
+     - clean ``make signoff THREADS=4 SIGNOFF_FLAGS=--record`` at 236a6d7, then ``--release``: SIGNOFF PASS in both, rows recorded; window power runs
+     - +0.885 engine, +1.104 top
+     - 0
+     - +0.040 engine (scan shift), +0.107 top
+     - not read
+     - 0 router, 0 DRC, LVS clean
+     - release 3.0's engine / 7,363,098 (own cells 666,273)
+     - `release-3.1`_
+   * - release-3.1
+     - ``ktp_engine_130``, ``ktp_top_130``
+     - the same run, then ``--release``: @@ROW130
+     - +0.175 / +0.241
+     - 0
+     - +0.097 / +0.090
+     - not read
+     - 0 router, 0 DRC, LVS clean
+     - release 3.0's engine / own cells 659,567
+     - `release-3.1`_
+   * - release-3.1
+     - ``ktp_top_eco``
+     - ``make rehearsal SIGNOFF_FLAGS=--record`` on 3.1's 115 MHz top, then ``--release``: SIGNOFF PASS in both; 10 gates and one register on 11 spares, nothing added, removed, resized or moved
+     - +1.103
+     - 0
+     - +0.107
+     - not read (incremental route)
+     - 0 router, 0 DRC, LVS clean
+     - the released top's
+     - `release-3.1`_
+   * - release-3.1
+     - ``ktp_top_130_eco``
+     - ``make rehearsal GRADE=130 SIGNOFF_FLAGS=--record`` on 3.1's grade top: SIGNOFF PASS, own ``check-insertion`` failed on the offset share (-0.030 ns, outside 0.03 ns by under 1 ps); @@ROWE130
+     - +0.241
+     - 0
+     - +0.090
+     - not read (incremental route)
+     - 0 router, 0 DRC, LVS clean
+     - the released top's
+     - `release-3.1`_
 
 .. _r01-place: r01-place.rst
 .. _engine-r02-clock: engine-r02-clock.rst
@@ -480,3 +530,4 @@ One row per run that reached a stage. Slack is at the slow corner (1.08 V, 125 C
 .. _offset-3.1: offset-3.1.rst
 .. _rehearsal-130: rehearsal-130.rst
 .. _loads-3.0: loads-3.0.rst
+.. _release-3.1: release-3.1.rst
