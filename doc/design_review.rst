@@ -338,22 +338,22 @@ The status column names the run that shows each fix, the release run ``release-3
      - high
      - A top segment stitched ahead of an engine chain drives the engine's ``scan_in`` pin from a top flop, so 16 engine pin points differ from the RTL and from release 3.0 at each top, and the comparisons fail.
      - Each top segment goes behind its engine chain (the engine's ``scan_out``, the segment, then the port) and ends on a flop known after reset, so every engine pin stays driven as in the RTL. The crossings needed no lockup latch.
-     - The sign-off's ``equiv`` and ``rtl`` at both tops, ``make compare-release`` against release 3.0 at both grades, and ``check-scan``.
+     - Shown in release-3.1: ``equiv`` and ``rtl`` pass at both tops, ``make compare-release`` proves both tops equal to release 3.0's netlists with only the scan outputs set aside, and ``check-scan`` traces every chain intact.
    * - Q2
      - high
      - Mutant 18 (the noise table's read capture enable stuck at 1) changes no output with the kit's memory model, so a planted fault of it could never fail a run, and the README's reason for it was wrong.
      - No planted fault for it. Its answer is the written trace, and the README's reason and its "visible difference" were checked against it. The two other named enables have planted faults that the new output bench catches.
-     - The output bench and its planted faults at both tops, and the mutants check with three further seeds (doc/verification.rst).
+     - Both planted faults are caught in release-3.1's whole runs at both tops; the draws with further seeds are in doc/verification.rst, and two of them miss the bar (README, Open items).
    * - Q3
      - high
      - Regenerating the fitted wire model changes a file that every engine stage sources, so the engines could not stay release 3.0's.
      - The engines' inputs, the common flow files among them, stay byte for byte. A change the top needs goes into its own scripts.
-     - Digests of the engines' GDS, netlist, LEF and Liberty against release 3.0's build.
+     - Shown in release-3.1: the engines' GDS, netlist, LEF and three Liberty files equal release 3.0's build at both grades.
    * - Q4
      - medium
      - Every rehearsal target was fixed to the 115 MHz grade, so a 130 MHz rehearsal would have signed off the 115 MHz one again under the wrong name.
      - Every rehearsal target follows ``GRADE``, the grade's rehearsal builds in its own folder, and each rehearsal records its own rows.
-     - ``make rehearsal GRADE=130`` with ``--record``, then ``ktp_top_130_eco`` under ``--release``.
+     - Shown in release-3.1: ``ktp_top_130_eco`` SIGNOFF PASS with its rows recorded and under ``--release``; its own offset check misses by under 1 ps (README, Open items).
    * - Q5
      - low
      - With the new locked file the README's counts of missing files at the older commits would be wrong.

@@ -42,16 +42,16 @@ Verdicts
      - pass
    * - ``ktp_top_130``
      - SIGNOFF PASS, 31 passed, rows recorded
-     - @@T130RV
+     - SIGNOFF PASS, 32 passed
      - pass
    * - ``ktp_top_eco`` (rehearsal)
      - SIGNOFF PASS, 31 passed, rows recorded
      - SIGNOFF PASS, 32 passed
      - pass
    * - ``ktp_top_130_eco`` (rehearsal)
-     - @@E130V
-     - @@E130RV
-     - @@E130C
+     - SIGNOFF PASS, 31 passed, rows recorded
+     - SIGNOFF PASS, 32 passed
+     - ``check-insertion`` fails on the offset share (-0.030 ns); the rest pass
 
 Figures against release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -479,7 +479,7 @@ One row per run that reached a stage. Slack is at the slow corner (1.08 V, 125 C
      - `release-3.1`_
    * - release-3.1
      - ``ktp_engine_130``, ``ktp_top_130``
-     - the same run, then ``--release``: @@ROW130
+     - the same run, then ``--release``: SIGNOFF PASS in both, rows recorded; window power runs
      - +0.175 / +0.241
      - 0
      - +0.097 / +0.090
@@ -499,7 +499,7 @@ One row per run that reached a stage. Slack is at the slow corner (1.08 V, 125 C
      - `release-3.1`_
    * - release-3.1
      - ``ktp_top_130_eco``
-     - ``make rehearsal GRADE=130 SIGNOFF_FLAGS=--record`` on 3.1's grade top: SIGNOFF PASS, own ``check-insertion`` failed on the offset share (-0.030 ns, outside 0.03 ns by under 1 ps); @@ROWE130
+     - ``make rehearsal GRADE=130 SIGNOFF_FLAGS=--record`` on 3.1's grade top: SIGNOFF PASS, own ``check-insertion`` failed on the offset share (-0.030 ns, outside 0.03 ns by under 1 ps); ``--release``: SIGNOFF PASS
      - +0.241
      - 0
      - +0.090

@@ -18,12 +18,12 @@ Beside it, on the same build, we ran:
 - ``make rehearsal THREADS=4 SIGNOFF_FLAGS=--record`` once the 115 MHz top had passed, and ``make rehearsal GRADE=130 THREADS=4 SIGNOFF_FLAGS=--record`` once the grade's top had passed, then ``--release`` runs of ``ktp_top_eco`` and ``ktp_top_130_eco``,
 - the window runs of the power check (``make power-windows``, with ``GRADE=130`` for the grade), ``make power-loads`` and ``make power-breakdown``,
 - ``make check-pins`` against release 3.0's views and ``make compare-release`` against release 3.0's top netlists at both grades,
-- ``make antenna-strict`` on both tops' merged GDS (with ``TOP`` naming this build's folder).
+- ``make antenna-strict`` on both tops' merged GDS of this build, run from the project's checkout at 31f8f17 with ``TOP`` naming this build's folders.
 
-The rehearsals read the Makefile of commit 31f8f17, which was checked out over the clone's Makefile once the 115 MHz levels had passed.
+The rehearsals read the Makefile of commit 31f8f17, which was checked out over the clone's Makefile while the grade's engine was being signed off; a first start of the 115 MHz rehearsal, which ran the new Makefile by ``make -f`` but whose sub-makes still read the old one, stopped at the ECO's finish step and was ended.
 Its only change from 236a6d7 links the engine's latency tables into the ECO's folder, without which the ECO's finish step stopped at its arrival report (section A first attempt).
 The 130 MHz steps of ``make signoff`` that came after that point read the same Makefile, whose other rules are those of 236a6d7.
-The pictures in doc/images were drawn by ``make images`` (both grades) on a development build of 31f8f17's flow, whose final DEFs equal this run's (SHA-256 fb09a03dfb3643d9 and fde8089c6acb969c), and by ``make images-eco`` (both grades) on this run's rehearsals.
+The pictures in doc/images were drawn by ``make images`` (both grades) on a development build of the same flow, whose tops' final DEFs equal this run's (SHA-256 fb09a03dfb3643d9 at 115 MHz and fde8089c6acb969c at 130 MHz), and by ``make images-eco`` (both grades) on this run's rehearsals.
 Release 3.0's views and netlists are those of its release build at 1c51e8c, whose build inputs are those of 94c69b5.
 The commits after 236a6d7 change the ECO folder rule and documents only.
 
@@ -39,21 +39,24 @@ Verdicts::
    SIGNOFF PASS ktp_engine: 31 passed; not applicable: frozen, rebuilt, levels
    SIGNOFF PASS ktp_top: 32 passed; not applicable: frozen, rebuilt
    SIGNOFF PASS ktp_engine_130: 31 passed; not applicable: frozen, rebuilt, levels
-@@REL130
+   SIGNOFF PASS ktp_top_130: 32 passed; not applicable: frozen, rebuilt
 
    rehearsals:
    SIGNOFF PASS ktp_top_eco: 31 passed; not applicable: rebuilt, faults, record
    3 passed, 0 failed                              (make rehearsal)
-@@RELECO
+   --release:
+   SIGNOFF PASS ktp_top_eco: 32 passed; not applicable: rebuilt, faults
+
    SIGNOFF PASS ktp_top_130_eco: 31 passed; not applicable: rebuilt, faults, record
    2 passed, 1 failed                              (make rehearsal GRADE=130: final-checks-eco failed)
-@@RELECO130
+   --release:
+   SIGNOFF PASS ktp_top_130_eco: 32 passed; not applicable: rebuilt, faults
 
 Every level's record check wrote its rows (runs/signoff.csv) in the recording run, and each ``--release`` run compared with them.
 The engines' rows equal release 3.0's, since their layouts and reports are the same.
 The planted faults were all caught: 1 of 1 at each engine, 10 of 10 at the 115 MHz top and 11 of 11 at the grade's top, the two new gate-enable faults among them.
 Mutants of the default draw, with the two extra benches counted: 30 of 30 at both engines, 28 of 30 at the 115 MHz top and 27 of 30 at the 130 MHz top (bar 26), every control mutant caught at every level.
-CI (``.ci/run`` with an empty ``HOME``, in a fresh clone of 236a6d7) ended ``11 passed, 0 failed``; it runs the two extra benches besides the steps of release 3.0.
+CI (``.ci/run`` with an empty ``HOME``) ended ``11 passed, 0 failed`` in a fresh clone of 236a6d7 and again in one of 6038676, whose code is the release's with the ECO folder rule of 31f8f17; it runs the two extra benches besides the steps of release 3.0.
 
 A first attempt
 ---------------

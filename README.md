@@ -71,8 +71,8 @@ The 130 MHz grade clocks its engine banks up to 0.18 ns early on purpose, becaus
 
 In release-3.1:
 
-- `ktp_engine`, `ktp_top`, `ktp_engine_130` and `ktp_top_130`: SIGNOFF PASS in the whole run of `make signoff` (30, 31, 30 and 31 passed; the record check writes each level's rows instead of comparing) and under `--release` (31, 32, 31 and @@T130R passed, the record compared). The engines' layouts, netlists and views are release 3.0's, byte for byte.
-- `ktp_top_eco` and `ktp_top_130_eco`, the metal-only ECO rehearsals on 3.1's tops: SIGNOFF PASS in `make rehearsal` and `make rehearsal GRADE=130` (31 and @@E130 passed, their rows recorded) and under `--release` (@@E115R and @@E130R passed), with `[frozen]` and their goals.
+- `ktp_engine`, `ktp_top`, `ktp_engine_130` and `ktp_top_130`: SIGNOFF PASS in the whole run of `make signoff` (30, 31, 30 and 31 passed; the record check writes each level's rows instead of comparing) and under `--release` (31, 32, 31 and 32 passed, the record compared). The engines' layouts, netlists and views are release 3.0's, byte for byte.
+- `ktp_top_eco` and `ktp_top_130_eco`, the metal-only ECO rehearsals on 3.1's tops: SIGNOFF PASS in `make rehearsal` and `make rehearsal GRADE=130` (31 and 31 passed, their rows recorded) and under `--release` (32 and 32 passed), with `[frozen]` and their goals.
 - `signoff/pending` is empty: no item of any level is open.
 - Each of the project's own checks has a planted fault in the configurations (doc/checks.rst, section Planted faults), and the two gate enables named by 3.0's review have planted faults that the outputs bench catches at both tops. The balance rule of `check-scan` and the scan crossing class of `check-paths` were each seen failing on a bad input outside them.
 - Mutants of the default draw, with the two extra benches: 30 of 30 at both engines, 28 of 30 at the 115 MHz top and 27 of 30 at the 130 MHz top (bar 85%), every control mutant. Draws with further seeds are in the verification plan; two of them miss the bar (see below).
@@ -102,7 +102,7 @@ CI (`.ci/run`) installs `make`, `gcc`, `libc6-dev`, `python3` and `python3-docut
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: unit benches and the model's tests, the top's outputs and address-map benches, the registers' unit bench on the rehearsal's copy, bench, mutants and coverage of both levels and of the rehearsal's patched copy on the RTL, the engine through placement, the floorplan and scan checks, the equivalence proof of the placed engine netlist, early sign-off of both levels, and the 130 MHz grade's engine through placement and early sign-off of both grade levels (CI passed in a fresh clone at 236a6d7 with an empty `HOME`: 11 passed, 0 failed) |
+| `make ci` | the test command: unit benches and the model's tests, the top's outputs and address-map benches, the registers' unit bench on the rehearsal's copy, bench, mutants and coverage of both levels and of the rehearsal's patched copy on the RTL, the engine through placement, the floorplan and scan checks, the equivalence proof of the placed engine netlist, early sign-off of both levels, and the 130 MHz grade's engine through placement and early sign-off of both grade levels (CI passed in fresh clones at 236a6d7 and 6038676 with an empty `HOME`: 11 passed, 0 failed) |
 | `make signoff` | every level that ships, the 115 MHz levels first and then the 130 MHz grade's: GDS and hand-off views, the whole sign-off run of each level and the own checks on the final netlists. `SIGNOFF_FLAGS` go to every level and `GRADE_SIGNOFF_FLAGS` to the grade's alone; `--record` writes the rows of runs/signoff.csv, and `--release` applies the release bars |
 | `make grade-130`, or any target with `GRADE=130` | the 130 MHz grade alone, under `build/ktp_engine_130/` and `build/ktp_top_130/`, with its checks under `build/checks_130/` |
 | `make rehearsal` | after `make signoff`: the metal-only ECO rehearsal on the signed-off top (the patches of eco/ on a copy, synthesis onto the spares' functions, the mapping onto spares), its views, its whole sign-off run and the own checks with the clock comparison. With `GRADE=130` it rehearses on the grade's top, in `build/ktp_top_130_eco/` under `signoff/ktp_top_130_eco.toml`, and compares with `build/checks_130/` |
