@@ -7,6 +7,8 @@ if {$mode ni {func shift}} {
 set output $::env(INSERTION_OUTPUT)
 set clock_name clk
 
+# The worst slack of the paths found, or an empty string when the timer finds none,
+# which each caller counts as a failure.
 proc worst_slack {kind args} {
   set paths [find_timing_paths -path_delay $kind -sort_by_slack {*}$args]
   if {![llength $paths]} {
@@ -261,13 +263,23 @@ foreach pin $memories {
   }
 }
 
+# Every figure must be timed: each engine has paths to and from each of these units
+# in both checks, so a figure that the timer does not return fails like a negative
+# one, and is written as "none".
 set flat_failures 0
-foreach kind {max min} check {setup hold} {
-  set slack [worst_slack $kind]
-  puts $timing "$corner $check all $slack"
-  if {$slack ne "" && $slack < 0} {
-    incr flat_failures
+set missing {}
+proc judge {slack what} {
+  if {$slack eq ""} {
+    lappend ::missing $what
+    return none
   }
+  if {$slack < 0} {
+    incr ::flat_failures
+  }
+  return $slack
+}
+foreach kind {max min} check {setup hold} {
+  puts $timing "$corner $check all [judge [worst_slack $kind] "$check of the whole design"]"
 }
 set units {u_divsqrt u_dist u_noise u_collect}
 set unit_registers [dict create]
@@ -287,24 +299,22 @@ foreach engine $engines {
     }
     set registers [dict get $unit_registers $unit]
     foreach kind {max min} check {setup hold} {
-      set out [worst_slack $kind -through $edge -to $registers]
-      set in [worst_slack $kind -from $registers -through $edge]
+      set out [judge [worst_slack $kind -through $edge -to $registers] "$check $engine->$unit"]
+      set in [judge [worst_slack $kind -from $registers -through $edge] "$check $unit->$engine"]
       puts $timing "$corner $check $engine->$unit $out $unit->$engine $in"
-      foreach slack [list $out $in] {
-        if {$slack ne "" && $slack < 0} {
-          incr flat_failures
-        }
-      }
     }
   }
 }
 close $timing
 puts [exec cat [file rootname $output]_timing.txt]
-if {$flat_failures} {
+if {$flat_failures || [llength $missing]} {
   foreach failure $offset_failures {
     puts $failure
   }
-  fail "$flat_failures flat timing figures below zero at $corner"
+  foreach figure $missing {
+    puts "no path for the flat $figure at $corner"
+  }
+  fail "$flat_failures flat timing figures below zero and [llength $missing] without a path at $corner"
 }
 if {[llength $offset_failures]} {
   fail [join $offset_failures \n]

@@ -11,21 +11,33 @@ GENERATOR = "scripts/xcheck/insertion_diff.py (make final-checks-eco)"
 MOVE_LIMIT = 0.001      # ns: a pin that moves more than this needs a reason from the patch
 
 
-def read_timing(path):
-    """Offsets and flat slacks of one corner, keyed by their text."""
+ENGINES = ("u_engine0", "u_engine1", "u_engine2", "u_engine3")
+EXPECTED = {
+    "timing": ["top flops mean arrival"] + [f"{engine} offset" for engine in ENGINES]
+    + ["flat setup, functional", "flat hold, functional"],
+    "shift": ["flat setup, scan shift", "flat hold, scan shift"],
+}
+
+
+def read_timing(path, name):
+    """Offsets and flat slacks of one corner, keyed by their text. Each one that the
+    comparison names must be found with a number, or the file is not read."""
     figures = {}
     with open(path) as handle:
         for line in handle:
             words = line.split()
-            if len(words) >= 5 and words[1] == "top" and words[2] == "flops" and words[3] == "mean":
-                figures["top flops mean arrival"] = float(words[4])
-            elif len(words) >= 7 and words[2] == "flops" and words[3] == "mean" and words[5] == "offset":
-                figures[f"{words[1]} offset"] = float(words[6])
-            elif len(words) == 4 and words[1] in ("setup", "hold") and words[2] == "all":
-                figures[f"flat {words[1]}, functional"] = float(words[3])
-            elif len(words) == 5 and words[1] == "shift" and words[2] in ("setup", "hold") and words[3] == "all":
-                figures[f"flat {words[2]}, scan shift"] = float(words[4])
-    return figures
+            if len(words) >= 4 and words[1] == "top" and words[2] == "flops" and words[3] == "mean":
+                figures["top flops mean arrival"] = float(words[4]) if len(words) == 5 else None
+            elif len(words) >= 4 and words[2] == "flops" and words[3] == "mean" and "offset" in words:
+                figures[f"{words[1]} offset"] = float(words[6]) if len(words) == 7 and words[5] == "offset" else None
+            elif len(words) >= 3 and words[1] in ("setup", "hold") and words[2] == "all":
+                figures[f"flat {words[1]}, functional"] = float(words[3]) if len(words) == 4 else None
+            elif len(words) >= 4 and words[1] == "shift" and words[2] in ("setup", "hold") and words[3] == "all":
+                figures[f"flat {words[2]}, scan shift"] = float(words[4]) if len(words) == 5 else None
+    for key in EXPECTED[name]:
+        if figures.get(key) is None:
+            raise ValueError(f"{path}: no {key} figure")
+    return {key: figures[key] for key in EXPECTED[name]}
 
 
 def corner_figures(folder, corner):
@@ -43,7 +55,7 @@ def corner_figures(folder, corner):
     figures[("pclk", "insertion")] = arrivals["pclk"]["late"][2]
     for name in ("timing", "shift"):
         path = os.path.join(folder, f"{corner}_{name}.txt")
-        for key, value in read_timing(path).items():
+        for key, value in read_timing(path, name).items():
             figures[(key, "flat timing")] = value
     return figures
 
