@@ -28,7 +28,7 @@ The make targets are defined in the make include of ``tools/`` and in the Makefi
      - outline near 3:2, engine footprints equal to the engine layout
    * - ``check-insertion``
      - routed netlists and parasitics of both levels, top constraints of both modes
-     - skew within 0.6 ns, insertion at most 5.1 ns, engine-to-top offset within its share, SRAM clock pins from 0 to their share early, no negative flat slack in either mode, both corners
+     - skew within 0.6 ns, insertion at most 5.1 ns, engine-to-top offset within its share, SRAM clock pins from 0 to their share early, no negative or missing flat slack in either mode, both corners
    * - ``check-port-view``
      - routed netlists and parasitics of both levels, the top's abstract and timing views
      - every port figure present in both, differences tabled
@@ -142,7 +142,7 @@ The ``pclk`` rows give the mean arrival at the APB slave's flops, midway between
 
 A second session at each corner times both levels flat in scan shift with the top's shift constraints.
 Chains 0 to 15 run from the top's scan ports into the engines and out again into the top's segment behind each engine, so the script also reports the setup and hold of each of these chains where it crosses an engine edge, which neither level's own run covers.
-A negative slack in either mode fails the check.
+A negative slack in either mode fails the check, and so does a figure for which the timer finds no path, since each engine has paths to and from each of those units in both checks.
 
 Port timing against the top's view
 ----------------------------------
@@ -206,8 +206,8 @@ It writes one row for each engine clock port and SRAM clock pin, the flat skew, 
 The released top's column is headed by its release, which ``ECO_START_RELEASE`` gives (3.1 by default), and the script fails without one.
 It lists every clock pin that moved by more than 1 ps, each of which needs a reason from the patch.
 The flat timing script also writes the late and early arrival and the clock net of every sink (``CORNER_sinks.txt``), so the comparison adds a second table: for each clock net, how many flop and SRAM clock pins moved by more than 1 ps and the largest move.
-It sets no other limit, since the limits are judged by the checks themselves, and it fails if either run names other pins, sinks or figures, has a line it cannot read, or lacks a file.
-It was seen to fail on an ECO folder with one SRAM clock pin removed from the fast arrivals, on one with the slow scan-shift timing removed, on one with a sink line removed, on one with a sink line that has an extra word, and on an empty release name.
+It sets no other limit, since the limits are judged by the checks themselves, and it fails if either run names other pins, sinks or figures, has a line it cannot read, lacks a file, or lacks one of the flat timing figures with a number.
+It was seen to fail on an ECO folder with one SRAM clock pin removed from the fast arrivals, on one with the slow scan-shift timing removed, on one with a sink line removed, on one with a sink line that has an extra word, on sessions without the flat hold figure, and on an empty release name.
 
 Flat timing by path class
 -------------------------
@@ -273,6 +273,7 @@ The sign-off configurations hold these as planted faults, which every whole sign
      - the distributor's innovation output gate, and the APB slave's request gate, held open in every cycle in the RTL
 
 The SRAM clock window of ``check-insertion`` was also seen to fail on the earlier top layout, whose measurement buffer clock arrived 0.010 ns after the mean at the slow corner.
+Its flat figures were seen to fail on ``tests/paths/untimed.sdc`` (every path of the functional constraints false) given as ``CHECK_TOP_SDC``: ``0 flat timing figures below zero and 65 without a path`` at each corner.
 ``check-port-view`` was seen to fail on a view without a section, with a corner missing, or missing altogether, outside the planted faults.
 ``check-paths`` was seen to fail on ``tests/paths/gate_enable_miss.sdc`` (engine 0's gate enables due 0.5 ns after the clock) and on ``tests/paths/gate_enable_unchecked.sdc`` (one noise-table gate's enable made a false path, so it is neither checked nor held constant: ``563 clock gate enable checks and 0 enables held constant for 564 clock gates``), each given as ``CHECK_TOP_SDC`` outside the planted faults.
 Its scan crossing class was seen to fail on ``tests/paths/scan_crossing_miss.sdc`` (the chains leaving engine 0 due 0.2 ns after the clock) given as ``CHECK_SHIFT_SDC``, with 4 failing endpoints at each corner.

@@ -507,6 +507,26 @@ One row per run that reached a stage. Slack is at the slow corner (1.08 V, 125 C
      - 0 router, 0 DRC, LVS clean
      - the released top's
      - `release-3.1`_
+   * - insertion-3.1
+     - ``ktp_top``
+     - ``make check-insertion`` at 3450620 on release 3.1's layout, rebuilt byte for byte: passed, every flat figure timed; failed on constraints that time nothing
+     - +0.831 (flat)
+     - not read
+     - +0.086 (flat)
+     - not read
+     - not run
+     - the released top's
+     - `insertion-3.1`_
+   * - insertion-3.1
+     - ``ktp_top_130``
+     - ``make check-insertion GRADE=130`` at 3450620 on release 3.1's grade layout, rebuilt byte for byte: passed, every flat figure timed
+     - +0.003 (flat)
+     - not read
+     - +0.069 (flat)
+     - not read
+     - not run
+     - the released top's
+     - `insertion-3.1`_
 
 .. _r01-place: r01-place.rst
 .. _engine-r02-clock: engine-r02-clock.rst
@@ -531,3 +551,4 @@ One row per run that reached a stage. Slack is at the slow corner (1.08 V, 125 C
 .. _rehearsal-130: rehearsal-130.rst
 .. _loads-3.0: loads-3.0.rst
 .. _release-3.1: release-3.1.rst
+.. _insertion-3.1: insertion-3.1.rst

@@ -74,6 +74,7 @@ In release-3.1:
 - `ktp_engine`, `ktp_top`, `ktp_engine_130` and `ktp_top_130`: SIGNOFF PASS in the whole run of `make signoff` (30, 31, 30 and 31 passed; the record check writes each level's rows instead of comparing) and under `--release` (31, 32, 31 and 32 passed, the record compared). The engines' layouts, netlists and views are release 3.0's, byte for byte.
 - `ktp_top_eco` and `ktp_top_130_eco`, the metal-only ECO rehearsals on 3.1's tops: SIGNOFF PASS in `make rehearsal` and `make rehearsal GRADE=130` (31 and 31 passed, their rows recorded) and under `--release` (32 and 32 passed), with `[frozen]` and their goals.
 - `signoff/pending` is empty: no item of any level is open.
+- `check-insertion` fails on a flat setup or hold figure, of the whole design or across an engine's edge to the divider, distributor, noise table or collector, that is negative or that the timer does not return (doc/checks.rst, section Insertion delay and flat skew); run insertion-3.1 passed it on release 3.1's layouts of both grades.
 - Each of the project's own checks has a planted fault in the configurations (doc/checks.rst, section Planted faults), and the two gate enables named by 3.0's review have planted faults that the outputs bench catches at both tops. The balance rule of `check-scan` and the scan crossing class of `check-paths` were each seen failing on a bad input outside them.
 - Mutants of the default draw, with the two extra benches: 30 of 30 at both engines, 28 of 30 at the 115 MHz top and 27 of 30 at the 130 MHz top (bar 85%), every control mutant. Draws with further seeds are in the verification plan; two of them miss the bar (see below).
 
