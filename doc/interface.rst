@@ -53,6 +53,8 @@ Minimum reset lengths:
      - 4 ``pclk`` cycles and 8 ``clk`` cycles
      - synchronizer (2 ``pclk``), the APB-in-reset flag into ``clk`` (2 ``clk``), the bridge handshake in flight
 
+``pclk`` may stop between APB transfers; each reset's minimum length counts running ``pclk`` cycles.
+
 A reset of ``rst_n`` alone:
 
 - clears every engine, the divider, the distributor with its present bits, the collector and the core-side registers. The measurement buffer and noise-table contents are kept, but every track becomes inactive, so stored measurements are never used again.
@@ -203,7 +205,7 @@ Reports of one engine leave in the order of their completion, and reports of dif
 Frame rules
 -----------
 
-- A frame is a header, any number of measurements and a trailer.
+- A frame is a header, any number of measurements and a trailer. A trailer closes the open frame whatever its tag.
 - The distributor holds at most one pending header. It passes header N+1 to an engine only after that engine has reported frame N done. Only then does the engine rewrite its frame constants.
 - When header N+2 has been taken, ``asc_meas_ready`` falls (because it comes from a flop, at most one more word is taken behind the header) and stays low until all four engines have finished frame N. The buffer half of frame N is then released and its present bits cleared.
 - A header that arrives while the previous frame has had no trailer closes that frame as if its trailer had come, and ``ERR_COUNT.trailer`` counts it.
@@ -244,6 +246,7 @@ Measurement flags
 
 The class field of a measurement is used only by an init. Every later noise-table read of the track uses the class stored then.
 An initialized track has px = x, py = y, all other states zero, and P = diag(r_x, initial velocity variance, initial acceleration variance, r_y, initial velocity variance, initial acceleration variance).
+The multiply-add writes each of these words, the state and the variances from the table alike, as v * 1 + 0, so -0 and subnormal values give +0 and a NaN gives ``0x7FC00000``.
 When det(S) <= 0 or either test meets a NaN, d is sent as the arithmetic gives it (0x7FC00000 for det(S) = 0), with the update-taken bit clear.
 
 APB and test ports
@@ -279,7 +282,7 @@ Data outputs between transfers
 
 The data outputs ``asc_innov_data``, ``obj_data`` and ``apb_prdata`` come from registers behind clock gates, which are clocked only at an edge that loads a new word.
 In every other cycle each of them keeps its value, whatever its valid or transfer does.
-Release 3.0's RTL already behaves this way, and the rules below hold in every cycle of functional mode (``scan_en`` and ``test_mode`` low) from power-up on.
+The rules below hold for each of them in every cycle of functional mode (``scan_en`` and ``test_mode`` low) from power-up on.
 
 .. list-table::
    :header-rows: 1
@@ -290,19 +293,19 @@ Release 3.0's RTL already behaves this way, and the rules below hold in every cy
      - keeps its value
      - before its first load
    * - ``asc_innov_data``
-     - a ``clk`` edge that ends a cycle in which ``asc_innov_valid`` was low or a beat was transferred, and after which ``asc_innov_valid`` is high
-     - in every cycle with ``asc_innov_valid`` low, where it shows the last beat presented, and while a beat waits for ``asc_innov_ready``
+     - a ``clk`` edge that ends a cycle in which ``asc_innov_valid`` was low or a beat was transferred, and after which ``asc_innov_valid`` is high, and at the fourth ``clk`` edge after ``rst_n`` falls, where the logic reset takes effect, at which it can load a word that is then never presented
+     - in every cycle with ``asc_innov_valid`` low, where it shows the last word loaded, and while a beat waits for ``asc_innov_ready``
      - unknown from power-up, and not cleared by ``rst_n``
    * - ``obj_data``
-     - a ``clk`` edge that ends a cycle in which ``obj_valid`` was low or a report was transferred, and after which ``obj_valid`` is high
-     - in every cycle with ``obj_valid`` low, where it shows the last report presented, and while a report waits for ``obj_ready``
+     - a ``clk`` edge that ends a cycle in which ``obj_valid`` was low or a report was transferred, and after which ``obj_valid`` is high, and at the fourth ``clk`` edge after ``rst_n`` falls, where the logic reset takes effect, at which it can load a word that is then never presented
+     - in every cycle with ``obj_valid`` low, where it shows the last word loaded, and while a report waits for ``obj_ready``
      - unknown from power-up, and not cleared by ``rst_n``
    * - ``apb_prdata``
      - the ``pclk`` edge at which ``apb_pready`` rises with ``apb_pslverr`` low, for reads and writes alike
      - in idle, setup and wait cycles, and at a completion with ``apb_pslverr`` high
      - 0 from the fall of ``presetn`` until the first completion without an error
 
-Note that ``rst_n`` clears ``asc_innov_valid`` and ``obj_valid`` but not the data registers, so a beat or report lost to the reset stays on the data outputs until the next one is presented.
+Note that ``rst_n`` clears ``asc_innov_valid`` and ``obj_valid`` but not the data registers, so the data outputs keep the last word loaded, which can be one lost to the reset, until the next one is presented.
 On a read, ``apb_prdata`` carries the register or table word. On a write its value is not defined, but it still changes only at that write's completion.
 In scan shift or test mode every gate is open, and after a scan the outputs show what the chains left until their next load.
 
@@ -368,10 +371,11 @@ The sender-side and receiver-side logic are ``ktp_chan_send`` and ``ktp_chan_rec
    * - status
      - ``sts_busy``, ``sts_done``
      - out
-     - busy from frame acceptance until every track of the frame has ended and its last report beat has been sent, done for one cycle when busy falls
+     - busy from frame acceptance until every track of the frame has ended and its last report beat has been sent, done for one cycle when busy falls, in the first cycle with busy low
 
 The engine of ``id[6:5]`` = n is ``u_engineN``, and the top adds the engine number to the local track of ``inov_data`` and of the report.
 A thread has at most one request outstanding on each channel, and the top answers every request, so a response always finds room.
+Responses can arrive in any order between threads, and each carries its thread.
 
 Divider
 -------
@@ -456,7 +460,7 @@ A write to a read-only register or field completes without error and has no effe
      - ``FRAME_CYCLES``
      - RO
      - 0
-     - [15:0] cycles of the last finished frame, [31:16] worst since reset, counted from the header's first hand-over to an engine to that frame's last report on ``obj_*``, each saturating at 0xFFFF
+     - [15:0] cycles of the last finished frame, [31:16] worst since reset, counted from the header's first hand-over to an engine, 2 ``clk`` cycles after the edge that transfers the header on ``asc_meas_*`` when the engines are idle and ``CTRL.hold`` is clear, to the edge that transfers that frame's last report on ``obj_*`` (a frame without a report ends when the last engine finishes it), each saturating at 0xFFFF
    * - 0x01C
      - ``DIV_TRIP``
      - RO
@@ -464,7 +468,7 @@ A write to a read-only register or field completes without error and has no effe
      - [7:0] longest uncontended divider round trip in cycles
    * - 0x020
      - ``ERR_COUNT``
-     - RW1C per byte (a written byte of all ones clears that counter)
+     - RW1C per byte (a written byte of all ones clears that counter, and any other value leaves it)
      - 0
      - [7:0] trailer (frames closed by a header), [15:8] duplicate, [23:16] format, each saturating at 255
    * - 0x400 to 0x7FC

@@ -303,7 +303,7 @@ Each engine's tree is built in the engine's own run from its clock pin.
 Both levels use the same buffer cells, so that the two corners scale their delays alike.
 
 ``pclk`` has a small tree of its own in the APB region.
-In scan shift both clocks run at 20 MHz, and no chain mixes clock domains or levels.
+In scan shift both clocks run at 20 MHz, and no chain mixes clock domains.
 
 Skew
 ~~~~

@@ -212,9 +212,9 @@ module ktp_top_outputs_tb;
   longint      last_progress = 0;
 
   // The data registers can load a word at the fourth clk edge after rst_n
-  // falls, where the logic reset clears valid, so that word is never presented.
-  // The output rules do not name this edge. Such a load is accepted there alone
-  // and counted in the summary.
+  // falls, where the logic reset clears valid, so that word is never presented,
+  // as the output rules allow. Such a load is accepted there alone and counted
+  // in the summary.
   localparam int LOGIC_RESET_EDGE = 4;
   int          core_reset_edges = 0;
   longint      innov_reset_loads = 0;

@@ -83,7 +83,6 @@ In release-3.1:
 - Two of the five further mutant draws at the tops miss the bar of 26 of 30: `ktp_top` with seed 2 (24, and 25 with the two new benches) and `ktp_top_130` with seed 5 (24). Most of their survivors are caught only by the unit benches, which the sign-off does not count, and some have no answer yet; the draw with seed 4 at 130 MHz stopped before any mutant, because its run of the locked bench failed with no mutant on; the likely cause, not traced further, is a random start that leaves the core reset without a falling edge in the simulator (doc/verification.rst, section Coverage and mutants). These draws ran on the RTL before the outputs bench joined, except where said.
 - A top mutant survives at both grades in every draw: the noise table's read-capture gate enabled in every cycle (`read_delayed` stuck at 1). With the kit's memory model it changes no output. The model loads its output register only on a read, the wrapper drives the read enable low on every write, and the capture register loads one edge after each read, so an open gate only reloads the word that the capture already holds. Sign-off's proof cuts the macro out and cannot use that behaviour, so the mutant stays a survivor, and no planted fault or port test can show it (the trace is in the verification plan). Whether the real macro holds its output through a write was not checked.
 - The APB read data of a noise-table write transfer is the last word read from the table, in 3.0 and 3.1 as in release 2.1, because the kit's model keeps that word at the macro's output through writes. APB leaves it undefined.
-- At one reset edge the RTL changes `asc_innov_data` without presenting it: at the fourth `clk` edge after `rst_n` falls the data register can load a word while the logic reset clears the valid. The outputs bench allows exactly that edge and judges every other edge strictly; the interface document's rule does not yet name it.
 - At 130 MHz the engine-to-top offset is -0.030 ns at the slow corner, at the edge of its 0.03 ns share: the clock step has no step finer than a delay buffer or a smaller engine driver (0.05 to 0.12 ns) to act on what its trial pass shows (runs/offset-3.1.rst). Its leaf growth and pin correction are read from development builds.
 - The 130 MHz top's flat setup margin is +0.003 ns, on a divider path of the top's logic (doc/path_classes_130.rst); the sign-off, which times the engines by their views, reads +0.241 ns. The flat bank read path keeps +0.145 ns.
 - The top's own cells draw about 1 mW more than in 3.0 (8.35 against 7.38 mW in the frame window at 115 MHz), in the clock buffers that the new balance adds; every power target is still met.
