@@ -9,6 +9,7 @@ Floating-point values are IEEE 754 binary32 (FP32).
 Every arithmetic result is rounded to nearest even.
 Subnormal inputs are read as zero of the same sign, and a result whose magnitude, rounded as by C ``fmaf``, ``/`` or ``sqrtf``, lies below 2^-126 is delivered as zero of the same sign.
 Every NaN result is delivered as the quiet NaN ``0x7FC00000``.
+The reported states and d follow a textbook Kalman filter in double precision to within FP32 rounding, which grows with a track's length: over the first 150 frames of a track, each state within 5e-4 of the larger of its value and its standard deviation, and d within 4e-3 of the larger of its value and 1e-3 (largest seen on 512 tracks: 4.3e-4 and 3.9e-3, run accuracy-3.1 in the runs table).
 
 Clocks and resets
 -----------------

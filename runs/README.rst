@@ -527,6 +527,16 @@ One row per run that reached a stage. Slack is at the slow corner (1.08 V, 125 C
      - not run
      - the released top's
      - `insertion-3.1`_
+   * - accuracy-3.1
+     - reference model (the engines' arithmetic)
+     - ``tests/cases/accuracy.py``: 512 tracks over 150 frames against a textbook filter in double precision; largest differences 4.3e-4 (states) and 3.9e-3 (d), as an FP32 evaluation of the textbook filter shows
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - `accuracy-3.1`_
 
 .. _r01-place: r01-place.rst
 .. _engine-r02-clock: engine-r02-clock.rst
@@ -552,3 +562,4 @@ One row per run that reached a stage. Slack is at the slow corner (1.08 V, 125 C
 .. _loads-3.0: loads-3.0.rst
 .. _release-3.1: release-3.1.rst
 .. _insertion-3.1: insertion-3.1.rst
+.. _accuracy-3.1: accuracy-3.1.rst
