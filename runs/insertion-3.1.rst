@@ -98,8 +98,12 @@ Flat figures of the two passing runs (ns). The whole design's slow setup and fas
 
 Skew and insertion: 0.170 and 2.616 ns (slow), 0.084 and 1.106 ns (fast) at 115 MHz; 0.309 and 2.260 ns, 0.143 and 0.957 ns at 130 MHz.
 
+The trial pass of the top's clock step times its trial layout with the same script.
+Because the script had changed, ``make check-spares THREADS=4`` (115 MHz) and ``make build/ktp_top_130/final.def GRADE=130 THREADS=4`` at 58f5359 remade the trial pass and the top's clock, route and finish steps of each grade, and the final DEFs came out equal to release 3.1's again (fb09a03dfb3643d9 and fde8089c6acb969c).
+``check-spares``, which reads the design specification, passed at 115 MHz on both levels (672 spares each, worst distances 223.4 and 256.0 um).
+
 Not run
 -------
 
-Only ``check-insertion`` ran on these layouts; the other own checks and the sign-off were not run again, since nothing that they read changed.
+The other own checks and the sign-off were not run again on these layouts: nothing that they read changed, except the design specification, which only ``check-spares`` reads.
 The ECO rehearsals were not rebuilt, so the mended comparison ran only on the files above, not in ``make final-checks-eco``.
